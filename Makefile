@@ -1,7 +1,7 @@
 NUM_CORES ?= 8
 WORK ?= build/flow
 RTL ?= $(sort $(wildcard rtl/*.sv))
-SDC ?= constraints/olmv.sdc
+SDC ?= constraints/flow.sdc
 
 PYTHON ?= python3
 OPENROAD ?= openroad
@@ -16,24 +16,25 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   VERILOG_FILES="$(abspath $(RTL))" \
   SDC_FILE=$(abspath $(SDC))
 
-.PHONY: synth floorplan global-place place place-repair cts route final check picture ci elapsed clean FORCE
+.PHONY: synth floorplan global-place place place-repair cts global-route route final check scan-shift picture ci signoff elapsed clean FORCE
 
 synth: $(STAMPS)/synth.done
 floorplan: $(STAMPS)/floorplan.done
 global-place: $(STAMPS)/global_place.done
 place: $(STAMPS)/place.done
-place-repair: $(STAMPS)/place_repair.done
+place-repair: $(STAMPS)/place.done
 cts: $(STAMPS)/cts.done
+global-route: $(STAMPS)/global_route.done
 route: $(STAMPS)/route.done
 final: $(STAMPS)/final.done
 
 # stage inputs
-SYNTH_INPUTS = $(RTL) $(SDC) $(WORK)/macros.mk flow/config.mk flow/setup.py
-FLOORPLAN_INPUTS = $(STAMPS)/synth.sum flow/floorplan.tcl flow/scan.tcl flow/tracks.tcl \
+SYNTH_INPUTS = $(RTL) $(SDC) constraints/olmv.sdc $(WORK)/macros.mk flow/config.mk flow/setup.py
+FLOORPLAN_INPUTS = $(STAMPS)/synth.sum flow/floorplan.mk flow/floorplan.tcl flow/scan.tcl flow/tracks.tcl \
   flow/fastroute.tcl flow/macros.tcl flow/pins.tcl flow/tapcell.tcl flow/pdn.tcl flow/checks.tcl
-PLACE_INPUTS = $(STAMPS)/floorplan.sum flow/global_place.tcl flow/checks.tcl
-CTS_INPUTS = $(STAMPS)/place.sum
-ROUTE_INPUTS = $(STAMPS)/cts.sum
+PLACE_INPUTS = $(STAMPS)/floorplan.sum flow/place.mk flow/scan_chains.tcl flow/global_place.tcl flow/checks.tcl
+CTS_INPUTS = $(STAMPS)/place.sum flow/clock.mk flow/clock_tree.tcl
+ROUTE_INPUTS = $(STAMPS)/cts.sum flow/route.mk flow/global_route.tcl
 FINAL_INPUTS = $(STAMPS)/route.sum
 
 # A stage's checksum file is rewritten only when the content of its inputs
@@ -82,14 +83,11 @@ $(STAMPS)/global_place.done: $(STAMPS)/place.sum | $(STAMPS)/floorplan.done
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	touch $@
 
-$(STAMPS)/place.done: $(STAMPS)/place.sum | $(STAMPS)/floorplan.done
-	$(ORFS) clean_place
-	$(ORFS) do-place
-	touch $@
-
-# setup repair on the placed database, which the placed timing target is read on
-$(STAMPS)/place_repair.done: $(STAMPS)/place.done
-	$(ORFS) do-3_6_place_repair_timing
+# The placed database that the clock tree starts from is the one after setup
+# repair, which the placed timing target is read on.
+$(STAMPS)/place.done: $(STAMPS)/global_place.done
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place.sdc do-3_6_place_repair_timing
+	cp $(RESULTS)/3_6_place_repair_timing.odb $(RESULTS)/3_place.odb
 	touch $@
 
 $(STAMPS)/cts.done: $(STAMPS)/cts.sum | $(STAMPS)/place.done
@@ -97,19 +95,29 @@ $(STAMPS)/cts.done: $(STAMPS)/cts.sum | $(STAMPS)/place.done
 	$(ORFS) do-cts
 	touch $@
 
-$(STAMPS)/route.done: $(STAMPS)/route.sum | $(STAMPS)/cts.done
+# global routing with its repair, where routing ideas are judged
+$(STAMPS)/global_route.done: $(STAMPS)/route.sum | $(STAMPS)/cts.done
 	$(ORFS) clean_route
-	$(ORFS) do-route
+	$(ORFS) do-5_1_grt
+	touch $@
+
+$(STAMPS)/route.done: $(STAMPS)/global_route.done
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
 $(STAMPS)/final.done: $(STAMPS)/final.sum | $(STAMPS)/route.done
 	$(ORFS) clean_finish
 	$(ORFS) do-finish
+	$(ORFS) do-gds
 	touch $@
 
 # floorplan and scan targets on the placed design
 check: $(STAMPS)/place.done
 	$(OPENROAD) -python -exit scripts/check_floorplan.py $(RESULTS)/3_place.odb
+
+# shift simulation of every scan chain on the stitched placement
+scan-shift: | $(STAMPS)/global_place.done
+	$(PYTHON) scripts/scan_shift.py $(RESULTS)/3_3_place_gp.odb --build build/scan-shift --threads 2
 
 picture: $(STAMPS)/place.done
 	PICTURE_DB=$(RESULTS)/3_place.odb PICTURE_PNG=$(WORK)/olmv_place.png QT_QPA_PLATFORM=offscreen \
@@ -120,6 +128,10 @@ picture: $(STAMPS)/place.done
 # placement, the floorplan and scan targets, and the early sign-off
 ci:
 	NUM_CORES=$(NUM_CORES) scripts/ci.sh
+
+# the whole level to GDS, the sign-off command and the project's own checks
+signoff: $(STAMPS)/final.done
+	NUM_CORES=$(NUM_CORES) scripts/signoff.sh
 
 elapsed:
 	@$(ORFS) elapsed

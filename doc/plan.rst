@@ -391,6 +391,13 @@ Scan
 
 Full scan is inserted by the flow after synthesis: every flip-flop is replaced by its scan equivalent and stitched into eight chains, seven on ``clk`` and one on ``hclk``, so that no chain mixes the clocks. No chain ends on the first stage of a synchronizer. In ``shift`` both clocks run at 25 MHz from their own ports, ``scan_en`` and ``test_mode`` are 1, and ``test_mode`` bypasses the reset synchronizer. Clock gates are ``sg13g2_slgcp_1`` cells in ``olmv_clock_gate``, with the test enable on ``scan_en``, on every register group with a load enable.
 
+The chains are stitched by location after a rough placement. The registers of each clock are cut into strips of equal count from west to east, one strip a chain, and a chain runs north through the west half of its strip and back south through the east half, so that it starts and ends near the scan pins on the south edge. The ``clk`` chains hold 1,930 or 1,931 registers each and the ``hclk`` chain 140, so a full shift takes 1,931 cycles. A register without a reset ties its reset pin high. The flow would give every such pin a tie cell of its own, so the loads within each 50 um tile share one tie cell, up to the fanout limit of 8.
+
+Clock trees
+-----------
+
+``clk`` and ``hclk`` each get a buffered tree with leaf clusters of at most eight sinks and buffers every 100 um, within IHP's fanout limit of 8. The clock gates are sinks of the root tree and drive subtrees of their own. The macros are clocked about 0.9 ns ahead of the registers at the slow corner. A macro input needs up to 1.38 ns of hold there, and a read takes most of the cycle, so the lead takes time from the address and write paths into a macro and gives it to the read and to the input hold. After the tree is built, each macro's clock pin therefore leaves its leaf for a buffer of its own, driven from the first tree level that is at least 0.9 ns ahead of the mean register arrival. Setup and hold are then repaired on the built tree, with the constraints read again so that the port budgets follow the mean arrival.
+
 Floorplan
 ---------
 

@@ -6,7 +6,8 @@ export PLATFORM = ihp-sg13g2
 
 # sources
 export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
-export SDC_FILE ?= $(PROJECT_DIR)/constraints/olmv.sdc
+export SDC_FILE ?= $(PROJECT_DIR)/constraints/flow.sdc
+export CONSTRAINTS_DIR = $(PROJECT_DIR)/constraints
 
 # the flow drops SDC_FILE after synthesis, and the checks read the source again
 export CHECK_SDC_FILE = $(SDC_FILE)
@@ -38,32 +39,9 @@ export SYNTH_HDL_FRONTEND = slang
 export ABC_AREA = 1
 export REMOVE_ABC_BUFFERS = 1
 
-# floorplan
-export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/floorplan.tcl
-export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan.tcl
-export MAKE_TRACKS = $(PROJECT_DIR)/flow/tracks.tcl
-export FASTROUTE_TCL = $(PROJECT_DIR)/flow/fastroute.tcl
-export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/macros.tcl
-export POST_MACRO_PLACE_TCL = $(PROJECT_DIR)/flow/pins.tcl
-export TAPCELL_TCL = $(PROJECT_DIR)/flow/tapcell.tcl
-export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
-export POST_PDN_TCL = $(PROJECT_DIR)/flow/checks.tcl
-
-# placement
-export GPL_TIMING_DRIVEN = 0
-export GPL_ROUTABILITY_DRIVEN = 1
-export PLACE_DENSITY = 0.60
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/global_place.tcl
-export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/checks.tcl
-
-# clock tree
-export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
-export HOLD_SLACK_MARGIN = 0.05
-
-# routing
-export MIN_ROUTING_LAYER = Metal1
-export MAX_ROUTING_LAYER = TopMetal1
-
-# finishing
-export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+# Stage settings live in a file for each stage, so that a change reruns the
+# flow from that stage only.
+include $(PROJECT_DIR)/flow/floorplan.mk
+include $(PROJECT_DIR)/flow/place.mk
+include $(PROJECT_DIR)/flow/clock.mk
+include $(PROJECT_DIR)/flow/route.mk

@@ -1,0 +1,139 @@
+# macro clocks above the register leaves
+# The macros' inputs need up to 1.38 ns of hold at the slow corner, and their
+# reads take most of the cycle, so each macro is clocked about 0.9 ns ahead of
+# the registers. Its clock pin is moved from its leaf to a buffer of its own,
+# driven from the tree level whose arrival gives that lead.
+set block [ord::get_db_block]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_wns
+
+proc arrival { pin } {
+  set path [sta::vertex_worst_arrival_path [lindex [$pin vertices] 0] max]
+  if { $path == "NULL" } {
+    utl::error FLW 960 "no arrival at [get_full_name $pin]"
+  }
+  return [expr {[$path arrival] * 1e9}]
+}
+
+proc driver_of { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return $iterm
+    }
+  }
+  return "NULL"
+}
+
+proc mean_register_arrival { clock } {
+  set sum 0.0
+  set count 0
+  foreach pin [get_pins -hierarchical */CLK] {
+    set cell [get_cells -of_objects $pin]
+    if { ![string match sg13g2_sdf* [get_property $cell ref_name]] } {
+      continue
+    }
+    set clocks [get_property $pin clocks]
+    if { [lsearch -exact [get_property $clocks full_name] $clock] < 0 } {
+      continue
+    }
+    set sum [expr {$sum + [arrival $pin]}]
+    incr count
+  }
+  return [expr {$sum / $count}]
+}
+
+set lead 0.9
+set buffer_delay 0.2
+set register_arrival [mean_register_arrival clk]
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
+utl::info FLW 961 [format "mean register clock arrival on clk %.3f ns" $register_arrival]
+
+foreach inst [$block getInsts] {
+  if { ![[$inst getMaster] isBlock] } {
+    continue
+  }
+  set clock_pin [$inst findITerm A_CLK]
+  set leaf [$clock_pin getNet]
+
+  # up the tree to the first net early enough, with room for one more load
+  set net $leaf
+  set chosen "NULL"
+  while { $net != "NULL" } {
+    set driver [driver_of $net]
+    if { $driver == "NULL" } {
+      break
+    }
+    set driver_inst [$driver getInst]
+    set driver_pin [get_pins [$driver_inst getName]/[[$driver getMTerm] getName]]
+    set at [arrival $driver_pin]
+    if { $net != $leaf && [llength [$net getITerms]] <= 8
+         && $register_arrival - ($at + $buffer_delay) >= $lead } {
+      set chosen $net
+      break
+    }
+    set input [$driver_inst findITerm A]
+    if { $input == "NULL" } {
+      break
+    }
+    set net [$input getNet]
+  }
+  if { $chosen == "NULL" } {
+    utl::warn FLW 962 "no tree level leads the registers by $lead ns for [$inst getName]"
+    continue
+  }
+
+  set name "clock_lead_[string map {. _} [$inst getName]]"
+  set buffer [odb::dbInst_create $block $buffer_master $name]
+  set output [odb::dbNet_create $block "${name}_net"]
+  $output setSigType CLOCK
+  lassign [$clock_pin getAvgXY] found x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $chosen
+  [$buffer findITerm X] connect $output
+  $clock_pin disconnect
+  $clock_pin connect $output
+
+  # the leaf branch that served only the macro goes
+  set net $leaf
+  while { $net != "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0 } {
+    set driver [driver_of $net]
+    if { $driver == "NULL" } {
+      break
+    }
+    set driver_inst [$driver getInst]
+    set input [$driver_inst findITerm A]
+    set next [expr {$input == "NULL" ? "NULL" : [$input getNet]}]
+    odb::dbInst_destroy $driver_inst
+    odb::dbNet_destroy $net
+    set net $next
+  }
+}
+global_connect
+
+# the lead as placed
+estimate_parasitics -placement
+report_wns
+set register_arrival [mean_register_arrival clk]
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    set at [arrival [get_pins [$inst getName]/A_CLK]]
+    utl::info FLW 963 [format "%s clock lead %.3f ns" [$inst getName] [expr {$register_arrival - $at}]]
+  }
+}
+
+# repair on the built tree
+# Port budgets follow the tree, so the constraints are read again now that it
+# exists. The flow has dropped its own SDC variable by this stage.
+set ::clock_tree_built 1
+source $::env(CHECK_SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_tns
+report_wns
+report_worst_slack -min

@@ -1,0 +1,228 @@
+# scan chains and tie cells by location
+# The pins are placed with the floorplan, so the flow skips its placement
+# without pins. A rough placement here gives the locations that the chains
+# and the shared tie cells are ordered by; global placement then starts afresh.
+log_cmd global_placement -skip_io -density [place_density_with_lb_addon] -overflow 0.3
+
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+proc driver_of { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return $iterm
+    }
+  }
+  return "NULL"
+}
+
+# The clock root of a register: up through clock gates and buffers to a port.
+proc clock_root { iterm } {
+  set net [$iterm getNet]
+  while { $net != "NULL" } {
+    set ports [$net getBTerms]
+    if { [llength $ports] > 0 } {
+      return [[lindex $ports 0] getName]
+    }
+    set driver [driver_of $net]
+    if { $driver == "NULL" } {
+      break
+    }
+    set master [[$driver getInst] getMaster]
+    switch -glob [$master getName] {
+      sg13g2_slgcp_* -
+      sg13g2_lgcp_* {
+        set net [[[$driver getInst] findITerm CLK] getNet]
+      }
+      sg13g2_buf_* {
+        set net [[[$driver getInst] findITerm A] getNet]
+      }
+      default {
+        utl::error FLW 950 "clock of [[$iterm getInst] getName] passes [$master getName]"
+      }
+    }
+  }
+  utl::error FLW 951 "clock of [[$iterm getInst] getName] reaches no port"
+}
+
+proc center { inst } {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# registers by clock
+set registers(clk) {}
+set registers(hclk) {}
+foreach inst [$block getInsts] {
+  set scan_data [$inst findITerm SCD]
+  if { $scan_data == "NULL" } {
+    continue
+  }
+  set root [clock_root [$inst findITerm CLK]]
+  if { ![info exists registers($root)] } {
+    utl::error FLW 952 "[$inst getName] is clocked from $root"
+  }
+  lassign [center $inst] x y
+  lappend registers($root) [list $inst $x $y]
+}
+
+# Each clock's registers are cut into strips of equal count from west to east.
+# A chain runs north up the west half of its strip and back south down the
+# east half, so that it starts and ends near the scan pins on the south edge.
+proc order_strip { members row_height } {
+  set members [lsort -integer -index 1 $members]
+  set half [expr {[llength $members] / 2}]
+  set ordered {}
+  foreach part [list [lrange $members 0 [expr {$half - 1}]] [lrange $members $half end]] direction {1 -1} {
+    set rows [dict create]
+    foreach member $part {
+      set row [expr {[lindex $member 2] / $row_height}]
+      dict lappend rows $row $member
+    }
+    set row_keys [lsort -integer [dict keys $rows]]
+    if { $direction < 0 } {
+      set row_keys [lreverse $row_keys]
+    }
+    set flip 0
+    foreach row $row_keys {
+      set row_members [lsort -integer -index 1 [dict get $rows $row]]
+      if { $flip } {
+        set row_members [lreverse $row_members]
+      }
+      lappend ordered {*}$row_members
+      set flip [expr {!$flip}]
+    }
+  }
+  return $ordered
+}
+
+set chain_count(clk) 7
+set chain_count(hclk) 1
+set row_height [expr {40 * $dbu}]
+set chains {}
+foreach clock {clk hclk} {
+  set members [lsort -integer -index 1 $registers($clock)]
+  set count $chain_count($clock)
+  set total [llength $members]
+  for { set index 0 } { $index < $count } { incr index } {
+    set first [expr {$index * $total / $count}]
+    set last [expr {($index + 1) * $total / $count - 1}]
+    lappend chains [list $clock [order_strip [lrange $members $first $last] $row_height]]
+  }
+}
+
+# A synchronizer's first stage never ends a chain, since the scan output
+# would then fan out from a register that can go metastable.
+proc first_stage { inst } {
+  return [string match {*_sync.stage1*} [$inst getName]]
+}
+
+proc net_of_output { inst name } {
+  set iterm [$inst findITerm $name]
+  set net [$iterm getNet]
+  if { $net == "NULL" } {
+    set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_$name"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# stitching
+set index 0
+foreach chain $chains {
+  lassign $chain clock members
+  set insts {}
+  foreach member $members {
+    lappend insts [lindex $member 0]
+  }
+  if { [first_stage [lindex $insts end]] } {
+    set insts [lreplace $insts end-1 end [lindex $insts end] [lindex $insts end-1]]
+  }
+  if { [first_stage [lindex $insts end]] } {
+    utl::error FLW 955 "scan chain $index ends on [[lindex $insts end] getName]"
+  }
+
+  set scan_in [$block findBTerm "scan_in\[$index\]"]
+  set net [$scan_in getNet]
+  if { $net == "NULL" } {
+    set net [odb::dbNet_create $block "scan_in\[$index\]"]
+    $scan_in connect $net
+  }
+  foreach inst $insts {
+    set scan_data [$inst findITerm SCD]
+    if { [$scan_data getNet] != "NULL" } {
+      $scan_data disconnect
+    }
+    $scan_data connect $net
+    set net [net_of_output $inst Q]
+  }
+
+  # The scan output is tied low in the RTL until the chain reaches it.
+  set scan_out [$block findBTerm "scan_out\[$index\]"]
+  set old [$scan_out getNet]
+  $scan_out disconnect
+  if { $old != "NULL" && [llength [$old getITerms]] == 1 && [llength [$old getBTerms]] == 0 } {
+    set tie [[lindex [$old getITerms] 0] getInst]
+    odb::dbInst_destroy $tie
+    odb::dbNet_destroy $old
+  }
+  $scan_out connect $net
+
+  utl::info FLW 953 [format "scan chain %d on %s: %d registers from %s to %s" \
+    $index $clock [llength $insts] [[lindex $insts 0] getName] [[lindex $insts end] getName]]
+  incr index
+}
+
+# shared tie cells
+# The flow gives every tied pin its own cell, and each register without a
+# reset ties its reset pin high. Loads within one tile share a cell instead,
+# up to the fanout limit of 8.
+set tile [expr {50 * $dbu}]
+set fanout 8
+foreach master_name {sg13g2_tiehi sg13g2_tielo} {
+  set master [[ord::get_db] findMaster $master_name]
+  set output [[lindex [$master getMTerms] 0] getName]
+  foreach mterm [$master getMTerms] {
+    if { [$mterm getSigType] == "SIGNAL" } {
+      set output [$mterm getName]
+    }
+  }
+  set loads [dict create]
+  set removed 0
+  foreach inst [$block getInsts] {
+    if { [$inst getMaster] != $master } {
+      continue
+    }
+    set net [[$inst findITerm $output] getNet]
+    if { $net == "NULL" || [llength [$net getBTerms]] > 0 } {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if { [$iterm getInst] == $inst } {
+        continue
+      }
+      lassign [center [$iterm getInst]] x y
+      dict lappend loads "[expr {$x / $tile}],[expr {$y / $tile}]" [list $iterm $x $y]
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr removed
+  }
+  set created 0
+  dict for {key members} $loads {
+    set members [lsort -integer -index 1 $members]
+    for { set first 0 } { $first < [llength $members] } { incr first $fanout } {
+      set group [lrange $members $first [expr {$first + $fanout - 1}]]
+      set inst [odb::dbInst_create $block $master "${master_name}_shared_$created"]
+      set net [odb::dbNet_create $block "${master_name}_shared_${created}_net"]
+      [$inst findITerm $output] connect $net
+      foreach member $group {
+        [lindex $member 0] connect $net
+      }
+      incr created
+    }
+  }
+  utl::info FLW 954 "$master_name: $removed cells replaced by $created shared cells"
+}
+
+global_connect

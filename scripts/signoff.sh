@@ -1,0 +1,32 @@
+#!/usr/bin/env bash
+# runs the sign-off command on the final database, then the project's own checks,
+# and ends with a count of passes and failures
+cd "$(dirname "$0")/.."
+cores=${NUM_CORES:-8}
+results=build/flow/results/ihp-sg13g2/olmv/base
+passed=0
+failed=0
+
+step() {
+  local name=$1
+  shift
+  echo "=== $name"
+  if "$@"; then
+    echo "=== $name: pass"
+    passed=$((passed + 1))
+  else
+    echo "=== $name: FAIL"
+    failed=$((failed + 1))
+  fi
+}
+
+step signoff signoff run signoff/olmv.toml --out build/signoff/olmv -j "$cores"
+step floorplan-start openroad -python -exit scripts/check_floorplan.py "$results/2_floorplan.odb" floorplan
+step floorplan-final openroad -python -exit scripts/check_floorplan.py "$results/6_final.odb" final
+step withdrawn-macro python3 scripts/check_withdrawn.py
+step clock-tree scripts/clock_tree.sh "$results/6_final.odb" build/signoff/clock_tree.json
+step scan-shift python3 scripts/scan_shift.py "$results/6_final.odb" --build build/scan-shift --threads 2
+step four-state scripts/four_state.sh
+
+echo "signoff: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
