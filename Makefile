@@ -16,7 +16,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   VERILOG_FILES="$(abspath $(RTL))" \
   SDC_FILE=$(abspath $(SDC))
 
-.PHONY: synth floorplan global-place place place-repair cts global-route route final check scan-shift picture ci signoff elapsed clean FORCE
+.PHONY: synth floorplan global-place place place-repair cts global-route route final check scan-shift clock-report picture ci signoff elapsed clean FORCE
 
 synth: $(STAMPS)/synth.done
 floorplan: $(STAMPS)/floorplan.done
@@ -118,6 +118,10 @@ check: $(STAMPS)/place.done
 # shift simulation of every scan chain on the stitched placement
 scan-shift: | $(STAMPS)/global_place.done
 	$(PYTHON) scripts/scan_shift.py $(RESULTS)/3_3_place_gp.odb --build build/scan-shift --threads 2
+
+# insertion delay, skew and macro lead of the built trees at both corners
+clock-report: $(STAMPS)/cts.done
+	$(PYTHON) scripts/clock_tree.py $(RESULTS)/4_cts.odb --json $(WORK)/clock_tree.json
 
 picture: $(STAMPS)/place.done
 	PICTURE_DB=$(RESULTS)/3_place.odb PICTURE_PNG=$(WORK)/olmv_place.png QT_QPA_PLATFORM=offscreen \

@@ -91,7 +91,7 @@ module olmv_rowbuf (
     // capture straight from the macro pins
     olmv_clock_gate u_capture_gate (
       .clk         (clk),
-      .enable      (macro_valid && macro_row == bank),
+      .enable      (macro_valid && macro_row == 1'(bank)),
       .test_enable (scan_en),
       .gated_clk   (capture_clock)
     );

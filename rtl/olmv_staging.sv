@@ -155,7 +155,7 @@ module olmv_staging (
 
     olmv_clock_gate u_entry_gate (
       .clk         (clk),
-      .enable      (it_valid_q && fifo_write == entry),
+      .enable      (it_valid_q && fifo_write == 2'(entry)),
       .test_enable (scan_en),
       .gated_clk   (entry_clock)
     );
@@ -312,7 +312,7 @@ module olmv_staging (
     // capture straight from the macro pins
     olmv_clock_gate u_capture_gate (
       .clk         (clk),
-      .enable      (macro_valid && macro_bank == bank),
+      .enable      (macro_valid && macro_bank == 1'(bank)),
       .test_enable (scan_en),
       .gated_clk   (capture_clock)
     );

@@ -24,7 +24,7 @@ step signoff signoff run signoff/olmv.toml --out build/signoff/olmv -j "$cores"
 step floorplan-start openroad -python -exit scripts/check_floorplan.py "$results/2_floorplan.odb" floorplan
 step floorplan-final openroad -python -exit scripts/check_floorplan.py "$results/6_final.odb" final
 step withdrawn-macro python3 scripts/check_withdrawn.py
-step clock-tree scripts/clock_tree.sh "$results/6_final.odb" build/signoff/clock_tree.json
+step clock-tree python3 scripts/clock_tree.py "$results/6_final.odb" --json build/signoff/clock_tree.json
 step scan-shift python3 scripts/scan_shift.py "$results/6_final.odb" --build build/scan-shift --threads 2
 step four-state scripts/four_state.sh
 
