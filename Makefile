@@ -16,7 +16,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   VERILOG_FILES="$(abspath $(RTL))" \
   SDC_FILE=$(abspath $(SDC))
 
-.PHONY: synth floorplan global-place place place-repair cts global-route route final check scan-shift clock-report picture ci signoff elapsed clean FORCE
+.PHONY: synth floorplan global-place place place-repair cts global-route route final check scan-shift clock-report power-sources picture ci signoff elapsed clean FORCE
 
 synth: $(STAMPS)/synth.done
 floorplan: $(STAMPS)/floorplan.done
@@ -122,6 +122,10 @@ scan-shift: | $(STAMPS)/global_place.done
 # insertion delay, skew and macro lead of the built trees at both corners
 clock-report: $(STAMPS)/cts.done
 	$(PYTHON) scripts/clock_tree.py $(RESULTS)/4_cts.odb --json $(WORK)/clock_tree.json
+
+# the feed points of the static drop analysis, where the chip's straps cross the block's
+power-sources: $(STAMPS)/floorplan.done
+	$(OPENROAD) -python -exit scripts/power_sources.py $(RESULTS)/2_floorplan.odb signoff/power_sources.toml
 
 picture: $(STAMPS)/place.done
 	PICTURE_DB=$(RESULTS)/3_place.odb PICTURE_PNG=$(WORK)/olmv_place.png QT_QPA_PLATFORM=offscreen \

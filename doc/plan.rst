@@ -396,7 +396,7 @@ The chains are stitched by location after a rough placement. The registers of ea
 Clock trees
 -----------
 
-``clk`` and ``hclk`` each get a buffered tree with leaf clusters of at most eight sinks and buffers every 100 um, within IHP's fanout limit of 8. The clock gates are sinks of the root tree and drive subtrees of their own. The macros are clocked about 0.9 ns ahead of the registers at the slow corner. A macro input needs up to 1.38 ns of hold there, and a read takes most of the cycle, so the lead takes time from the address and write paths into a macro and gives it to the read and to the input hold. After the tree is built, each macro's clock pin therefore leaves its leaf for a buffer of its own, driven from the first tree level that is at least 0.9 ns ahead of the mean register arrival. Setup and hold are then repaired on the built tree, with the constraints read again so that the port budgets follow the mean arrival.
+``clk`` and ``hclk`` each get a buffered tree with leaf clusters of at most eight sinks and buffers every 200 um, within IHP's fanout limit of 8. The clock gates are sinks of the root tree and drive subtrees of their own. The macros are clocked about 0.9 ns ahead of the registers at the slow corner. A macro input needs up to 1.38 ns of hold there, and a read takes most of the cycle, so the lead takes time from the address and write paths into a macro and gives it to the read and to the input hold. After the tree is built, each macro's clock pin therefore leaves its leaf for a buffer of its own, driven from the first tree level that is at least 0.9 ns ahead of the mean register arrival. A branch that the tree builder leaves with more than eight loads is split behind buffers of its own. Setup and hold are then repaired on the built tree, with the constraints read again so that the port budgets follow the mean arrival.
 
 Floorplan
 ---------

@@ -25,6 +25,55 @@ proc driver_of { net } {
   return "NULL"
 }
 
+# clock nets over the fanout limit
+# The tree builder can leave a short branch that drives more than eight
+# buffers. Its loads are split by location into groups of eight, each behind
+# a buffer of the kind that drives the branch.
+set split 0
+foreach net [$block getNets] {
+  if { [$net getSigType] != "CLOCK" } {
+    continue
+  }
+  set driver [driver_of $net]
+  if { $driver == "NULL" } {
+    continue
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isOutputSignal] } {
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $iterm $x $y]
+    }
+  }
+  if { [llength $loads] <= 8 } {
+    continue
+  }
+  set master [[$driver getInst] getMaster]
+  if { ![string match sg13g2_buf_* [$master getName]] } {
+    set master [[ord::get_db] findMaster sg13g2_buf_16]
+  }
+  set loads [lsort -integer -index 1 $loads]
+  for { set first 0 } { $first < [llength $loads] } { incr first 8 } {
+    set group [lrange $loads $first [expr {$first + 7}]]
+    set name "[$net getName]_split_[expr {$first / 8}]"
+    set buffer [odb::dbInst_create $block $master $name]
+    set output [odb::dbNet_create $block "${name}_net"]
+    $output setSigType CLOCK
+    lassign [lindex $group 0] iterm x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    foreach member $group {
+      set iterm [lindex $member 0]
+      $iterm disconnect
+      $iterm connect $output
+    }
+  }
+  incr split
+}
+utl::info FLW 964 "$split clock nets split to a fanout of 8"
+
 proc mean_register_arrival { clock } {
   set sum 0.0
   set count 0

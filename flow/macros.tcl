@@ -8,8 +8,8 @@ set macro_plan {
   CO  *u_direct*u_colocated*u_macro*       960   20 MX north
   S0  *u_staging*u_bank0*u_macro*          960  330 R0 south
   S1  *u_staging*u_bank1*u_macro*          960  454 MX north
-  L0  *u_rowbuf_luma*u_bank0*u_macro*  2073.92   20 MX north
-  L1  *u_rowbuf_luma*u_bank1*u_macro*  2073.92  840 R0 south
+  L0  *u_rowbuf_luma*u_bank0*u_macro*     east   20 MX north
+  L1  *u_rowbuf_luma*u_bank1*u_macro*     east  840 R0 south
   C0  *u_rowbuf_chroma*u_bank0*u_macro*    820 1350 MX north
   C1  *u_rowbuf_chroma*u_bank1*u_macro*    820 1675 R0 south
   AVF *u_above_store*u_fwd*u_macro*         20  630 MX north
@@ -38,6 +38,10 @@ foreach {label pattern x y orientation facing} $macro_plan {
     utl::error FLW 910 "macro $label ($pattern) matches [llength $found] instances"
   }
   set inst [lindex $found 0]
+  if { $x == "east" } {
+    set master [$inst getMaster]
+    set x [expr {double([[$block getCoreArea] xMax] - [$master getWidth]) / $dbu}]
+  }
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
   $inst setPlacementStatus LOCKED
 

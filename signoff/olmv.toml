@@ -1,4 +1,4 @@
-include = "signoff/olmv.limits.toml"
+include = ["signoff/olmv.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
 [files]
