@@ -135,12 +135,14 @@ foreach chain $chains {
   foreach member $members {
     lappend insts [lindex $member 0]
   }
-  if { [first_stage [lindex $insts end]] } {
-    set insts [lreplace $insts end-1 end [lindex $insts end] [lindex $insts end-1]]
+  set last [expr {[llength $insts] - 1}]
+  while { $last >= 0 && [first_stage [lindex $insts $last]] } {
+    incr last -1
   }
-  if { [first_stage [lindex $insts end]] } {
-    utl::error FLW 955 "scan chain $index ends on [[lindex $insts end] getName]"
+  if { $last < 0 } {
+    utl::error FLW 955 "scan chain $index holds only synchronizer first stages"
   }
+  set insts [concat [lreplace $insts $last $last] [list [lindex $insts $last]]]
 
   set scan_in [$block findBTerm "scan_in\[$index\]"]
   set net [$scan_in getNet]
