@@ -16,7 +16,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   VERILOG_FILES="$(abspath $(RTL))" \
   SDC_FILE=$(abspath $(SDC))
 
-.PHONY: synth floorplan global-place place place-repair cts global-route route final check scan-shift clock-report power-sources picture ci signoff elapsed clean FORCE
+.PHONY: synth floorplan global-place place place-repair cts global-route route final check scan-shift clock-report power-sources picture picture-final ci signoff elapsed clean FORCE
 
 synth: $(STAMPS)/synth.done
 floorplan: $(STAMPS)/floorplan.done
@@ -131,6 +131,11 @@ picture: $(STAMPS)/place.done
 	PICTURE_DB=$(RESULTS)/3_place.odb PICTURE_PNG=$(WORK)/olmv_place.png QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_init -exit flow/picture.tcl
 	convert $(WORK)/olmv_place.png -resize 800x -colors 64 $(WORK)/olmv_place_small.png
+
+picture-final: $(STAMPS)/final.done
+	PICTURE_DB=$(RESULTS)/6_final.odb PICTURE_PNG=$(WORK)/olmv_final.png QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -exit flow/picture.tcl
+	convert $(WORK)/olmv_final.png -resize 800x -colors 64 $(WORK)/olmv_final_small.png
 
 # landing checks: model, testbench and mutants, the flow through global
 # placement, the floorplan and scan targets, and the early sign-off

@@ -1,8 +1,8 @@
 # outline of the L
-# The box is sized from the first synthesis of the whole block: 1,149,000 um2
-# of cells with their scan flops and 1,115,800 um2 of macros fill the core of
-# the L to 52% at a width of 2876 um.
-set box_width 2876
+# The box is sized from the synthesis at RTL freeze: 1,332,600 um2 of cells
+# with their scan flops and 1,115,800 um2 of macros fill the core of the L to
+# 52% at a width of 2988 um.
+set box_width 2988
 set box_height [expr {round($box_width * 2.0 / 3.0)}]
 set notch_x [expr {$box_width - round(0.40 * $box_width)}]
 set notch_y [expr {$box_height - round(0.45 * $box_height)}]

@@ -24,3 +24,13 @@ foreach net [$block getNets] {
   }
 }
 utl::info FLW 971 "$cleared nets routed without a non-default rule"
+
+# layer margins
+# With 0.65 on Metal2 and 0.5 on Metal3 on the first outline, and 0.5 and
+# 0.35 on the 52% outline, global routing kept over 20,000 overflowed tiles
+# through its rounds, so the signal layers keep back only a fifth of their
+# tracks here.
+set_global_routing_layer_adjustment Metal1 0.80
+set_global_routing_layer_adjustment Metal2 0.20
+set_global_routing_layer_adjustment Metal3 0.20
+set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) 0.10
