@@ -90,7 +90,7 @@ module olmv_edge_filter #(
   //  10, 11   Cb and Cr top edge
   // luma goes first, so that its edges run while chroma still loads and the
   // drain starts on luma before chroma is smoothed
-  localparam logic [3:0] ORDER [SEGMENTS] = '{4'd0, 4'd1, 4'd2, 4'd3, 4'd6, 4'd7, 4'd8, 4'd9, 4'd4, 4'd5, 4'd10, 4'd11};
+  localparam logic [4*SEGMENTS-1:0] ORDER = {4'd11, 4'd10, 4'd5, 4'd4, 4'd9, 4'd8, 4'd7, 4'd6, 4'd3, 4'd2, 4'd1, 4'd0};
   localparam int FIRST_CHROMA = 8;
   function automatic int slot_of(int component, int row, int word);
     if (component == 0) begin
@@ -743,10 +743,10 @@ module olmv_edge_filter #(
       if (all_landed) begin
         chroma_ready <= 1'b1;
       end
-      if (result_valid && result_step_last && result_segment == ORDER[FIRST_CHROMA - 1]) begin
+      if (result_valid && result_step_last && result_segment == ORDER[4 * (FIRST_CHROMA - 1) +: 4]) begin
         edge_luma_done <= 1'b1;
       end
-      if (result_valid && result_step_last && result_segment == ORDER[SEGMENTS - 1]) begin
+      if (result_valid && result_step_last && result_segment == ORDER[4 * (SEGMENTS - 1) +: 4]) begin
         edge_filtered <= 1'b1;
       end
       if (drain_start) begin
@@ -756,7 +756,7 @@ module olmv_edge_filter #(
   end
 
   // edge steps; a horizontal segment waits until the vertical lines it reads are written
-  assign issue_segment   = ORDER[issue_order];
+  assign issue_segment   = ORDER[4 * issue_order +: 4];
   assign issue_step_last = issue_step == STEP_BITS'(STEPS - 1);
   assign issue_hold      = (issue_order == 4'(FIRST_CHROMA) && !chroma_ready)
                         || (select_valid && depends(issue_segment, select_segment))
@@ -886,7 +886,11 @@ module olmv_edge_filter #(
   );
 
   always_ff @(posedge operand_clock) begin
-    operand_q <= operand;
+    for (int lane = 0; lane < LINES; lane++) begin
+      for (int tap = 0; tap < 4; tap++) begin
+        operand_q[lane][tap] <= operand[lane][tap];
+      end
+    end
   end
 
   // four-tap filter, first stage: 7*x0 + x3 + r0 and so on, as two partial sums each
@@ -924,7 +928,11 @@ module olmv_edge_filter #(
   );
 
   always_ff @(posedge partial_clock) begin
-    partial_q <= partial;
+    for (int lane = 0; lane < LINES; lane++) begin
+      for (int term = 0; term < 8; term++) begin
+        partial_q[lane][term] <= partial[lane][term];
+      end
+    end
   end
 
   // second stage: add, shift right by three, keep 16 bits
@@ -945,7 +953,11 @@ module olmv_edge_filter #(
   );
 
   always_ff @(posedge result_clock) begin
-    result_q <= result;
+    for (int lane = 0; lane < LINES; lane++) begin
+      for (int tap = 0; tap < 4; tap++) begin
+        result_q[lane][tap] <= result[lane][tap];
+      end
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
