@@ -12,9 +12,9 @@ Outline and pins
    * - item
      - value
    * - bounding box
-     - 2876 x 1917 um
+     - 2988 x 1992 um
    * - notch (northeast corner, removed)
-     - x from 1726 um, y from 1054 um
+     - x from 1793 um, y from 1096 um
    * - core margin
      - 17.5 um
    * - west edge
@@ -28,7 +28,7 @@ Outline and pins
    * - supply pins
      - ``VDD`` and ``VSS`` on TopMetal1 straps
 
-The outline is fixed at RTL freeze. Until then it follows the cell area of the latest synthesis at 52% utilization over the core of the L (plan, section Floorplan).
+The outline is fixed since RTL freeze, at 52% utilization of the frozen netlist over the core of the L (plan, section Floorplan).
 
 Power
 -----

@@ -1,9 +1,10 @@
 # macro positions
 # Lower left corners in um, orientations, and the edge that the pins must face.
-# The plan's first positions are scaled to the 2876 um box: the luma banks stay
-# flush with the east edge of the core (2858.4 um), L1 ends below the notch, and the
-# facing channels keep 90 um or more (the vector channel 91 um, the chroma
-# channel 134 um, the staging channel 191 um).
+# The plan's first positions, scaled to the first 2876 um box, stand in the
+# frozen 2988 um box too. The luma banks stay flush with the east edge of the
+# core (east), L1 ends below the notch, and the facing channels keep 90 um or
+# more (the vector channel 91 um, the chroma channel 134 um, the staging
+# channel 191 um).
 set macro_plan {
   CO  *u_direct*u_colocated*u_macro*       960   20 MX north
   S0  *u_staging*u_bank0*u_macro*          960  330 R0 south
