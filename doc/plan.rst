@@ -401,7 +401,7 @@ Clock trees
 Floorplan
 ---------
 
-The outline is a 3:2 rectangle less its northeast corner, 40% of the width by 45% of the height, where the reconstruction and deblocking block sits. Utilization is counted over the core of the L, which is the L less the 17.5 um core margin, so the core area is ``(W - 35)(H - 35) - 0.4W * 0.45H``. Cells are counted with every flip-flop at the size of its scan equivalent and without synthesis buffers and tie cells, which placement replaces. The outline was fixed at RTL freeze from the synthesis of the frozen RTL at ``LINES`` = 2: 1,332,600 um2 of cells and 1,115,800 um2 of macros fill a core of 4,699,182 um2 to 52.0%, so the box is 2988 x 1992 um and the notch starts at x = 1793 um and y = 1096 um. The first synthesis (1,149,500 um2 of cells) had given a box of 2876 x 1917 um, and the first plan's 2555 x 1703 um box assumed 660,000 um2 of cells.
+The outline is a 3:2 rectangle less its northeast corner, 40% of the width by 45% of the height, where the reconstruction and deblocking block sits. Utilization is counted over the core of the L, which is the L less the 17.5 um core margin, so the core area is ``(W - 35)(H - 35) - 0.4W * 0.45H``. Cells are counted with every flip-flop at the size of its scan equivalent and without synthesis buffers and tie cells, which placement replaces. The outline was fixed at RTL freeze from the synthesis of the frozen RTL at ``LINES`` = 2: 1,332,600 um2 of cells and 1,115,800 um2 of macros fill a core of 4,699,182 um2 to 52.0%, so the box is 2988 x 1992 um and the notch starts at x = 1793 um and y = 1096 um. The first synthesis (1,149,500 um2 of cells) had given a box of 2876 x 1917 um, and the first plan's 2555 x 1703 um box assumed 660,000 um2 of cells. The RTL is frozen with the outline, and a later change to it needs a reason from a report, a review or a failing test.
 
 The sample pipeline sits around the inner corner of the notch, so that the wide sample buses reach the notch edges without crossing a macro. The luma banks stand at the east end of the south leg with their pins facing each other across the luma pocket, the staging banks back to back in the middle of the south leg above the colocated store, and the chroma banks in the west leg facing each other across the chroma channel. The vector stores sit at the west edge facing the vector channel, with the flags macro in the northwest corner. Every macro is R0 or MX, so that its Metal4 supply pins stay upright, and every pin edge faces logic.
 

@@ -34,3 +34,20 @@ set_global_routing_layer_adjustment Metal1 0.80
 set_global_routing_layer_adjustment Metal2 0.20
 set_global_routing_layer_adjustment Metal3 0.20
 set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) 0.10
+
+# overflow on the first full pass
+# The flow's incremental routes after repair run without the allowance for
+# overflow and with fifty rounds, so every global route of this stage gets
+# the allowance and ten rounds.
+if { [info commands ::olmv_global_route_command] == "" } {
+  rename ::global_route ::olmv_global_route_command
+  proc ::global_route { args } {
+    if { [lsearch -exact $args -allow_congestion] < 0 } {
+      lappend args -allow_congestion
+    }
+    if { [lsearch -exact $args -congestion_iterations] < 0 } {
+      lappend args -congestion_iterations 10
+    }
+    ::olmv_global_route_command {*}$args
+  }
+}
