@@ -71,3 +71,21 @@ Each row is one run of the flow or of the sign-off command on the committed sour
      - -
      - 92,057 cells, 1,572,149 um2, 61.9% over the L core
      - ``r06-shorter-paths.rst``
+   * - r07 scan chains and first clock tree
+     - clock tree; global routing stopped at round 19 of 30
+     - -1.17 after the tree (-2.00 placed)
+     - -9.1
+     - repaired at the tree (1,383 buffers)
+     - congestion report full (20,000 tiles) at every fifth round
+     - -
+     - 66.9% of the L core at the tree, 2876 x 1917 um
+     - ``r07-first-tree.rst``
+   * - r08 first full pass
+     - see the record
+     - -0.42 after the tree (-0.53 placed)
+     - -1.6
+     - repaired at the tree (1,104 buffers)
+     - 54,779 tracks at global routing
+     - see the record
+     - 86,739 cells, 60.5% of the L core at the tree, 2988 x 1992 um
+     - ``r08-first-full-pass.rst``

@@ -1,0 +1,86 @@
+r08: first full pass on the frozen outline
+==========================================
+
+The frozen RTL was synthesized again and taken through every stage on the 2988 x 1992 um outline, which its cell area fills to 52.0% at the floorplan (8 threads to the clock tree, 10 for routing). The flow constraints bound ``scan_en`` and ``test_mode`` at the shift period, the clock buffers stand 200 um apart, and clock branches over a fanout of 8 are split.
+
+.. code-block:: text
+
+   [INFO FLW-0903] utilization 52.0% without the buffers
+   [INFO FLW-0954] sg13g2_tiehi: 13234 cells replaced by 2282 shared cells
+   place repair   final | ... | -0.531 | -337.3 | -0.5 | 1 | u_edge_filter.operand_q\[1\]\[12\]$_DFF_P_/D
+   [INFO FLW-0964] 5 clock nets split to a fanout of 8
+   tree repair    tns max -1.55   wns max -0.42   worst slack min 0.05
+                  Design area 2841027 um^2 (60.5% of the L core)
+
+Against r07 on the 2876 um outline, placed setup went from -2.00 to -0.53 ns and tree setup from -1.17 to -0.42 ns, within the bound of -0.43 ns on placement parasitics. The clock tree has 86,739 cells around it (13,656 flip-flops, 19,678 buffers of all kinds, 2,511 tie cells, 495 clock gates and 50,399 logic cells). ``scripts/clock_tree.py`` on the tree database (placement parasitics, late arrivals):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - slow
+     - fast
+   * - ``clk`` insertion delay min / mean / max (ns)
+     - 3.74 / 4.08 / 4.39
+     - 1.90 / 2.11 / 2.34
+   * - ``clk`` skew at the registers (ns)
+     - 0.64
+     - 0.44
+   * - ``hclk`` insertion delay mean, skew (ns)
+     - 1.09, 0.03
+     - 0.48, 0.03
+   * - macro lead on ``clk`` (ns), ten macros
+     - 0.73 (FL) to 1.04
+     - 0.23 to 0.50
+   * - clock buffers, dummy loads, clock gates, largest fanout
+     - 5,418, 396, 487, 8
+     -
+
+The hold repair after the tree (design review R12) inserted 1,104 hold buffers at a margin of 0.05 ns, on top of the 717 of the placed repair. The lead falls short of 0.9 ns at FL (0.73 ns) and L0 (0.85 ns). The flow allows 0.2 ns for a macro's own clock buffer and its wire, and the measured arrivals show that to be too little at those two macros.
+
+Global routing did not clear its overflow. With the layer margins that placement uses (0.5 on Metal2, 0.35 on Metal3) the congestion report was full (20,000 tiles) at the fifth round. With a fifth of Metal2 and Metal3 kept back it ended ten rounds at:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   Metal2          744377        404149           54.29%             1 / 10 / 8312
+   Metal4          817077        358913           43.93%             1 / 12 / 30429
+   Metal5         1195222        481259           40.27%            12 /  2 / 7149
+   Total          3919440       1905233           48.61%            29 / 30 / 54779
+
+The layers are half used on average, so the overflow is local. It lies over the vector stores AVF and AVB (y = 600 to 900 um, x = 0 to 750 um), over the staging banks S0 and S1 (y = 300 to 600 um, x = 900 to 1750 um) and at the inner corner of the notch. Over a macro only Metal5 and TopMetal1 are free, and both carry supply straps, so the vertical traffic between the south pins and the edge filter crowds onto Metal4 beside the staging banks. The flow's repair on global-route parasitics ran its incremental routes with fifty rounds and no allowance for overflow, which stopped the stage, so this pass skips that repair and every global route of the stage keeps ten rounds and goes on with its overflow. Detailed routing is bounded at ten rounds.
+
+``scripts/timing.tcl`` read the global-routed database (global-route parasitics, one session for each mode and corner, no repair at global routing):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup WNS (ns)
+     - setup TNS (ns)
+     - hold WNS (ns)
+     - hold TNS (ns)
+   * - ``func``, slow
+     - -3.79
+     - -173.4
+     - -0.66
+     - -41.1
+   * - ``func``, fast
+     - met (+2.21)
+     - 0
+     - -0.70
+     - -106.2
+   * - ``shift``, slow
+     - met (+1.28)
+     - 0
+     - -0.66
+     - -41.1
+   * - ``shift``, fast
+     - met (+5.59)
+     - 0
+     - -0.70
+     - -106.2
+
+The setup misses are the edge filter's ``merge_data`` and ``operand_q`` registers, whose select and window wires detour around the congestion (-3.79 ns against -0.42 ns on placement parasitics). The hold misses are scan paths between neighbouring registers of the edge filter's window and the chroma capture registers, where the gated subtrees' arrivals moved by up to 0.7 ns from their placement estimate. ``hclk`` meets setup by 1.56 ns.
+
+Detailed routing started at 23:45 with 12 threads and was 20% through its first round after 12 minutes, with no violations so far. Its end, the GDS, the whole sign-off run and the checks on the final database are still open; the next step is to let the routing finish from the global-routed database, then repair setup and hold on the routed database by ECO, and take the congestion over the staging banks and the vector stores to the floorplan.
