@@ -16,7 +16,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   VERILOG_FILES="$(abspath $(RTL))" \
   SDC_FILE=$(abspath $(SDC))
 
-.PHONY: synth floorplan global-place place place-repair cts global-route route final check scan-shift clock-report power-sources picture picture-final ci signoff elapsed clean FORCE
+.PHONY: synth floorplan global-place place place-repair cts global-route route final check scan-shift clock-report power-sources congestion-map picture picture-final ci signoff elapsed clean FORCE
 
 synth: $(STAMPS)/synth.done
 floorplan: $(STAMPS)/floorplan.done
@@ -126,6 +126,12 @@ clock-report: $(STAMPS)/cts.done
 # the feed points of the static drop analysis, where the chip's straps cross the block's
 power-sources: $(STAMPS)/floorplan.done
 	$(OPENROAD) -python -exit scripts/power_sources.py $(RESULTS)/2_floorplan.odb signoff/power_sources.toml
+
+# overflow of the final global route over the die
+congestion-map: $(STAMPS)/global_route.done
+	$(OPENROAD) -python -exit scripts/congestion_map.py $(RESULTS)/5_1_grt.odb \
+	  $(WORK)/reports/ihp-sg13g2/olmv/base/congestion.rpt $(WORK)/congestion.ppm
+	convert $(WORK)/congestion.ppm -resize 600x $(WORK)/congestion.png
 
 picture: $(STAMPS)/place.done
 	PICTURE_DB=$(RESULTS)/3_place.odb PICTURE_PNG=$(WORK)/olmv_place.png QT_QPA_PLATFORM=offscreen \

@@ -48,7 +48,11 @@ Global routing did not clear its overflow. With the layer margins that placement
    Metal5         1195222        481259           40.27%            12 /  2 / 7149
    Total          3919440       1905233           48.61%            29 / 30 / 54779
 
-The layers are half used on average, so the overflow is local. It lies over the vector stores AVF and AVB (y = 600 to 900 um, x = 0 to 750 um), over the staging banks S0 and S1 (y = 300 to 600 um, x = 900 to 1750 um) and at the inner corner of the notch. Over a macro only Metal5 and TopMetal1 are free, and both carry supply straps, so the vertical traffic between the south pins and the edge filter crowds onto Metal4 beside the staging banks. The flow's repair on global-route parasitics ran its incremental routes with fifty rounds and no allowance for overflow, which stopped the stage, so this pass skips that repair and every global route of the stage keeps ten rounds and goes on with its overflow. Detailed routing is bounded at ten rounds.
+The layers are half used on average, so the overflow is local. ``r08_congestion.png`` (written by ``scripts/congestion_map.py`` from the final congestion report, 10 um bins, macros blue, the notch grey, overflow yellow to red) shows where:
+
+.. image:: r08_congestion.png
+
+ It covers the whole of the vector stores AVF and AVB in the west leg, the staging bank S1 and the luma bank L1, and the edge filter's region between S1 and the inner corner of the notch. Over a macro only Metal5 and TopMetal1 are free, and both carry supply straps, so the vertical traffic between the south pins and the edge filter crowds onto Metal4 beside the staging banks. The flow's repair on global-route parasitics ran its incremental routes with fifty rounds and no allowance for overflow, which stopped the stage, so this pass skips that repair and every global route of the stage keeps ten rounds and goes on with its overflow. Detailed routing is bounded at ten rounds.
 
 ``scripts/timing.tcl`` read the global-routed database (global-route parasitics, one session for each mode and corner, no repair at global routing):
 
@@ -83,4 +87,4 @@ The layers are half used on average, so the overflow is local. It lies over the 
 
 The setup misses are the edge filter's ``merge_data`` and ``operand_q`` registers, whose select and window wires detour around the congestion (-3.79 ns against -0.42 ns on placement parasitics). The hold misses are scan paths between neighbouring registers of the edge filter's window and the chroma capture registers, where the gated subtrees' arrivals moved by up to 0.7 ns from their placement estimate. ``hclk`` meets setup by 1.56 ns.
 
-Detailed routing started at 23:45 with 12 threads and was 20% through its first round after 12 minutes, with no violations so far. Its end, the GDS, the whole sign-off run and the checks on the final database are still open; the next step is to let the routing finish from the global-routed database, then repair setup and hold on the routed database by ECO, and take the congestion over the staging banks and the vector stores to the floorplan.
+Detailed routing started at 23:45 with 12 threads. Its first round reached 30% after 22 minutes with 163,373 violations, where it entered the congested region. Its end, the GDS, the whole sign-off run and the checks on the final database are still open; the next step is to let the routing finish from the global-routed database, then repair setup and hold on the routed database by ECO, and take the congestion to the floorplan: traffic crosses the 784 um wide vector stores, which fill 44% of the west leg's width, and the staging banks on Metal5 and TopMetal1 alone, both of which also carry supply straps.
