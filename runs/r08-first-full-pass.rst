@@ -87,4 +87,6 @@ The layers are half used on average, so the overflow is local. ``r08_congestion.
 
 The setup misses are the edge filter's ``merge_data`` and ``operand_q`` registers, whose select and window wires detour around the congestion (-3.79 ns against -0.42 ns on placement parasitics). The hold misses are scan paths between neighbouring registers of the edge filter's window and the chroma capture registers, where the gated subtrees' arrivals moved by up to 0.7 ns from their placement estimate. ``hclk`` meets setup by 1.56 ns.
 
+On the globally routed database ``scripts/scan_shift.py`` shifted all eight chains through their 183 to 473 repair and hold buffers (8 of 8 pass, 59 s), the floorplan and scan check passed at 60.8% utilization, and ``scripts/check_withdrawn.py --stage synth`` found no 1024x64 in the macro list, the LEFs or the synthesized netlist.
+
 Detailed routing started at 23:45 with 12 threads. Its first round reached 30% after 22 minutes with 163,373 violations, where it entered the congested region. Its end, the GDS, the whole sign-off run and the checks on the final database are still open; the next step is to let the routing finish from the global-routed database, then repair setup and hold on the routed database by ECO, and take the congestion to the floorplan: traffic crosses the 784 um wide vector stores, which fill 44% of the west leg's width, and the staging banks on Metal5 and TopMetal1 alone, both of which also carry supply straps.

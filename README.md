@@ -19,11 +19,11 @@ The block is not signed off. The RTL is frozen and the outline fixed at 2988 x 1
 | hold | met at the fast corner (and the slow) | after the clock tree worst +0.05 ns (placement parasitics); at global routing -0.70 ns at the fast corner, -0.66 ns at the slow, on scan paths in the edge filter | r08 |
 | throughput | at most 200 cycles a macroblock | 129 (`bench_cycles_per_mb`) | sign-off bench on the frozen RTL |
 | outline | 3:2 less the northeast 40% x 45%, fixed at RTL freeze | 2988 x 1992 um, notch from (1793, 1096) um, frozen | r08 |
-| starting utilization over the L core | 52% | 52.0% at the floorplan; 60.5% after the clock tree | r08 |
+| starting utilization over the L core | 52% | 52.0% at the floorplan; 60.8% at global routing (`scripts/check_floorplan.py`) | r08 |
 | cells | about 30,000 placed | 86,739 after the clock tree (13,656 flip-flops, 19,678 buffers, 2,511 tie cells, 495 clock gates) | r08 |
 | SRAM macros | ten, no 1024x64 | ten (4 x 512x64, 5 x 256x64, 1 x 256x32); none in the synthesized netlist or the LEFs the flow reads | r08, `check_withdrawn.py --stage synth` |
 | layers | Metal1 to TopMetal1 | Metal1 to TopMetal1 | r08 floorplan check |
-| full scan | eight chains, no clock mixed | 7 chains of 1,930 or 1,931 `clk` registers, 1 of 140 `hclk` registers; all 8 shift in simulation on the stitched placement | r08, `make scan-shift` |
+| full scan | eight chains, no clock mixed | 7 chains of 1,930 or 1,931 `clk` registers, 1 of 140 `hclk` registers, none ending on a synchronizer's first stage; all 8 shift in simulation on the globally routed database, with its repair, tree and hold buffers | r08, `scripts/scan_shift.py` |
 | clock gating | throughout | 487 gates on `clk`, 8 on `hclk`; trees within a fanout of 8 | r08 |
 | global routing | no overflow | 54,779 tracks of overflow after ten rounds (48.6% of the tracks used) | r08 |
 | DRC, LVS, antenna | clean | not reached | |
