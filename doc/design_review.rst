@@ -69,17 +69,17 @@ Findings
      - S0 and S1, and AVF and AVB, were mirrored 0.22 um apart, so their NWell and Metal4 supply straps broke NW.b and the Metal4 spacing rule.
      - moderate
      - back-to-back macros at least 5 um apart; AVF and AVB face a shared channel
-     - the floorplan check in CI; DRC on the first full pass
+     - the floorplan check in CI; DRC once the first full pass is routed
    * - R12
      - Macro input hold reaches 1.38 ns at the slow corner. A macro clock that leads by 0.9 ns fails the port window wherever a port lands on a macro pin.
      - moderate
      - every port lands in and leaves from a register on the register tree; macro clocks taken above the register leaves; hold repair at both corners
-     - clock-tree run record; sign-off ``clocks`` and ``slack``
+     - run r08 (``scripts/clock_tree.py``: lead 0.73 to 1.04 ns at the slow corner, hold repaired at the tree); sign-off ``clocks`` and ``slack`` once the pass is routed
    * - R13
      - 52% was counted over the die; over the core the same die gives 54.2%.
      - minor
      - utilization counted over the core of the L
-     - the floorplan check on the floorplan and the placed database
+     - the floorplan check on the floorplan (in CI) and the placed database
    * - N1
      - A reset asserts asynchronously. ``hresetn`` falling on the ``clk`` edge that loads the pending set changed the next-set words and the core end of the handshake at that edge, so the pending set could capture a partly cleared set marked valid. ``rst_n`` likewise cleared fabric flops that live status registers sample.
      - serious
