@@ -1,7 +1,7 @@
 Runs
 ====
 
-The picture olmv_place.png is the small image of make picture (build/flow/olmv_place_small.png) for the run named in the README.
+The picture olmv_place.png is the small image of flow/picture.tcl for the run named in the README.
 
 Each row is one run of the flow or of the sign-off command on the committed sources of its day. Slack is on ``clk`` at the slow corner (1.08 V, 125 C) with 5% derates and the specification's uncertainty, from the flow's own estimate of placement parasitics. A dash means that the stage did not reach the figure.
 
@@ -81,11 +81,11 @@ Each row is one run of the flow or of the sign-off command on the committed sour
      - 66.9% of the L core at the tree, 2876 x 1917 um
      - ``r07-first-tree.rst``
    * - r08 first full pass
-     - see the record
+     - first round of detailed routing
      - -0.42 after the tree (-0.53 placed)
      - -1.6
      - repaired at the tree (1,104 buffers)
      - 54,779 tracks at global routing
-     - see the record
+     - 545,855 router violations after the first round
      - 86,739 cells, 60.5% of the L core at the tree, 2988 x 1992 um
      - ``r08-first-full-pass.rst``

@@ -89,4 +89,14 @@ The setup misses are the edge filter's ``merge_data`` and ``operand_q`` register
 
 On the globally routed database ``scripts/scan_shift.py`` shifted all eight chains through their 183 to 473 repair and hold buffers (8 of 8 pass, 59 s), the floorplan and scan check passed at 60.8% utilization, and ``scripts/check_withdrawn.py --stage synth`` found no 1024x64 in the macro list, the LEFs or the synthesized netlist.
 
-Detailed routing started at 23:45 with 12 threads. Its first round reached 30% after 22 minutes with 163,373 violations, where it entered the congested region. Its end, the GDS, the whole sign-off run and the checks on the final database are still open; the next step is to let the routing finish from the global-routed database, then repair setup and hold on the routed database by ECO, and take the congestion to the floorplan: traffic crosses the 784 um wide vector stores, which fill 44% of the west leg's width, and the staging banks on Metal5 and TopMetal1 alone, both of which also carry supply straps.
+Detailed routing started at 23:45 with 12 threads:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 545855.
+   [INFO DRT-0267] cpu time = 11:13:39, elapsed time = 00:58:34, memory = 7887.62 (MB), peak = 8425.14 (MB)
+   [INFO DRT-0195] Start 1st optimization iteration.
+       Completing 10% with 545855 violations.
+       elapsed time = 00:06:26, memory = 8403.55 (MB).
+
+The second round ran at the pace of the first, so it could not end, nor the third, the GDS and the sign-off after it, before the session's end. The GDS, the whole sign-off run and the checks on the final database are still open. Half a million violations after the first round say that a routed database from this placement would not be clean in any number of rounds, so the next step is the congestion itself, at the floorplan and the placement: traffic crosses the 784 um wide vector stores, which fill 44% of the west leg's width, and the staging banks on Metal5 and TopMetal1 alone, both of which also carry supply straps. Placement is not timing-driven either, which leaves the window's select and merge wires long.

@@ -4,9 +4,9 @@ OLMV is the VC-1 overlap-smoothing and motion-vector neighbour unit of a dual-st
 
 ![olmv](runs/olmv_place.png)
 
-The picture is the placed block of run r04 (cells grey, macros green, pins at the edges), on the first outline. The routed block has no picture yet.
+The picture is the block after its clock tree in run r08, on the frozen outline (cells grey, macros green, pins at the edges, the notch at the top right). The routed block has no picture yet.
 
-The block is not signed off. The RTL is frozen and the outline fixed at 2988 x 1992 um. The first full pass (run r08) has been through scan stitching, placement, the clock trees and global routing, and its detailed routing had not finished when these figures were taken, so GDS, the whole sign-off run, IR drop and power are not measured yet (see Status).
+The block is not signed off. The RTL is frozen and the outline fixed at 2988 x 1992 um. The first full pass (run r08) has been through scan stitching, placement, the clock trees, global routing and the first round of detailed routing, which left 545,855 violations in the congested regions. GDS, the whole sign-off run, IR drop and power are not measured yet (see Status).
 
 ## Targets and results
 
@@ -26,6 +26,7 @@ The block is not signed off. The RTL is frozen and the outline fixed at 2988 x 1
 | full scan | eight chains, no clock mixed | 7 chains of 1,930 or 1,931 `clk` registers, 1 of 140 `hclk` registers, none ending on a synchronizer's first stage; all 8 shift in simulation on the globally routed database, with its repair, tree and hold buffers | r08, `scripts/scan_shift.py` |
 | clock gating | throughout | 487 gates on `clk`, 8 on `hclk`; trees within a fanout of 8 | r08 |
 | global routing | no overflow | 54,779 tracks of overflow after ten rounds (48.6% of the tracks used) | r08 |
+| detailed routing | no violation | 545,855 violations after the first of three rounds (58 minutes on 12 threads); the later rounds not finished | r08 |
 | DRC, LVS, antenna | clean | not reached | |
 | static IR drop | within 3% per rail | not reached | |
 | power | (no figure) | not reached | |
@@ -36,13 +37,13 @@ Closed: the specification and its interface document, the design review, the ref
 
 Open, each with its figure in `signoff/pending`:
 
-- Global routing leaves 54,779 tracks of overflow over the vector stores, the staging bank S1, the luma bank L1 and the edge filter's region below the notch corner, where only Metal5 and TopMetal1 cross the macros and both carry supply straps (runs/r08-first-full-pass.rst, with a congestion map). Detailed routing met 163,373 violations in the first 30% of its first round. The first full pass goes on with the overflow, without the repair at global routing, and with detailed routing bounded at three rounds.
+- Global routing leaves 54,779 tracks of overflow over the vector stores, the staging bank S1, the luma bank L1 and the edge filter's region below the notch corner, where only Metal5 and TopMetal1 cross the macros and both carry supply straps (runs/r08-first-full-pass.rst, with a congestion map). Detailed routing ended its first round with 545,855 violations. The first full pass goes on with the overflow, without the repair at global routing, and with detailed routing bounded at three rounds.
 - Setup at global routing: -3.79 ns in the edge filter's `merge_data` and `operand_q` registers. An RTL change to the edge filter's selects gave -0.03 ns at placement on the first outline but -1.53 ns on the frozen one, where the vector predictor's median paths then led, so it was not taken. Placement is not timing-driven, and run-to-run changes of those wires move the worst path.
 - Hold at global routing: -0.70 ns on scan paths, since the repair at global routing is left out.
 - Placed setup: -0.53 ns against the bound of -0.43 ns (the tree database meets it at -0.42 ns).
 - The macro clock lead is 0.73 ns at FL and 0.85 ns at L0 against 0.9 ns.
 - The cell count is about 2.9 times the estimate, because the 112-word filter window is held in flip-flops. The locked limits give 60,000 cells as the planned size where the requirements say about 30,000; the size check passes either way, so no pending row can stand for it.
-- Detailed routing, GDS, the whole sign-off run in both modes and corners, the scan shift and withdrawn-macro checks on the final database, IR drop and power have not been run to the end.
+- GDS, the whole sign-off run in both modes and corners, the scan shift and withdrawn-macro checks on the final database, IR drop and power have not been run, since detailed routing of the congested placement did not end.
 - Mutant survivors: `u_mv_pred.product_valid` never reset is not visible at the ports, since the register reloads from a reset register on the first clock edge of any reset; `u_param_cdc.start_armed` never reset shows only with a core reset shorter than the specified four `hclk` cycles.
 
 ## Macro map
