@@ -89,3 +89,12 @@ Each row is one run of the flow or of the sign-off command on the committed sour
      - 545,855 router violations after the first round
      - 86,739 cells, 60.5% of the L core at the tree, 2988 x 1992 um
      - ``r08-first-full-pass.rst``
+   * - r09 lower placement density (0.48), trial
+     - global routing
+     - -1.05 after the tree (-0.21 placed)
+     - -9.0
+     - repaired at the tree
+     - 45,457 tracks at global routing
+     - -
+     - same outline and netlist as r08
+     - ``r09-lower-density.rst``

@@ -37,7 +37,7 @@ Closed: the specification and its interface document, the design review, the ref
 
 Open, each with its figure in `signoff/pending`:
 
-- Global routing leaves 54,779 tracks of overflow over the vector stores, the staging bank S1, the luma bank L1 and the edge filter's region below the notch corner, where only Metal5 and TopMetal1 cross the macros and both carry supply straps (runs/r08-first-full-pass.rst, with a congestion map). Detailed routing ended its first round with 545,855 violations. The first full pass goes on with the overflow, without the repair at global routing, and with detailed routing bounded at three rounds.
+- Global routing leaves 54,779 tracks of overflow over the vector stores, the staging bank S1, the luma bank L1 and the edge filter's region below the notch corner, where only Metal5 and TopMetal1 cross the macros and both carry supply straps (runs/r08-first-full-pass.rst, with a congestion map). Detailed routing ended its first round with 545,855 violations. A lower placement density (0.48) took a sixth off the overflow for 13% more wire (run r09), so the cause is the window's wires across the macros, not local density. The first full pass goes on with the overflow, without the repair at global routing, and with detailed routing bounded at three rounds.
 - Setup at global routing: -3.79 ns in the edge filter's `merge_data` and `operand_q` registers. An RTL change to the edge filter's selects gave -0.03 ns at placement on the first outline but -1.53 ns on the frozen one, where the vector predictor's median paths then led, so it was not taken. Placement is not timing-driven, and run-to-run changes of those wires move the worst path.
 - Hold at global routing: -0.70 ns on scan paths, since the repair at global routing is left out.
 - Placed setup: -0.53 ns against the bound of -0.43 ns (the tree database meets it at -0.42 ns).
