@@ -10,8 +10,7 @@ The picture of r08 shows the cells packed to the placer's target density of 0.60
    Metal4          817077        382980           46.87%             1 / 11 / 25161
    Metal5         1195222        570766           47.75%            11 /  1 / 6644
    Total          3911434       2178040           55.68%            31 / 30 / 45457
-   [INFO GRT-0018] Total wirelength: 16657156 um     (r08)
-   [INFO GRT-0018] Total wirelength: 18763128 um     (r09)
+   [INFO GRT-0018] Total wirelength: 18763128 um
 
 .. list-table::
    :header-rows: 1
