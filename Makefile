@@ -1,4 +1,7 @@
-NUM_CORES ?= 8
+# Runs repeat exactly at a fixed thread count: seven threads up to global
+# routing and fourteen for detailed routing, as in the recorded runs.
+NUM_CORES ?= 7
+ROUTE_CORES ?= 14
 WORK ?= build/flow
 RTL ?= $(sort $(wildcard rtl/*.sv))
 SDC ?= constraints/flow.sdc
@@ -9,12 +12,13 @@ OPENROAD ?= openroad
 RESULTS = $(WORK)/results/ihp-sg13g2/olmv/base
 STAMPS = $(WORK)/stamps
 
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+ORFS_ARGS = --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(abspath $(WORK)) \
-  NUM_CORES=$(NUM_CORES) \
   VERILOG_FILES="$(abspath $(RTL))" \
   SDC_FILE=$(abspath $(SDC))
+ORFS = $(MAKE) $(ORFS_ARGS) NUM_CORES=$(NUM_CORES)
+ORFS_ROUTE = $(MAKE) $(ORFS_ARGS) NUM_CORES=$(ROUTE_CORES)
 
 .PHONY: synth floorplan global-place place place-repair cts global-route route final check scan-shift clock-report power-sources congestion-map picture picture-final ci signoff elapsed clean FORCE
 
@@ -102,7 +106,7 @@ $(STAMPS)/global_route.done: $(STAMPS)/route.sum | $(STAMPS)/cts.done
 	touch $@
 
 $(STAMPS)/route.done: $(STAMPS)/global_route.done
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS_ROUTE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
 $(STAMPS)/final.done: $(STAMPS)/final.sum | $(STAMPS)/route.done

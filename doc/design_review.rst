@@ -96,6 +96,46 @@ Findings
      - ``START`` takes two wait states and gets ERROR when the core is seen in reset; a core reset sets ``IRQ.ABORT`` and drops a start in flight
      - runs ``core_reset`` and ``regs``
 
+Floorplan revision
+------------------
+
+The global routing of the first full pass overflowed over the vector stores and the staging banks in the middle of the west leg (run r08), so the floorplan was redrawn with every macro against an edge of the core. The new floorplan was reviewed in the same way, from the requirements and the plan alone, before it was taken through the flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 10 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - The northwest stack at x = 20 um leaves 2.2 um to the core edge. With a halo under 1.4 um, the Metal1 rails of the stubs of 129 rows beside it form channels that the grid generator cannot fill (PDN-0179).
+     - moderate
+     - every macro keeps a placement halo of 10 um, 4 um at its pin edge, which the plan states, so no cell stands in the strip
+     - floorplan runs r10 to r12 (the grid is built and every supply shape is connected)
+   * - F2
+     - AVF and CO stand 5.2 um apart back to back, which holds one whole row. A cell placed there leaves only along Metal3 and takes its supply from one end.
+     - minor
+     - the same halo covers the gap
+     - floorplan runs r10 to r12
+   * - F3
+     - The vector channel and the direct unit's channel open only east, into the 95.8 um gap between the northwest stack and the chroma banks. The vector stores alone need about 280 nets there, 70% of its Metal2 and Metal4 tracks, and the chroma channel's west end opens into the same gap.
+     - moderate
+     - the chroma channel also opens east, 90.6 um from the notch edge; no track budget is set, and global routing judges the gap
+     - global routing of runs r11 and r12 (congestion maps)
+   * - F4
+     - With other track offsets the macro placer moves each x onto a pin grid, so that L0 and L1 would end 0.1 um outside the core.
+     - minor
+     - none needed: the macros are placed exactly at the plan's coordinates, and L0 and L1 end at the core edge
+     - the macro placement lines of run r12
+   * - F5
+     - The plan quoted 52.0% for 1,332,600 um2 of cells and 1,115,800 um2 of macros over 4,699,182 um2, which is 52.1%.
+     - minor
+     - the plan quotes the floorplan check's own count
+     - the floorplan check in CI
+
 Lesser observations
 -------------------
 

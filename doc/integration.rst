@@ -18,7 +18,7 @@ Outline and pins
    * - core margin
      - 17.5 um
    * - west edge
-     - ``it_``, ``clk``, ``rst_n``, ``ed_`` below the vector stores; ``hclk``, ``hresetn``, ``ahb_`` above them
+     - ``it_``, ``clk``, ``rst_n``, ``ed_`` from the south end; ``hclk``, ``hresetn``, ``ahb_`` above them, up to y = 1301 um, below the macros in the northwest corner
    * - notch edges
      - ``rc_`` data low half and control on the north-facing edge, high half with ``rc_word`` and ``rc_row`` on the east-facing edge, from 10 um off the inner corner
    * - south edge, west of x = 940 um

@@ -401,9 +401,11 @@ Clock trees
 Floorplan
 ---------
 
-The outline is a 3:2 rectangle less its northeast corner, 40% of the width by 45% of the height, where the reconstruction and deblocking block sits. Utilization is counted over the core of the L, which is the L less the 17.5 um core margin, so the core area is ``(W - 35)(H - 35) - 0.4W * 0.45H``. Cells are counted with every flip-flop at the size of its scan equivalent and without synthesis buffers and tie cells, which placement replaces. The outline was fixed at RTL freeze from the synthesis of the frozen RTL at ``LINES`` = 2: 1,332,600 um2 of cells and 1,115,800 um2 of macros fill a core of 4,699,182 um2 to 52.0%, so the box is 2988 x 1992 um and the notch starts at x = 1793 um and y = 1096 um. The first synthesis (1,149,500 um2 of cells) had given a box of 2876 x 1917 um, and the first plan's 2555 x 1703 um box assumed 660,000 um2 of cells. The RTL is frozen with the outline, and a later change to it needs a reason from a report, a review or a failing test.
+The outline is a 3:2 rectangle less its northeast corner, 40% of the width by 45% of the height, where the reconstruction and deblocking block sits. Utilization is counted over the core of the L, which is the L less the 17.5 um core margin, so the core area is ``(W - 35)(H - 35) - 0.4W * 0.45H``. Cells are counted with every flip-flop at the size of its scan equivalent and without synthesis buffers and tie cells, which placement replaces. The outline was fixed at RTL freeze from the synthesis of the frozen RTL at ``LINES`` = 2: 1,329,800 um2 of cells and 1,115,800 um2 of macros fill the core of 4,699,182 um2 (the formula's core, snapped to the site grid) to 52.0%, so the box is 2988 x 1992 um and the notch starts at x = 1793 um and y = 1096 um. The first synthesis (1,149,500 um2 of cells) had given a box of 2876 x 1917 um, and the first plan's 2555 x 1703 um box assumed 660,000 um2 of cells. The RTL is frozen with the outline, and a later change to it needs a reason from a report, a review or a failing test.
 
-The sample pipeline sits around the inner corner of the notch, so that the wide sample buses reach the notch edges without crossing a macro. The luma banks stand at the east end of the south leg with their pins facing each other across the luma pocket, the staging banks back to back in the middle of the south leg above the colocated store, and the chroma banks in the west leg facing each other across the chroma channel. The vector stores sit at the west edge facing the vector channel, with the flags macro in the northwest corner. Every macro is R0 or MX, so that its Metal4 supply pins stay upright, and every pin edge faces logic.
+Every macro stands against an edge of the core, so that no route between two regions of logic has to cross one. Over a macro only Metal5 and TopMetal1 are free, and both carry supply straps, so a macro in the middle of a leg turns the traffic across it into detours through the gaps beside it. The first full pass had the vector stores and the staging banks in the middle of the west leg, and its global routing overflowed over them (run r08). The edge filter, which holds most of the cells, keeps the open middle of the L around the inner corner of the notch, so that the wide sample buses reach the notch edges without crossing a macro.
+
+The vector stores, the colocated store and the flags stack up in the northwest corner, in two pairs that face each other across a channel, and the vector logic lies below them beside the west pins. The chroma banks stand on the north edge beside them and face each other across the chroma channel, above the north arm of the edge filter. The staging banks face each other across the staging channel on the south edge, which opens west toward the ``it_`` pins and east toward the edge filter. The luma banks stand on the east edge of the south leg and face each other across the luma pocket. Every macro is R0 or MX, so that its Metal4 supply pins stay upright, and every pin edge faces logic.
 
 .. list-table::
    :header-rows: 1
@@ -412,50 +414,52 @@ The sample pipeline sits around the inner corner of the notch, so that the wide 
      - lower left (um)
      - orientation
      - pins face
+   * - AVB
+     - (20, 1854.38), flush with the top of the core
+     - R0
+     - south, into the vector channel
+   * - AVF
+     - (20, 1645)
+     - MX
+     - north, into the vector channel
    * - CO
+     - (20, 1521)
+     - R0
+     - south, into the direct unit's channel
+   * - FL
+     - (20, 1311)
+     - MX
+     - north, into the direct unit's channel
+   * - C1
+     - (900, 1781.82), flush with the top of the core
+     - R0
+     - south, into the chroma channel
+   * - C0
+     - (900, 1456)
+     - MX
+     - north, into the chroma channel
+   * - S0
      - (960, 20)
      - MX
-     - north, over the direct unit
-   * - S0
-     - (960, 330)
-     - R0
-     - south, into the 191 um channel above CO
+     - north, into the staging channel
    * - S1
-     - (960, 454)
-     - MX
-     - north, into the edge filter
+     - (960, 230)
+     - R0
+     - south, into the staging channel
    * - L0
-     - (2185.76, 20)
+     - (2185.76, 20), flush with the east edge of the core
      - MX
      - north, into the luma pocket
    * - L1
-     - (2185.76, 840)
+     - (2185.76, 885.96), flush with the east edge and the notch
      - R0
      - south, into the luma pocket
-   * - C0
-     - (820, 1350)
-     - MX
-     - north, into the chroma channel
-   * - C1
-     - (820, 1675)
-     - R0
-     - south, into the chroma channel
-   * - AVF
-     - (20, 630)
-     - MX
-     - north, into the vector channel
-   * - AVB
-     - (20, 840)
-     - R0
-     - south, into the vector channel
-   * - FL
-     - (20, 1760)
-     - R0
-     - south
 
-The luma banks stand flush with the east edge of the core, because a 4 um gap there left Metal1 rail channels that the grid generator cannot fill. Facing channels are 91 um (vectors), 134 um (chroma), 191 um (staging) and 629 um (luma pocket). S0 and S1 stand 5.2 um apart back to back. The ``ed_``, ``it_`` and ``clk`` pins lie on the west edge below the vector stores, ``hclk``, ``hresetn`` and ``ahb_`` above them, the ``rc_`` pins on both notch edges next to the inner corner, and the ``mc_``, ``dma_``, scan and test pins on the south edge west of CO.
+Facing channels are 90.6 um (vectors), 91.2 um (direct unit), 134.5 um (chroma), 91.2 um (staging) and 674.6 um (luma pocket). AVF and CO stand 5.2 um apart back to back. The chroma banks leave 95.5 um to the vector stack and 90.6 um to the notch edge, so that both ends of the chroma channel stay open. The luma banks stand flush with the east edge of the core, because a 4 um gap there left Metal1 rail channels that the grid generator cannot fill. The ``it_``, ``clk``, ``rst_n`` and ``ed_`` pins lie low on the west edge, ``hclk``, ``hresetn`` and ``ahb_`` above them below the vector stack, the ``rc_`` pins on both notch edges next to the inner corner, and the ``mc_``, ``dma_``, scan and test pins on the south edge west of the staging banks.
 
-The power grid has Metal1 rails and TopMetal1 straps, which also carry the block's supply pins. Each macro gets a Metal5 grid across its Metal4 supply pins ``VDD!``, ``VDDARRAY!`` and ``VSS!``, joined to TopMetal1, with a strap crossing the 38.8 um ``VDD!`` band at the pin edge. TopMetal2 belongs to the chip grid and is never used.
+Every macro keeps a placement halo of 10 um, and of 4 um at its pin edge, so that the capture registers stand beside the pins while no cell is placed in a strip too narrow to route or to feed. Soft blockages keep global placement out of the ends of the channels. Global routing closes Metal2 and Metal4 over the macros, except for a 15 um band at each pin edge. The kit's abstracts block Metal1 and Metal3 there and leave narrow gaps between obstructions and supply pins on Metal2 and Metal4, which the global router would otherwise count as free tracks.
+
+The power grid has Metal1 rails and TopMetal1 straps, 5 um wide at the 75.6 um pitch of the chip's TopMetal2 straps, which also carry the block's supply pins. Each macro gets a grid of 6 um Metal5 straps every 40 um across its Metal4 supply pins ``VDD!``, ``VDDARRAY!`` and ``VSS!``, joined to TopMetal1, so that a strap crosses the 38.8 um ``VDD!`` band at the pin edge in either orientation. TopMetal2 belongs to the chip grid and is never used.
 
 Timing budgets
 --------------

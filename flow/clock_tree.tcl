@@ -162,15 +162,47 @@ foreach inst [$block getInsts] {
 global_connect
 
 # the lead as placed
-estimate_parasitics -placement
-report_wns
-set register_arrival [mean_register_arrival clk]
-foreach inst [$block getInsts] {
-  if { [[$inst getMaster] isBlock] } {
+# A macro's own buffer and its wire can take more than the allowance, so a
+# macro that still falls short is moved one tree level up, for at most two
+# more rounds.
+for { set round 0 } { $round < 3 } { incr round } {
+  estimate_parasitics -placement
+  set register_arrival [mean_register_arrival clk]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if { ![[$inst getMaster] isBlock] } {
+      continue
+    }
     set at [arrival [get_pins [$inst getName]/A_CLK]]
-    utl::info FLW 963 [format "%s clock lead %.3f ns" [$inst getName] [expr {$register_arrival - $at}]]
+    set measured [expr {$register_arrival - $at}]
+    utl::info FLW 963 [format "%s clock lead %.3f ns" [$inst getName] $measured]
+    if { $measured >= $lead || $round == 2 } {
+      continue
+    }
+    set buffer [$block findInst "clock_lead_[string map {. _} [$inst getName]]"]
+    if { $buffer == "NULL" } {
+      continue
+    }
+    set input [$buffer findITerm A]
+    set driver [driver_of [$input getNet]]
+    if { $driver == "NULL" } {
+      continue
+    }
+    set driver_input [[$driver getInst] findITerm A]
+    set upper [expr {$driver_input == "NULL" ? "NULL" : [$driver_input getNet]}]
+    if { $upper == "NULL" || [driver_of $upper] == "NULL" || [llength [$upper getITerms]] > 8 } {
+      utl::warn FLW 965 "no tree level above the one that clocks [$inst getName]"
+      continue
+    }
+    $input disconnect
+    $input connect $upper
+    incr moved
+  }
+  if { $moved == 0 } {
+    break
   }
 }
+report_wns
 
 # repair on the built tree
 # Port budgets follow the tree, so the constraints are read again now that it

@@ -1,5 +1,5 @@
 # outline of the L
-# The box is sized from the synthesis at RTL freeze: 1,332,600 um2 of cells
+# The box is sized from the synthesis at RTL freeze: 1,329,800 um2 of cells
 # with their scan flops and 1,115,800 um2 of macros fill the core of the L to
 # 52% at a width of 2988 um.
 set box_width 2988

@@ -26,14 +26,39 @@ foreach net [$block getNets] {
 utl::info FLW 971 "$cleared nets routed without a non-default rule"
 
 # layer margins
-# With 0.65 on Metal2 and 0.5 on Metal3 on the first outline, and 0.5 and
-# 0.35 on the 52% outline, global routing kept over 20,000 overflowed tiles
-# through its rounds, so the signal layers keep back only a fifth of their
-# tracks here.
+# The margins that placement sees hold here too, which leaves the detailed
+# router room on Metal2 and Metal3 beside the cells' pins.
 set_global_routing_layer_adjustment Metal1 0.80
-set_global_routing_layer_adjustment Metal2 0.20
-set_global_routing_layer_adjustment Metal3 0.20
-set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) 0.10
+set_global_routing_layer_adjustment Metal2 0.50
+set_global_routing_layer_adjustment Metal3 0.35
+set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) 0.15
+
+# macro areas
+# Metal1 and Metal3 are closed over the macros, and Metal2 and Metal4 keep only
+# narrow gaps between obstructions and supply pins, which the global router
+# counts as free tracks. Those two layers are closed to it there as well, so
+# routes over a macro use Metal5 and TopMetal1 only. The band at the pin edge
+# stays open for the pins.
+set pin_band 15.0
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+  if { ![[$inst getMaster] isBlock] } {
+    continue
+  }
+  set box [$inst getBBox]
+  set left [expr {double([$box xMin]) / $dbu}]
+  set bottom [expr {double([$box yMin]) / $dbu}]
+  set right [expr {double([$box xMax]) / $dbu}]
+  set top [expr {double([$box yMax]) / $dbu}]
+  if { [$inst getOrient] == "MX" } {
+    set top [expr {$top - $pin_band}]
+  } else {
+    set bottom [expr {$bottom + $pin_band}]
+  }
+  foreach layer {Metal2 Metal4} {
+    set_global_routing_region_adjustment [list $left $bottom $right $top] -layer $layer -adjustment 1.0
+  }
+}
 
 # overflow on the first full pass
 # The flow's incremental routes after repair run without the allowance for

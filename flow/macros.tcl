@@ -1,21 +1,24 @@
 # macro positions
 # Lower left corners in um, orientations, and the edge that the pins must face.
-# The plan's first positions, scaled to the first 2876 um box, stand in the
-# frozen 2988 um box too. The luma banks stay flush with the east edge of the
-# core (east), L1 ends below the notch, and the facing channels keep 90 um or
-# more (the vector channel 91 um, the chroma channel 134 um, the staging
-# channel 191 um).
+# Every macro stands against an edge of the core, so that no route between two
+# regions of logic has to cross one. The vector stores, the colocated store and
+# the flags stack up in the northwest corner and the chroma banks beside them
+# on the north edge, each pair facing across its channel. The staging banks
+# face each other across their channel on the south edge, and the luma banks
+# across the luma pocket on the east edge. The edge filter keeps the open
+# middle of the L around the inner corner of the notch. A coordinate of north or east puts the macro flush with that edge of
+# the core (the notch counts for the luma bank below it).
 set macro_plan {
-  CO  *u_direct*u_colocated*u_macro*       960   20 MX north
-  S0  *u_staging*u_bank0*u_macro*          960  330 R0 south
-  S1  *u_staging*u_bank1*u_macro*          960  454 MX north
-  L0  *u_rowbuf_luma*u_bank0*u_macro*     east   20 MX north
-  L1  *u_rowbuf_luma*u_bank1*u_macro*     east  840 R0 south
-  C0  *u_rowbuf_chroma*u_bank0*u_macro*    820 1350 MX north
-  C1  *u_rowbuf_chroma*u_bank1*u_macro*    820 1675 R0 south
-  AVF *u_above_store*u_fwd*u_macro*         20  630 MX north
-  AVB *u_above_store*u_bwd*u_macro*         20  840 R0 south
-  FL  *u_above_store*u_flags*u_macro*       20 1760 R0 south
+  AVB *u_above_store*u_bwd*u_macro*         20 north  R0 south
+  AVF *u_above_store*u_fwd*u_macro*         20  1645  MX north
+  CO  *u_direct*u_colocated*u_macro*        20  1521  R0 south
+  FL  *u_above_store*u_flags*u_macro*       20  1311  MX north
+  C1  *u_rowbuf_chroma*u_bank1*u_macro*    900 north  R0 south
+  C0  *u_rowbuf_chroma*u_bank0*u_macro*    900  1456  MX north
+  S0  *u_staging*u_bank0*u_macro*          960    20  MX north
+  S1  *u_staging*u_bank1*u_macro*          960   230  R0 south
+  L0  *u_rowbuf_luma*u_bank0*u_macro*     east    20  MX north
+  L1  *u_rowbuf_luma*u_bank1*u_macro*     east north  R0 south
 }
 
 set block [ord::get_db_block]
@@ -26,6 +29,22 @@ foreach inst [$block getInsts] {
   if { [[$inst getMaster] isBlock] } {
     lappend macros $inst
   }
+}
+
+# top of the core over an x range, from its rows
+proc core_top { left right } {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set top 0
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    if { [$box xMin] <= round($left * $dbu) && [$box xMax] >= round($right * $dbu) } {
+      set top [expr {max($top, [$box yMax])}]
+    }
+  }
+  if { $top == 0 } {
+    utl::error FLW 914 "no row spans x $left to $right um"
+  }
+  return [expr {double($top) / $dbu}]
 }
 
 foreach {label pattern x y orientation facing} $macro_plan {
@@ -39,9 +58,12 @@ foreach {label pattern x y orientation facing} $macro_plan {
     utl::error FLW 910 "macro $label ($pattern) matches [llength $found] instances"
   }
   set inst [lindex $found 0]
+  set master [$inst getMaster]
   if { $x == "east" } {
-    set master [$inst getMaster]
     set x [expr {double([[$block getCoreArea] xMax] - [$master getWidth]) / $dbu}]
+  }
+  if { $y == "north" } {
+    set y [expr {[core_top $x [expr {$x + double([$master getWidth]) / $dbu}]] - double([$master getHeight]) / $dbu}]
   }
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
   $inst setPlacementStatus LOCKED

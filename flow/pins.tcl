@@ -123,18 +123,28 @@ foreach span $merged {
 if { $die_top - 20 - $start > 50 } {
   lappend free [list $start [expr {$die_top - 20}]]
 }
-if { [llength $free] < 2 } {
-  utl::error FLW 932 "the west edge has [llength $free] free spans, two are needed"
+if { $free == {} } {
+  utl::error FLW 932 "the west edge has no free span"
 }
 
-# The inverse transform, the core clock and the entropy decoder enter below
-# the vector stores, and the fabric clock and the AHB-Lite slave above them.
-lassign [lindex $free 0] low high
-place_group [concat [ports it_*] [ports clk rst_n] [ports ed_*]] west $low $high
-lassign [lindex $free end] low high
-place_group [concat [ports hclk hresetn] [ports ahb_*]] west $low $high
+# The inverse transform, the core clock and the entropy decoder enter low on
+# the west edge, and the fabric clock and the AHB-Lite slave above them, in
+# the two lowest free spans or, with one span, in its two parts.
+set lower [concat [ports it_*] [ports clk rst_n] [ports ed_*]]
+set upper [concat [ports hclk hresetn] [ports ahb_*]]
+if { [llength $free] >= 2 } {
+  lassign [lindex $free 0] low high
+  place_group $lower west $low $high
+  lassign [lindex $free 1] low high
+  place_group $upper west $low $high
+} else {
+  lassign [lindex $free 0] low high
+  set split [expr {$low + ($high - $low) * [llength $lower] / ([llength $lower] + [llength $upper])}]
+  place_group $lower west $low [expr {$split - 20}]
+  place_group $upper west [expr {$split + 20}] $high
+}
 
-# south edge west of the colocated store, the DMA streams nearest it
+# south edge west of the staging banks
 place_group [ports scan_* test_mode mc_* dma_col_* dma_anc_*] south 20 940
 
 # reconstruction pins on both notch edges, starting 10 um from the inner corner

@@ -1,5 +1,7 @@
 # placement
-export GPL_TIMING_DRIVEN = 0
+# Timing-driven placement took placed setup from -0.35 to -0.05 ns after
+# repair and halved the overflowed tiles at global routing (runs r10 and r11).
+export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scan_chains.tcl

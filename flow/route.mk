@@ -1,15 +1,14 @@
 # global routing
-# The first full pass goes on to detailed routing with the overflow that ten
-# rounds leave, so that every later stage and the sign-off run on it. The
-# repair on global-route parasitics and the diodes at global routing each
-# reroute the congested design, so both are left out, detailed routing stops
-# after three rounds, and one round of diodes follows it.
+# Every global route of the stage, the incremental ones after repair too, ends
+# after ten rounds and goes on with what overflow is left, so that a small
+# remainder reaches the detailed router instead of stopping the stage.
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/global_route.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
-export SKIP_INCREMENTAL_REPAIR = 1
+
+# Diodes at global routing reroute each net through the router's own
+# incremental rounds, which ran over 15 minutes for 1,193 diodes (run r11), so
+# antennas are repaired after detailed routing only.
 export SKIP_ANTENNA_REPAIR = 1
-export DETAILED_ROUTE_END_ITERATION = 3
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
 
 # finishing
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -98,3 +98,30 @@ Each row is one run of the flow or of the sign-off command on the committed sour
      - -
      - same outline and netlist as r08
      - ``r09-lower-density.rst``
+   * - r10 macros on the edges of the core
+     - global routing, stopped in its ninth round
+     - -0.25 after the tree (-0.35 placed)
+     - -0.31
+     - repaired at the tree
+     - 5,049 overflowed tiles after five rounds
+     - -
+     - same outline and netlist as r08
+     - ``r10-macros-on-the-edges.rst``
+   * - r11 r10 with timing-driven placement
+     - global routing with its repair
+     - -0.21 after the tree (-0.05 placed); -0.32 at global routing
+     - -0.21 after the tree
+     - -0.73 at global routing, one scan input
+     - 2,424 tracks at global routing
+     - -
+     - same outline and netlist as r08
+     - ``r10-macros-on-the-edges.rst``
+   * - r12 staging banks side by side, trial
+     - global routing
+     - -0.55 after the tree (+0.01 placed)
+     - -2.14 after the tree
+     - repaired at the tree
+     - 13,477 tracks at global routing
+     - -
+     - same outline and netlist as r08
+     - ``r10-macros-on-the-edges.rst``

@@ -2,7 +2,7 @@
 # runs the sign-off command on the final database, then the project's own checks,
 # and ends with a count of passes and failures
 cd "$(dirname "$0")/.."
-cores=${NUM_CORES:-8}
+cores=${NUM_CORES:-7}
 results=build/flow/results/ihp-sg13g2/olmv/base
 passed=0
 failed=0
