@@ -1,7 +1,7 @@
 # Runs repeat exactly at a fixed thread count: seven threads up to global
-# routing and fourteen for detailed routing, as in the recorded runs.
+# routing and eight for detailed routing, as in the recorded runs.
 NUM_CORES ?= 7
-ROUTE_CORES ?= 14
+ROUTE_CORES ?= 8
 WORK ?= build/flow
 RTL ?= $(sort $(wildcard rtl/*.sv))
 SDC ?= constraints/flow.sdc
@@ -20,7 +20,7 @@ ORFS_ARGS = --no-print-directory -f $(FLOW_HOME)/Makefile \
 ORFS = $(MAKE) $(ORFS_ARGS) NUM_CORES=$(NUM_CORES)
 ORFS_ROUTE = $(MAKE) $(ORFS_ARGS) NUM_CORES=$(ROUTE_CORES)
 
-.PHONY: synth floorplan global-place place place-repair cts global-route route final check scan-shift clock-report power-sources congestion-map picture picture-final ci signoff elapsed clean FORCE
+.PHONY: synth floorplan global-place place place-repair cts global-route route eco final handoff check scan-shift clock-report power-sources congestion-map picture picture-final ci signoff elapsed clean FORCE
 
 synth: $(STAMPS)/synth.done
 floorplan: $(STAMPS)/floorplan.done
@@ -109,11 +109,26 @@ $(STAMPS)/route.done: $(STAMPS)/global_route.done
 	$(ORFS_ROUTE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
+# Timing repair on the routed database, a stage of its own that redoes the
+# fill step from 5_2_route.odb with flow/eco.tcl ahead of the fill cells. The
+# routed database is extracted first, at each corner in a session of its own.
+eco: $(STAMPS)/eco.done
+
+$(STAMPS)/eco.done: $(STAMPS)/route.done flow/eco.tcl flow/handoff.tcl
+	for corner in slow fast; do \
+	  HANDOFF_VIEW=spef HANDOFF_CORNER=$$corner HANDOFF_DB=$(abspath $(RESULTS))/5_2_route.odb \
+	    HANDOFF_OUT=$(abspath $(RESULTS))/5_2_route_$$corner.spef $(OPENROAD) -no_init -exit flow/handoff.tcl || exit 1; \
+	done
+	$(ORFS_ROUTE) PRE_FILLCELL_TCL=$(CURDIR)/flow/eco.tcl do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
 $(STAMPS)/final.done: $(STAMPS)/final.sum | $(STAMPS)/route.done
 	$(ORFS) clean_finish
 	$(ORFS) do-finish
 	$(ORFS) do-gds
 	touch $@
+
+include flow/handoff.mk
 
 # floorplan and scan targets on the placed design
 check: $(STAMPS)/place.done

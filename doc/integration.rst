@@ -30,6 +30,59 @@ Outline and pins
 
 The outline is fixed since RTL freeze, at 52% utilization of the frozen netlist over the core of the L (plan, section Floorplan).
 
+Hand-off views
+--------------
+
+``make handoff`` writes the block's views into ``build/flow/handoff/`` from the final database of the flow (``6_final.odb`` and ``6_final.gds``, routed and filled), building that database first if it is out of date. Each view is written in an OpenROAD session of its own. A Liberty or SPEF session loads exactly one corner, because with several corners loaded the fast view gets the slow corner's delays. A view that cannot be written stops the target, and no partial file is left under the view's name.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - corner
+     - written from
+   * - ``olmv.gds``
+     - all
+     - copy of ``6_final.gds``, with fill
+   * - ``olmv.lef``
+     - all
+     - ``write_abstract_lef`` on ``6_final.odb``, with the obstructions redrawn on the L
+   * - ``olmv.v``
+     - all
+     - ``write_verilog`` of ``6_final.odb`` without supply pins, fill, decap and antenna cells
+   * - ``olmv_pg.v``
+     - all
+     - ``write_verilog -include_pwr_gnd`` of ``6_final.odb``, every cell, for LVS
+   * - ``olmv_slow.spef``
+     - slow, maximum RC
+     - OpenRCX with the platform's rules on ``6_final.odb``, capacitance scaled by 1.12
+   * - ``olmv_typ.spef``
+     - typical, nominal RC
+     - OpenRCX with the platform's rules on ``6_final.odb``
+   * - ``olmv_fast.spef``
+     - fast, minimum RC
+     - OpenRCX with the platform's rules on ``6_final.odb``, capacitance scaled by 0.88
+   * - ``olmv_slow.lib``
+     - slow (cells ``slow_1p08V_125C``, SRAMs ``slow_1p08V_125C``)
+     - ``write_timing_model`` on ``6_final.odb`` with ``olmv_slow.spef`` and ``func.sdc``
+   * - ``olmv_typ.lib``
+     - typical (cells and SRAMs ``typ_1p20V_25C``)
+     - ``write_timing_model`` on ``6_final.odb`` with ``olmv_typ.spef`` and ``func.sdc``
+   * - ``olmv_fast.lib``
+     - fast (cells ``fast_1p32V_m40C``, SRAMs ``fast_1p32V_m55C``)
+     - ``write_timing_model`` on ``6_final.odb`` with ``olmv_fast.spef`` and ``func.sdc``
+   * - ``func.sdc``, ``shift.sdc``, ``olmv.sdc``
+     - all
+     - the project's constraints as committed
+
+The abstract's ``SIZE`` is the bounding box, 2988 x 1992 um. OpenROAD's writer obstructs every layer over that whole box, so the obstructions are drawn again as the L. An ``OVERLAP`` polygon gives the outline, and the same polygon obstructs Metal1 to TopMetal1. The notch and TopMetal2 are left free for the reconstruction and deblocking block and the chip grid. A placer that ignores the overlap layer sees a rectangle. Each pin carries its layer and position, on the edge that Outline and pins gives for it.
+
+The timing models cover the functional mode, with ``scan_en`` and ``test_mode`` held low. The chip drives and loads the ports itself, so the constraints' driving cells are left out when the models are written, and the models hold no port delays, loads or derates. The insertion delays of ``clk`` and ``hclk`` at each corner stand in the models as clock tree paths, and the chip's tree is balanced to them. Scan shift is not modelled, and the chip times it from ``shift.sdc`` on the netlist with parasitics.
+
+The platform's extraction rules are nominal only. The slow and fast SPEF scale every capacitance by 12%, about the spread of the kit's own maximum and minimum rule sets around its nominal one, and leave resistance unscaled. The typical SPEF is extracted as the flow's final report extracts its own.
+
+The mode files source ``olmv.sdc`` from their own folder, and ``olmv.sdc`` sources ``/opt/signoff/sdc.tcl`` of the sign-off command, which measures the mean clock arrival that the port budgets count from. An integration that reads the constraints needs that command installed.
+
 Power
 -----
 

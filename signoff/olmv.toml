@@ -1,5 +1,7 @@
 include = ["signoff/olmv.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
+# 86,000 cells and a 3 mm outline: every tool gets three times its usual time
+patience = 3
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/olmv/base/1_2_yosys.v"

@@ -1,0 +1,187 @@
+set view $::env(HANDOFF_VIEW)
+set out $::env(HANDOFF_OUT)
+
+# Each view is written under a temporary name and renamed once complete, so
+# that make never takes a broken view for a finished one.
+set part $out.part
+
+# corners
+# A session loads one corner, since with several the fast timing view gets
+# the slow corner's delays. The platform's extraction rules are nominal only,
+# so the slow and fast corners scale all capacitance by 12%, about the spread
+# of the kit's own maximum and minimum rule sets around its nominal one.
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set corners {
+  slow {cells slow_1p08V_125C macros slow_1p08V_125C capacitance 1.12}
+  typ {cells typ_1p20V_25C macros typ_1p20V_25C capacitance 1.0}
+  fast {cells fast_1p32V_m40C macros fast_1p32V_m55C capacitance 0.88}
+}
+
+read_db $::env(HANDOFF_DB)
+set block [ord::get_db_block]
+set design [$block getName]
+set dbu [$block getDbUnitsPerMicron]
+file delete -force $out $part $part.raw
+
+switch $view {
+  lef {
+    # The writer obstructs every layer over the whole bounding box, the notch
+    # and TopMetal2 included. The obstructions are drawn again on the L, with
+    # an overlap polygon as the outline, and only up to the top layer of the
+    # grid and pins, so that the chip can use the notch and its TopMetal2.
+    set outline {}
+    set vector [[$block getDieAreaPolygon] getPoints]
+    for { set i 0 } { $i < [$vector size] } { incr i } {
+      set point [$vector get $i]
+      set x [expr {double([$point getX]) / $dbu}]
+      set y [expr {double([$point getY]) / $dbu}]
+      lappend outline [format %.11g $x] [format %.11g $y]
+    }
+    if { [lrange $outline 0 1] eq [lrange $outline end-1 end] } {
+      set outline [lrange $outline 0 end-2]
+    }
+    if { [llength $outline] != 12 } {
+      utl::error FLW 980 "die outline of $design has [expr {[llength $outline] / 2}] corners, not the 6 of an L"
+    }
+
+    set top_level 0
+    foreach net [$block getNets] {
+      foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+          if { ![$box isVia] } {
+            set top_level [expr {max($top_level, [[$box getTechLayer] getRoutingLevel])}]
+          }
+        }
+      }
+    }
+    foreach bterm [$block getBTerms] {
+      foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+          set top_level [expr {max($top_level, [[$box getTechLayer] getRoutingLevel])}]
+        }
+      }
+    }
+
+    set obstructions "  OBS\n    LAYER OVERLAP ;\n      POLYGON $outline ;\n"
+    foreach layer [[ord::get_db_tech] getLayers] {
+      if { [$layer getType] == "ROUTING" && [$layer getRoutingLevel] <= $top_level } {
+        append obstructions "    LAYER [$layer getName] ;\n      POLYGON $outline ;\n"
+      }
+    }
+    append obstructions "  END\n"
+
+    write_abstract_lef -bloat_occupied_layers $part.raw
+    set file [open $part.raw]
+    set text [read $file]
+    close $file
+    if { ![regsub {\n  OBS\n.*?\n  END\n} $text "\n$obstructions" text] } {
+      utl::error FLW 981 "no obstruction section in the abstract of $design"
+    }
+    set file [open $part w]
+    puts -nonewline $file $text
+    close $file
+    file delete $part.raw
+
+    # read back
+    read_lef -library $part
+    set master [[[ord::get_db] findLib [file rootname [file tail $part]]] findMaster $design]
+    set polygons 0
+    foreach polygon [$master getPolygonObstructions] {
+      if { [[$polygon getTechLayer] getName] == "OVERLAP" } {
+        incr polygons
+      }
+    }
+    if { $polygons != 1 } {
+      utl::error FLW 982 "abstract of $design read back with $polygons outline polygons"
+    }
+    puts "abstract: [llength [$master getMTerms]] pins, outline $outline, obstructions to routing level $top_level"
+  }
+
+  netlist {
+    # cells without function, such as fill, decap and antenna diodes
+    set physical {}
+    foreach lib [[ord::get_db] getLibs] {
+      foreach master [$lib getMasters] {
+        if { [$master getType] in {CORE_SPACER CORE_ANTENNACELL CORE_WELLTAP ENDCAP} } {
+          lappend physical [$master getName]
+        }
+      }
+    }
+    write_verilog -remove_cells $physical $part
+  }
+
+  lvs_netlist {
+    write_verilog -include_pwr_gnd $part
+  }
+
+  spef {
+    set corner [dict get $corners $::env(HANDOFF_CORNER)]
+
+    # unrouted signal nets
+    set open 0
+    foreach net [$block getNets] {
+      if { [$net isSpecial] || [$net getSigType] in {POWER GROUND} } {
+        continue
+      }
+      if { [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] == "NULL" } {
+        incr open
+      }
+    }
+    if { $open > 0 } {
+      utl::error FLW 983 "$open signal nets of $design have no routing to extract"
+    }
+
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    set scale [dict get $corner capacitance]
+    adjust_rc -res_factor 1.0 -cc_factor $scale -gndc_factor $scale
+    write_spef $part
+    file delete -force $design.totCap
+    if { ![file exists $part] } {
+      utl::error FLW 984 "extraction of $design wrote no parasitics"
+    }
+  }
+
+  liberty {
+    set corner [dict get $corners $::env(HANDOFF_CORNER)]
+    read_liberty $platform/lib/sg13g2_stdcell_[dict get $corner cells].lib
+    set macros {}
+    foreach inst [$block getInsts] {
+      if { [[$inst getMaster] isBlock] } {
+        dict set macros [[$inst getMaster] getName] 1
+      }
+    }
+    set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+    foreach macro [dict keys $macros] {
+      read_liberty $sram/${macro}_[dict get $corner macros].lib
+    }
+
+    # The model would count each input's driving cell into its arcs, where
+    # the chip places its own drivers, so the constraints are read without
+    # them. The model also leaves out port delays, loads and derates.
+    rename set_driving_cell set_driving_cell_of_sdc
+    proc set_driving_cell { args } {}
+    set ::clock_tree_built 1
+    source $::env(HANDOFF_SDC)
+    rename set_driving_cell {}
+    rename set_driving_cell_of_sdc set_driving_cell
+    set_propagated_clock [all_clocks]
+
+    # Parasitics come after the constraints, so that no net is reduced with
+    # the port loads that the model leaves out.
+    read_spef $::env(HANDOFF_SPEF)
+    report_parasitic_annotation
+
+    write_timing_model -library_name ${design}_$::env(HANDOFF_CORNER) $part
+  }
+
+  default {
+    utl::error FLW 985 "unknown view $view"
+  }
+}
+
+if { ![file exists $part] || [file size $part] == 0 } {
+  utl::error FLW 986 "the $view view of $design was not written"
+}
+file rename -force $part $out
+puts "handoff: $view [file size $out] bytes in $out"
