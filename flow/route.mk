@@ -20,3 +20,4 @@ export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # finishing
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/final_report.tcl

@@ -138,6 +138,20 @@ def check_utilization(block, dbu, stage, report):
         print(f"      utilization over the core at {stage}: {utilization:.1f}%")
 
 
+def wire_in(wire, rect):
+    # the wire's bounding box reaches Python only as an opaque value, so its
+    # shapes are walked path by path
+    paths = odb.dbWirePathItr()
+    paths.begin(wire)
+    path = odb.dbWirePath()
+    shape = odb.dbWirePathShape()
+    while paths.getNextPath(path):
+        while paths.getNextShape(shape):
+            if overlaps(shape.shape.getBox(), rect):
+                return True
+    return False
+
+
 def check_notch(block, notch, report):
     found = []
     for inst in block.getInsts():
@@ -150,7 +164,7 @@ def check_notch(block, notch, report):
                     found.append(f"{net.getName()} special wire")
                     break
         wire = net.getWire()
-        if wire is not None and wire.getBBox() is not None and overlaps(wire.getBBox(), notch):
+        if wire is not None and wire_in(wire, notch):
             found.append(f"{net.getName()} wire")
     for bterm in block.getBTerms():
         for bpin in bterm.getBPins():
