@@ -81,6 +81,8 @@ The timing models cover the functional mode, with ``scan_en`` and ``test_mode`` 
 
 The platform's extraction rules are nominal only. The slow and fast SPEF scale every capacitance by 12%, about the spread of the kit's own maximum and minimum rule sets around its nominal one, and leave resistance unscaled. The typical SPEF is extracted as the flow's final report extracts its own.
 
+The views were last written from run r11, the first full pass, which is not signed off: its routing is not clean over the staging bank S1, and its timing misses setup in the edge filter.
+
 The mode files source ``olmv.sdc`` from their own folder, and ``olmv.sdc`` sources ``/opt/signoff/sdc.tcl`` of the sign-off command, which measures the mean clock arrival that the port budgets count from. An integration that reads the constraints needs that command installed.
 
 Power

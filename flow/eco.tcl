@@ -79,8 +79,11 @@ utl::info FLW 992 "$rerouted nets unrouted for the repair"
 global_route -end_incremental
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1]
+if { [info exists ::env(DETAILED_ROUTE_END_ITERATION)] } {
+  lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+}
 detailed_route {*}$route_args
-if { [repair_antennas] } {
+if { !$::env(SKIP_ANTENNA_REPAIR_POST_DRT) && [repair_antennas] } {
   detailed_route {*}$route_args
 }
 check_antennas -report_file $::env(REPORTS_DIR)/5_eco_antennas.log

@@ -1,7 +1,7 @@
 Runs
 ====
 
-The picture olmv_place.png is the small image of flow/picture.tcl for the run named in the README.
+The pictures are small images of flow/picture.tcl: olmv_routed.png of the final database of run r11, which the README shows, and olmv_place.png of run r08 after its clock tree.
 
 Each row is one run of the flow or of the sign-off command on the committed sources of its day. Slack is on ``clk`` at the slow corner (1.08 V, 125 C) with 5% derates and the specification's uncertainty, from the flow's own estimate of placement parasitics. A dash means that the stage did not reach the figure.
 
@@ -125,3 +125,30 @@ Each row is one run of the flow or of the sign-off command on the committed sour
      - -
      - same outline and netlist as r08
      - ``r10-macros-on-the-edges.rst``
+   * - r11 first full pass to GDS
+     - sign-off run on the final database
+     - -2.95 in ``func`` at the slow corner (sign-off, extracted)
+     - -307.9
+     - -0.67 at the slow corner, -0.27 at the fast, one scan path
+     - 2,424 tracks at global routing
+     - 6,577 router violations; 847 DRC markers in the parts of the deck that ended
+     - 88,916 cells, 61.1% of the L core
+     - ``r11-second-full-pass.rst``
+   * - r13 S1 between the luma banks, trial
+     - global routing
+     - -0.32 after the tree (0.00 placed)
+     - -0.73 after the tree
+     - repaired at the tree
+     - 11,314 tracks at global routing
+     - -
+     - same outline and netlist as r08
+     - ``r11-second-full-pass.rst``
+   * - r14 staging banks in the southwest corner, trial
+     - floorplan, stopped (PSM-0069)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - same outline and netlist as r08
+     - ``r11-second-full-pass.rst``
