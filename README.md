@@ -23,7 +23,7 @@ The block is not signed off. The RTL is frozen and the outline fixed at 2988 x 1
 | SRAM macros | ten, no 1024x64 | ten; no 1024x64 in the LEFs, the netlists, the final database or the GDS (`check_withdrawn.py`) | r11 |
 | global routing | no overflow | 2,424 tracks of overflow after ten rounds (54,779 in r08) | r11 |
 | detailed routing | no violation | 6,577 router violations after nine rounds, 6,112 of them over the staging bank S1 | r11 |
-| DRC | clean, no waiver | not complete: the parts of the kit's deck that ended report 847 markers, all in the back-end metal rules over the routing violations (M5.b 391, TM1.b 216, M4.b 155, M4.e 56 and 29 others); two rule sets were still running after 70 minutes when the session ended | r11 sign-off |
+| DRC | clean, no waiver | not complete: the parts of the kit's deck that ended report 847 markers, all in the back-end metal rules over the routing violations (M5.b 391, TM1.b 216, M4.b 155, M4.e 56 and 29 others); two rule sets were still running after 100 minutes when the session ended | r11 sign-off |
 | LVS | clean | fails on 22 shorts that follow the routing violations | r11 sign-off |
 | antenna | clean | 1,204 nets over the ratio (repair after routing left out) | r11 sign-off |
 | static IR drop | within 3% per rail | 0.05% on `VDD` (0.60 mV), 0.06% on `VSS` (0.67 mV), fed at the assumed TopMetal2 crossings | r11 sign-off |
