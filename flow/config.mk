@@ -38,6 +38,7 @@ export LIB_FILES = $(SLOW_LIB_FILES)
 export SYNTH_HDL_FRONTEND = slang
 export ABC_AREA = 1
 export REMOVE_ABC_BUFFERS = 1
+export SYNTH_SCRIPT = $(PROJECT_DIR)/flow/synth.tcl
 
 # Stage settings live in a file for each stage, so that a change reruns the
 # flow from that stage only.
