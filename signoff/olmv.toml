@@ -119,3 +119,16 @@ reason = "the slave ignores the byte address of its 32-bit registers and serves 
 what = "unread_input"
 names = ["ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
 reason = "no writable register has a field at these bits"
+
+# the latency and throughput checks of the testbench, each seen to fail
+[[fault]]
+patch = "tests/faults/rowbuf_fourth_stage.patch"
+fails = "bench:run/test=workload,case=workload"
+
+[[fault]]
+patch = "tests/faults/rowbuf_fourth_stage_netlist.patch"
+fails = "bench:run/test=workload,case=workload"
+
+[[fault]]
+patch = "tests/faults/starved_refill.patch"
+fails = "bench:run/test=workload,case=workload"
