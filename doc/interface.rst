@@ -263,7 +263,7 @@ In I and P pictures the block writes one anchor word for each macroblock, in mac
 Registers
 ---------
 
-The slave decodes ``ahb_haddr[11:2]`` and ignores ``ahb_haddr[1:0]``. SEQ transfers are served as NONSEQ. Only 32-bit accesses are supported. A transfer with ``ahb_hsize`` other than 2 gets an ERROR response. Reads of unlisted addresses return 0, and writes to them are ignored with OKAY. Every access completes without wait states except those named below. ``ahb_hrdata`` holds the data of the last read until the next read completes, through writes and idle cycles.
+The slave decodes ``ahb_haddr[11:2]`` and ignores ``ahb_haddr[1:0]``. SEQ transfers are served as NONSEQ. Only 32-bit accesses are supported. A transfer with ``ahb_hsize`` other than 2 gets an ERROR response. Reads of unlisted addresses return 0, and writes to them are ignored with OKAY. Reads of ``CONTROL`` return 0, and writes to ``ID`` and ``STATUS`` are ignored with OKAY. Every access completes without wait states except those named below. A read samples the register at the clock edge that ends its address phase, and sees any write or interrupt event that this edge takes. ``ahb_hrdata`` holds the data of the last read until the next read completes, through writes and idle cycles.
 
 .. list-table::
    :header-rows: 1
@@ -326,28 +326,103 @@ Registers 0x020 to 0x038 form the next parameter set. Their reset values are und
 Starting a picture
 ------------------
 
-A write of 1 to ``START`` hands the next parameter set to the core. Every write to ``CONTROL`` takes two wait states, so that a core reset that began before its data phase is seen. The start is decided on the status registered in the second wait cycle. It gets an ERROR response (``ahb_hreadyout`` low for three cycles in all) when ``HANDOFF``, ``CORE_RESET`` or ``ORPHAN`` is set there. Otherwise it gets OKAY and sets ``HANDOFF`` with the response. A write of 0 gets OKAY and does nothing. ``HANDOFF`` clears when the core has captured the set into its pending slot, which happens as soon as the slot is free. A write to a parameter register while ``HANDOFF`` is set gets an ERROR response and changes nothing. The core moves the pending set to its active set, and starts the picture, only when the previous picture has left every port. When a picture finishes, ``IRQ.DONE`` is set.
+A write of 1 to ``START`` hands the next parameter set to the core. Every write to ``CONTROL`` takes two wait states, so that a core reset that began before its data phase is seen. The start is decided on the status registered in the second wait cycle. It gets an ERROR response (``ahb_hreadyout`` low for three cycles in all) when ``HANDOFF``, ``CORE_RESET`` or ``ORPHAN`` is set there. Otherwise it gets OKAY and sets ``HANDOFF`` with the response. ``BUSY`` never refuses a start. A write of 0 gets OKAY and does nothing.
+
+``HANDOFF`` clears when the core has captured the set into its pending slot, which happens as soon as the slot is free. A write to a parameter register while ``HANDOFF`` is set gets an ERROR response and changes nothing. The core moves the pending set to its active set, and starts the picture, only when the previous picture has left every port. It therefore holds at most two pictures, one active and one pending, and a third start waits in ``HANDOFF`` until the pending slot is free. When a picture finishes, ``IRQ.DONE`` is set.
+
+``BUSY`` is set before ``HANDOFF`` clears, so one of them is set from the OKAY of a start until its picture has left every port. ``BUSY`` can clear up to two ``hclk`` cycles before ``IRQ.DONE`` is set, because the two cross from the core through separate synchronizers. Software that waits for a picture must therefore wait for ``DONE``, not for ``BUSY`` to clear.
 
 Requests that meet
 ------------------
+
+The tables give the outcome wherever two requests can meet on one register, handshake or memory word, in the same cycle or in overlapping cycles. Where a row says that the order is free, either outcome is correct, and a testbench must accept both.
+
+Registers and the start handshake
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
 
    * - requests
      - outcome
-   * - ``START`` while a start is in flight
-     - ERROR; the first start stands
+   * - parameter write, then ``START``
+     - A write whose address phase comes before that of the ``START`` belongs to the set that the start hands over. No transfer is taken during the wait states of the ``START``.
    * - parameter write while a start is in flight
-     - ERROR; the register keeps its value
+     - ERROR, and the register keeps its value. ``HANDOFF`` is judged in the address phase, so a write right behind an OKAY ``START`` is refused. The core therefore captures exactly the set that stood when the start was decided.
+   * - parameter write while a picture runs or is pending, with ``HANDOFF`` clear
+     - OKAY. Only the next set changes, since the core runs the active and the pending picture from its own copies.
+   * - read in the data phase of a write to the same register
+     - the value that the write leaves (for ``IRQ``, after the clear and any event in that cycle)
+   * - ``START`` while a start is in flight
+     - ERROR, and the first start stands
+   * - ``START`` while a picture runs and none is pending
+     - OKAY. The core captures the set into its pending slot at once, and ``HANDOFF`` clears while ``BUSY`` stays set.
+   * - ``START`` while a picture runs and another is pending
+     - OKAY. ``HANDOFF`` stays set, so that parameter writes and further starts get ERROR, until the running picture has left every port and the pending one has started. The core then captures the set.
    * - ``START`` in the cycles around the start of a core reset
-     - ERROR if ``CORE_RESET`` is seen in its last data cycle; otherwise OKAY, then ``ABORT`` when the reset is seen, and the start is dropped
+     - ERROR if ``CORE_RESET`` is seen in its last data cycle. Otherwise OKAY, then ``ABORT`` when the reset is seen, and the start is dropped.
+   * - start in flight and a fabric reset
+     - The order is free. Either the core captured the set before it saw the reset, and the picture then runs without ``DONE`` while ``ORPHAN`` is set, or the start is dropped.
    * - ``IRQ`` write-1-to-clear and a new event in the same cycle
-     - the event wins, and the bit stays set
+     - The event wins, and the bit stays set. A 1 written to the other bit still clears that bit.
+   * - picture done and a core reset
+     - ``ABORT`` is set. ``DONE`` is set only when the done reached ``hclk`` before the reset was seen, so the order of the two is free.
    * - picture done and a fabric reset
-     - the done is dropped; pictures accepted before the fabric reset finish without ``DONE``
+     - The done is dropped. Pictures accepted before the fabric reset finish without ``DONE``.
    * - read of ``STATUS`` in the first cycle after either reset ends
-     - the state as seen through the synchronizers in that cycle; the reset of the other domain shows within three cycles of ``hclk``
+     - the state as seen through the synchronizers in that cycle. The reset of the other domain shows within three cycles of ``hclk``.
+
+Memories
+~~~~~~~~
+
+Every macro is single-port and serves one read or one write a cycle. Each unit passes the reads and writes of a macro through one address register in the order that it takes them, so a read returns the word as left by every write taken before it. The table gives which request goes first where two meet on a macro, and the order in which a word is read and rewritten.
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - requests
+     - outcome
+   * - staging S0, S1
+     - read of one macro and write of the other in one cycle
+     - Both are served.
+   * - staging S0, S1
+     - held-column read and write of one macro in one cycle
+     - The read goes first, and the write waits a cycle.
+   * - staging S0, S1
+     - any other read and a write of one macro in one cycle
+     - The write goes first. The read waits in the edge filter's request register, with its address held, until a cycle in which the macro is not written.
+   * - staging S0, S1
+     - held-column read of a word and the refill of that word
+     - The refill writes a word only after the held-column read of that word, or of a later word, has been taken, so the read returns the word of the macroblock being replaced.
+   * - staging S0, S1
+     - read of a macroblock still arriving on ``it_``
+     - A word is read only after its write has been taken, and the read returns the new word. Held-column reads of an incomplete macroblock go ahead for the words already written, but only held-column reads of a complete macroblock free the macro for its refill.
+   * - row buffers L0, L1, C0, C1
+     - read and write of one buffer in one cycle
+     - Never requested. The edge filter stores the bottom luma rows of a window before its drain starts, and reads the luma rows of the next window after that. It reads the chroma rows of the next window only after the edge work of the current one, chroma stores included, has ended. A row buffer has no arbiter, so a read and a write of one bank in one cycle would write the data at the read's address and return a stale word. An assertion in ``olmv_rowbuf`` fails any simulation in which they meet.
+   * - row buffers L0, L1, C0, C1
+     - read and rewrite of one word
+     - A window reads the bottom rows of the macroblock row above before its edge work starts, and writes its own bottom rows over the same words after its vertical edges. The read returns the samples of the row above.
+   * - above stores AVF, AVB, FL
+     - write of column ``c`` and read of column ``c+1``
+     - Never in one cycle. The store serves one request at a time, and the vector pipeline asks for the next only when the store is idle. Each macroblock reads column ``c+1`` before it writes column ``c``, so the read returns the words of the row above.
+   * - above stores AVF, AVB, FL
+     - read of a column in the cycle after it was written
+     - The read returns the new words. This happens in a picture one macroblock wide, where the first macroblock of a row reads column 0 right after the row above wrote it.
+   * - colocated store CO
+     - direct read and colocated write in one cycle
+     - The read goes first, and the write waits a cycle.
+   * - colocated store CO
+     - direct read of a word still to arrive on ``dma_col_``
+     - The read waits until the word has been written, and returns it.
+   * - colocated store CO
+     - write of the next row while the current row is read
+     - The row parity selects the half. ``dma_col_ready`` takes a word only for the current row or the next one, so a write goes either to a word of the current row that has not been read, or to the other half, whose words from two rows back were all read before the vector pipeline entered the current row. A read never meets a write of its own word.
+
+Nothing that an earlier picture left in a macro is used. At the start of a picture both staging macros are free for writing and hold no readable word, the first macroblock row reads neither the row buffers nor the above stores, and a direct read waits for a colocated word of the new picture.
+
+The pending slot is filled only when it is empty and emptied only by the move to the active set, so a capture and a move never meet. The edge-enable queue between the vector pipeline and the edge filter holds four entries. A new entry waits while the queue is full, even in a cycle in which the filter takes the head.
 
 Resets
 ------
