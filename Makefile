@@ -33,13 +33,14 @@ route: $(STAMPS)/route.done
 final: $(STAMPS)/final.done
 
 # stage inputs
-SYNTH_INPUTS = $(RTL) $(SDC) constraints/olmv.sdc $(WORK)/macros.mk flow/config.mk flow/setup.py
+SYNTH_INPUTS = $(RTL) $(SDC) constraints/olmv.sdc $(WORK)/macros.mk flow/config.mk flow/synth.tcl flow/setup.py
 FLOORPLAN_INPUTS = $(STAMPS)/synth.sum flow/floorplan.mk flow/floorplan.tcl flow/scan.tcl flow/tracks.tcl \
   flow/fastroute.tcl flow/macros.tcl flow/pins.tcl flow/tapcell.tcl flow/pdn.tcl flow/checks.tcl
 PLACE_INPUTS = $(STAMPS)/floorplan.sum flow/place.mk flow/scan_chains.tcl flow/global_place.tcl flow/checks.tcl
 CTS_INPUTS = $(STAMPS)/place.sum flow/clock.mk flow/clock_tree.tcl
 ROUTE_INPUTS = $(STAMPS)/cts.sum flow/route.mk flow/global_route.tcl
-FINAL_INPUTS = $(STAMPS)/route.sum
+ECO_INPUTS = $(STAMPS)/route.sum flow/eco.tcl flow/handoff.tcl
+FINAL_INPUTS = $(STAMPS)/eco.sum
 
 # A stage's checksum file is rewritten only when the content of its inputs
 # changes, so the stage runs again on new content and never on a new date.
@@ -65,6 +66,9 @@ $(STAMPS)/cts.sum: $(CTS_INPUTS) FORCE
 	$(checksum)
 
 $(STAMPS)/route.sum: $(ROUTE_INPUTS) FORCE
+	$(checksum)
+
+$(STAMPS)/eco.sum: $(ECO_INPUTS) FORCE
 	$(checksum)
 
 $(STAMPS)/final.sum: $(FINAL_INPUTS) FORCE
@@ -106,7 +110,7 @@ $(STAMPS)/global_route.done: $(STAMPS)/route.sum | $(STAMPS)/cts.done
 	touch $@
 
 $(STAMPS)/route.done: $(STAMPS)/global_route.done
-	$(ORFS_ROUTE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS_ROUTE) do-5_2_route
 	touch $@
 
 # Timing repair on the routed database, a stage of its own that redoes the
@@ -114,7 +118,7 @@ $(STAMPS)/route.done: $(STAMPS)/global_route.done
 # routed database is extracted first, at each corner in a session of its own.
 eco: $(STAMPS)/eco.done
 
-$(STAMPS)/eco.done: $(STAMPS)/route.done flow/eco.tcl flow/handoff.tcl
+$(STAMPS)/eco.done: $(STAMPS)/eco.sum | $(STAMPS)/route.done
 	for corner in slow fast; do \
 	  HANDOFF_VIEW=spef HANDOFF_CORNER=$$corner HANDOFF_DB=$(abspath $(RESULTS))/5_2_route.odb \
 	    HANDOFF_OUT=$(abspath $(RESULTS))/5_2_route_$$corner.spef $(OPENROAD) -no_init -exit flow/handoff.tcl || exit 1; \
@@ -122,7 +126,7 @@ $(STAMPS)/eco.done: $(STAMPS)/route.done flow/eco.tcl flow/handoff.tcl
 	$(ORFS_ROUTE) PRE_FILLCELL_TCL=$(CURDIR)/flow/eco.tcl do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
-$(STAMPS)/final.done: $(STAMPS)/final.sum | $(STAMPS)/route.done
+$(STAMPS)/final.done: $(STAMPS)/final.sum | $(STAMPS)/eco.done
 	$(ORFS) clean_finish
 	$(ORFS) do-finish
 	$(ORFS) do-gds

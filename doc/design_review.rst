@@ -136,6 +136,63 @@ The global routing of the first full pass overflowed over the vector stores and 
      - the plan quotes the floorplan check's own count
      - the floorplan check in CI
 
+The floorplan of run r21, with the row buffers on the east edge, was reviewed again from the requirements, the plan and the floorplan's derivation alone, on the databases of that run up to its global route.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 10 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F6
+     - The plan named runs r15 to r19 as the trials of the floorplan, while the trials on record were r15 to r18 and none of them had this placement.
+     - minor
+     - the plan names the trials r15 to r20 and the run of this floorplan, r21, each with its record
+     - run records r15 to r21
+   * - F7
+     - All the overflow left at global routing (30 tracks in 39 tiles, Metal3 and Metal5) is one track over in single tiles, 38 of them in columns under a TopMetal1 strap, where the via stacks down to the Metal1 rails leave 22 to 24 tracks against about 28 elsewhere.
+     - minor
+     - none in the floorplan; the detailed router gets those tiles as they are
+     - detailed routing of run r21 (open)
+   * - F8
+     - The vector channel's east mouth is at capacity: 276 of the 378 nets that leave the channel go east through the 90.6 um mouth, and 1,185 cells were placed in the channel.
+     - moderate
+     - none yet
+     - detailed routing of run r21 (open)
+   * - F9
+     - The plan says read data goes straight from A_DOUT into a capture register beside the pins. On the placed database that holds for the row-buffer banks (mean 45 to 68 um) but not for the staging banks (mean 345 um from S0, 336 um from S1) or the vector stores (634 um from AVF). Read setup slack on the tree database is 1.93 to 3.44 ns at the slow corner.
+     - minor
+     - the plan states it for the row buffers only; no placement region holds the other capture registers
+     - the tree database of run r21 (distances and slack measured there)
+   * - F10
+     - 99 nets join the vector channel and the direct unit's channel directly, so they cross AVF and CO or detour out of both mouths. The worst setup path at global routing (u_direct.high_x[18], -0.584 ns) runs through direct-unit logic placed in the vector channel. 24 nets join the luma and chroma pockets across L1 and C0.
+     - moderate
+     - none yet; the repair on the routed database takes the setup miss
+     - detailed routing and make eco of run r21 (open)
+   * - F11
+     - The mc_, dma_ and ed_ pins stand far from their port registers (mean 1,572 um for mc_data, 1,899 um for dma_col_data, 1,995 um for ed_data), since the vector logic lies in the north leg. About 230 nets of 1.3 to 2.2 mm cross the south leg. Placed slack of the port paths is 0.907 ns at the least (dma_col inputs).
+     - moderate
+     - none; the port budgets are judged at sign-off
+     - sign-off slack and port budgets on run r21 (open)
+   * - F12
+     - On the tree database the macro lead is 0.853 ns at S1, under the plan's 0.9 ns, and 0.34 to 0.49 ns at the fast corner. The lead buffers of L0 and L1 were moved onto one net that then drove stubs of about 1,000 um, and the four northwest macros hang on one net with stubs of 534 to 867 um. Input hold slack at the fast corner is 0.098 ns at FL, 0.111 ns at S1 and 0.140 ns at AVB.
+     - moderate
+     - none yet
+     - clock report on the routed database and sign-off hold at the fast corner (open)
+   * - F13
+     - The plan's hold figures at the macro inputs mix tables: 1.38 ns for the address is the slow table at a 0.595 ns clock slew, at which the data rise constraint is 1.218 ns, not 1.09 ns. At the 0.1 ns slew of a lead buffer beside the pin they are 0.94 ns for the address and 1.08 ns for the data.
+     - minor
+     - none yet in the plan's text
+     - the kit's Liberty tables (read)
+   * - F14
+     - Hold repair at placement runs on ideal clocks, before the lead exists, and inserted 708 delay cells on macro inputs (worst -0.688 ns at S0/A_DIN[37]), 519 of them in the two pockets. After the tree, input hold slack there is 0.84 to 0.89 ns at the slow corner, so most of the padding is surplus.
+     - minor
+     - none yet; the pockets have room (35% and 39% cell area)
+     - delay-cell count on the tree database of run r21
+
 Lesser observations
 -------------------
 

@@ -398,14 +398,21 @@ Clock trees
 
 ``clk`` and ``hclk`` each get a buffered tree with leaf clusters of at most eight sinks and buffers every 200 um, within IHP's fanout limit of 8. The clock gates are sinks of the root tree and drive subtrees of their own. The macros are clocked about 0.9 ns ahead of the registers at the slow corner. A macro input needs up to 1.38 ns of hold there, and a read takes most of the cycle, so the lead takes time from the address and write paths into a macro and gives it to the read and to the input hold. After the tree is built, each macro's clock pin therefore leaves its leaf for a buffer of its own, driven from the first tree level that is at least 0.9 ns ahead of the mean register arrival. A branch that the tree builder leaves with more than eight loads is split behind buffers of its own. Setup and hold are then repaired on the built tree, with the constraints read again so that the port budgets follow the mean arrival.
 
+Size
+----
+
+The requirements estimate about 30,000 placed cells. The frozen design at ``LINES`` = 2, the lowest setting, places about 89,000 (88,916 in the final database of run r11, without fill), of which 13,656 are flip-flops, 21,770 buffers of every kind and 535 clock gates. Synthesis gives 64,226 logic cells, buffers and ties aside. The count is held mostly by the edge filter's 112-word window, which is kept in flip-flops (7,168 bits, all scan flops), with its registered one-hot lane selects and write strobes, one copy a lane. The edge filter holds 9,315 of the 13,656 flip-flops. ``LINES`` cannot go lower, and every lane reads the window in the same cycle, so it stays in flip-flops. The planned size of the synthesized logic is 60,000 cells, which the ``size`` check holds to 1.5 times. The estimate of the requirements is therefore missed by about three times, and neither padding nor a cut in function is used to move the count.
+
 Floorplan
 ---------
 
 The outline is a 3:2 rectangle less its northeast corner, 40% of the width by 45% of the height, where the reconstruction and deblocking block sits. Utilization is counted over the core of the L, which is the L less the 17.5 um core margin, so the core area is ``(W - 35)(H - 35) - 0.4W * 0.45H``. Cells are counted with every flip-flop at the size of its scan equivalent and without synthesis buffers and tie cells, which placement replaces. The outline was fixed at RTL freeze from the synthesis of the frozen RTL at ``LINES`` = 2: 1,329,800 um2 of cells and 1,115,800 um2 of macros fill the core of 4,699,182 um2 (the formula's core, snapped to the site grid) to 52.0%, so the box is 2988 x 1992 um and the notch starts at x = 1793 um and y = 1096 um. The first synthesis (1,149,500 um2 of cells) had given a box of 2876 x 1917 um, and the first plan's 2555 x 1703 um box assumed 660,000 um2 of cells. The RTL is frozen with the outline, and a later change to it needs a reason from a report, a review or a failing test.
 
-Every macro stands against an edge of the core, so that no route between two regions of logic has to cross one. Over a macro only Metal5 and TopMetal1 are free, and both carry supply straps, so a macro in the middle of a leg turns the traffic across it into detours through the gaps beside it. The first full pass had the vector stores and the staging banks in the middle of the west leg, and its global routing overflowed over them (run r08). The edge filter, which holds most of the cells, keeps the open middle of the L around the inner corner of the notch, so that the wide sample buses reach the notch edges without crossing a macro.
+Every macro stands against an edge of the core with its pin edge toward the logic that it serves, so that no net has to cross a macro. Over a macro only Metal5 and TopMetal1 are free, and both carry supply straps, so a net that crosses a macro detours or crowds those two layers. The placement follows the data flow of the sample pipeline: ``it_`` enters low on the west edge, the staging banks take the samples and the edge filter reads them, the filter reads and writes the row buffers, and its output leaves on ``rc_`` at the inner corner of the notch. The edge filter holds most of the cells and keeps the open middle of the south leg, around the inner corner of the notch.
 
-The vector stores, the colocated store and the flags stack up in the northwest corner, in two pairs that face each other across a channel, and the vector logic lies below them beside the west pins. The chroma banks stand on the north edge beside them and face each other across the chroma channel, above the north arm of the edge filter. The staging banks face each other across the staging channel on the south edge, which opens west toward the ``it_`` pins and east toward the edge filter. The luma banks stand on the east edge of the south leg and face each other across the luma pocket. Every macro is R0 or MX, so that its Metal4 supply pins stay upright, and every pin edge faces logic.
+The staging banks stand side by side on the south edge, both facing north into the edge filter, S0 flush with the southwest corner of the core. The ``mc_``, ``dma_``, scan and test pins lie on the south edge between them. Their port registers lie far from them, because the vector logic stays in the north leg beside its stores (design review F11). The row buffers stack on the east edge of the south leg. L0 stands on the south edge and faces L1 across the luma pocket, and C0 stands back to back with L1 and faces C1, which is flush with the notch, across the chroma pocket. Each pocket holds both banks of one row buffer, with their capture registers and the bank multiplexer, and opens west onto the edge filter, so no row-buffer net has to cross a bank. The vector stores, the colocated store and the flags stack in the northwest corner, in two pairs that face each other across a channel, and their channels open east onto the vector logic in the north leg. Every macro is R0 or MX, so that its Metal4 supply pins stay upright.
+
+The floorplan was chosen at global routing, where it left 30 tracks of overflow (run r21), after six trials (runs r15 to r20). Each took the traffic off a macro that the one before had made it cross. With the staging banks facing each other across a channel in the middle of the south edge, the staging nets crossed S1 (run r11). With both facing north, the same crossing moved to the chroma bank C0, which stood between its channel and the filter, and to the vector stack, which stood between its channels and the vector logic under C0 (runs r16 and r19). With the row buffers on the east edge but each bank pair split over two pockets, the bank multiplexers' nets crossed the banks between the pockets (run r20).
 
 .. list-table::
    :header-rows: 1
@@ -430,34 +437,34 @@ The vector stores, the colocated store and the flags stack up in the northwest c
      - (20, 1311)
      - MX
      - north, into the direct unit's channel
-   * - C1
-     - (900, 1781.82), flush with the top of the core
-     - R0
-     - south, into the chroma channel
-   * - C0
-     - (900, 1456)
-     - MX
-     - north, into the chroma channel
    * - S0
-     - (960, 20)
+     - (17.76, 18.9), flush with the southwest corner of the core
      - MX
-     - north, into the staging channel
+     - north, into the edge filter
    * - S1
-     - (960, 230)
-     - R0
-     - south, into the staging channel
+     - (1162.08, 18.9), flush with the bottom of the core
+     - MX
+     - north, into the edge filter
    * - L0
-     - (2185.76, 20), flush with the east edge of the core
+     - (2185.76, 18.9), flush with the southeast corner of the core
      - MX
      - north, into the luma pocket
    * - L1
-     - (2185.76, 885.96), flush with the east edge and the notch
+     - (2185.76, 360.24), flush with the east edge
      - R0
      - south, into the luma pocket
+   * - C0
+     - (2185.76, 556.78), flush with the east edge
+     - MX
+     - north, into the chroma pocket
+   * - C1
+     - (2185.76, 885.96), flush with the east edge and the notch
+     - R0
+     - south, into the chroma pocket
 
-Facing channels are 90.6 um (vectors), 91.2 um (direct unit), 134.5 um (chroma), 91.2 um (staging) and 674.6 um (luma pocket). AVF and CO stand 5.2 um apart back to back. The chroma banks leave 95.5 um to the vector stack and 90.6 um to the notch edge, so that both ends of the chroma channel stay open. The luma banks stand flush with the east edge of the core, because a 4 um gap there left Metal1 rail channels that the grid generator cannot fill. The ``it_``, ``clk``, ``rst_n`` and ``ed_`` pins lie low on the west edge, ``hclk``, ``hresetn`` and ``ahb_`` above them below the vector stack, the ``rc_`` pins on both notch edges next to the inner corner, and the ``mc_``, ``dma_``, scan and test pins on the south edge west of the staging banks.
+Facing channels are 90.6 um (vectors), 91.2 um (direct unit), 150.0 um (luma pocket) and 137.8 um (chroma pocket). AVF and CO, and L1 and C0, stand 5.2 um apart back to back. S0 and S1 leave 359.8 um between them for the south pins. The ``it_``, ``clk``, ``rst_n`` and ``ed_`` pins lie low on the west edge above S0, ``hclk``, ``hresetn`` and ``ahb_`` above them below the vector stack, the ``rc_`` pins on both notch edges next to the inner corner, and the ``mc_``, ``dma_``, scan and test pins on the south edge between the staging banks.
 
-Every macro keeps a placement halo of 10 um, and of 4 um at its pin edge, so that the capture registers stand beside the pins while no cell is placed in a strip too narrow to route or to feed. Soft blockages keep global placement out of the ends of the channels. Global routing closes Metal2 and Metal4 over the macros, except for a 15 um band at each pin edge. The kit's abstracts block Metal1 and Metal3 there and leave narrow gaps between obstructions and supply pins on Metal2 and Metal4, which the global router would otherwise count as free tracks.
+Every macro keeps a placement halo of 10 um, and of 4 um at its pin edge, so that the capture registers can stand beside the pins while no cell is placed in a strip too narrow to route or to feed. Placement puts them there for the row buffers only (design review F9). Soft blockages keep global placement out of the ends of the channels. Global routing closes Metal2 and Metal4 over the macros, except for a 15 um band at each pin edge. The kit's abstracts block Metal1 and Metal3 there and leave narrow gaps between obstructions and supply pins on Metal2 and Metal4, which the global router would otherwise count as free tracks.
 
 The power grid has Metal1 rails and TopMetal1 straps, 5 um wide at the 75.6 um pitch of the chip's TopMetal2 straps, which also carry the block's supply pins. Each macro gets a grid of 6 um Metal5 straps every 40 um across its Metal4 supply pins ``VDD!``, ``VDDARRAY!`` and ``VSS!``, joined to TopMetal1, so that a strap crosses the 38.8 um ``VDD!`` band at the pin edge in either orientation. TopMetal2 belongs to the chip grid and is never used.
 

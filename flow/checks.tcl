@@ -186,8 +186,17 @@ proc check_supplies { } {
     check_miss "$unconnected supply pins are unconnected"
   }
 
+  # Before placement every cell waits at the corner of the core, on whatever
+  # lies there, so only rails, straps and fixed instances are judged then.
+  set stage {}
+  foreach inst [$::check_block getInsts] {
+    if { [$inst getPlacementStatus] in {NONE UNPLACED} } {
+      set stage -floorplanning
+      break
+    }
+  }
   foreach net {VDD VSS} {
-    if { [catch { check_power_grid -net $net } message] } {
+    if { [catch { check_power_grid -net $net {*}$stage } message] } {
       check_miss "power grid of $net: $message"
     }
   }

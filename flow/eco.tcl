@@ -1,5 +1,5 @@
 # timing repair on the routed database
-# Runs before the fill cells go in. Setup and hold are repaired on extracted
+# Runs before the fill cells go in. Slew, capacitance, setup and hold are repaired on extracted
 # parasitics at both corners, the cells that the repair added or resized are
 # legalized while every other cell stays where it is, and only their nets are
 # routed again.
@@ -37,6 +37,7 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
 repair_timing -setup -setup_margin 0.02 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 0.03 -verbose
 

@@ -1,24 +1,24 @@
 # macro positions
 # Lower left corners in um, orientations, and the edge that the pins must face.
-# Every macro stands against an edge of the core, so that no route between two
-# regions of logic has to cross one. The vector stores, the colocated store and
-# the flags stack up in the northwest corner and the chroma banks beside them
-# on the north edge, each pair facing across its channel. The staging banks
-# face each other across their channel on the south edge, and the luma banks
-# across the luma pocket on the east edge. The edge filter keeps the open
-# middle of the L around the inner corner of the notch. A coordinate of north or east puts the macro flush with that edge of
-# the core (the notch counts for the luma bank below it).
+# Every macro stands against an edge of the core with its pins toward the
+# logic that it serves, so that no net has to cross a macro. The staging banks
+# face the edge filter from the south edge, with the south pins between them.
+# The luma banks and the chroma banks stack on the east edge, each pair facing
+# across a pocket that opens west onto the edge filter. The vector stores stack
+# in the northwest corner with their channels open to the vector logic east of
+# them. A coordinate of west, south, north or east puts the macro flush with
+# that edge of the core (the notch counts for the chroma bank below it).
 set macro_plan {
   AVB *u_above_store*u_bwd*u_macro*         20 north  R0 south
   AVF *u_above_store*u_fwd*u_macro*         20  1645  MX north
   CO  *u_direct*u_colocated*u_macro*        20  1521  R0 south
   FL  *u_above_store*u_flags*u_macro*       20  1311  MX north
-  C1  *u_rowbuf_chroma*u_bank1*u_macro*    900 north  R0 south
-  C0  *u_rowbuf_chroma*u_bank0*u_macro*    900  1456  MX north
-  S0  *u_staging*u_bank0*u_macro*          960    20  MX north
-  S1  *u_staging*u_bank1*u_macro*          960   230  R0 south
-  L0  *u_rowbuf_luma*u_bank0*u_macro*     east    20  MX north
-  L1  *u_rowbuf_luma*u_bank1*u_macro*     east north  R0 south
+  S0  *u_staging*u_bank0*u_macro*         west south  MX north
+  S1  *u_staging*u_bank1*u_macro*      1162.08 south  MX north
+  L0  *u_rowbuf_luma*u_bank0*u_macro*     east south  MX north
+  L1  *u_rowbuf_luma*u_bank1*u_macro*     east 360.24  R0 south
+  C0  *u_rowbuf_chroma*u_bank0*u_macro*   east 556.78  MX north
+  C1  *u_rowbuf_chroma*u_bank1*u_macro*   east north  R0 south
 }
 
 set block [ord::get_db_block]
@@ -59,6 +59,12 @@ foreach {label pattern x y orientation facing} $macro_plan {
   }
   set inst [lindex $found 0]
   set master [$inst getMaster]
+  if { $x == "west" } {
+    set x [expr {double([[$block getCoreArea] xMin]) / $dbu}]
+  }
+  if { $y == "south" } {
+    set y [expr {double([[$block getCoreArea] yMin]) / $dbu}]
+  }
   if { $x == "east" } {
     set x [expr {double([[$block getCoreArea] xMax] - [$master getWidth]) / $dbu}]
   }

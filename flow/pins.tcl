@@ -144,8 +144,25 @@ if { [llength $free] >= 2 } {
   place_group $upper west [expr {$split + 20}] $high
 }
 
-# south edge west of the staging banks
-place_group [ports scan_* test_mode mc_* dma_col_* dma_anc_*] south 20 940
+# south edge, in its widest span clear of the macros there
+set edges {}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if { [[$inst getMaster] isBlock] && [$box yMin] - [$die yMin] < 50 * $dbu } {
+    lappend edges [list [expr {double([$box xMin]) / $dbu - 20}] [expr {double([$box xMax]) / $dbu + 20}]]
+  }
+}
+set widest {}
+set start [expr {double([$die xMin]) / $dbu + 20}]
+foreach span [concat [lsort -real -index 0 $edges] [list [list [expr {double([$die xMax]) / $dbu - 20}] 0]]] {
+  lassign $span low high
+  if { $widest == {} || $low - $start > [lindex $widest 1] - [lindex $widest 0] } {
+    set widest [list $start $low]
+  }
+  set start [expr {max($start, $high)}]
+}
+lassign $widest low high
+place_group [ports scan_* test_mode mc_* dma_col_* dma_anc_*] south $low $high
 
 # reconstruction pins on both notch edges, starting 10 um from the inner corner
 # The word's low half leaves on the north-facing edge and the high half on the east-facing edge.

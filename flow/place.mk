@@ -8,5 +8,11 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scan_chains.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/checks.tcl
 
+# electrical repair
+# Every repair of slew and capacitance keeps a fifth of the limit in hand, for
+# the wires that routing lengthens after the last repair.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+
 # hold repair from placement on
 export HOLD_SLACK_MARGIN = 0.05

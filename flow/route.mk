@@ -11,12 +11,9 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_ste
 export SKIP_ANTENNA_REPAIR = 1
 
 # detailed routing
-# Traffic between the staging channel and the edge filter crosses S1, where
-# the router left about 7,000 violations that it no longer cleared (7,714
-# after six rounds and 7,252 after eight in run r11), so the pass stops after
-# eight rounds, and antenna repair, which would route again, is left out.
-export DETAILED_ROUTE_END_ITERATION = 8
-export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+# The router runs to its own end, and antennas are repaired after it with
+# diodes and a second detailed route.
+export SKIP_ANTENNA_REPAIR_POST_DRT = 0
 
 # finishing
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -152,3 +152,66 @@ Each row is one run of the flow or of the sign-off command on the committed sour
      - -
      - same outline and netlist as r08
      - ``r11-second-full-pass.rst``
+   * - r15 staging banks side by side in the southwest corner, trial
+     - global route
+     - -0.340
+     - -
+     - +0.011
+     - 4,313 tracks
+     - -
+     - same outline and netlist as r11
+     - ``r15-floorplans-from-the-data-flow.rst``
+   * - r16 south pins between the staging banks, trial
+     - global route
+     - -0.133
+     - -
+     - -0.460
+     - 2,334 tracks
+     - -
+     - same outline and netlist as r11
+     - ``r15-floorplans-from-the-data-flow.rst``
+   * - r17 r16 with the upper layers closed over the macros, trial
+     - global route
+     - +0.006
+     - -
+     - -0.125
+     - 11,390 tracks
+     - -
+     - r16's tree database
+     - ``r15-floorplans-from-the-data-flow.rst``
+   * - r18 chroma banks on the north edge, vector stack on the west edge, trial
+     - global route
+     - -0.381
+     - -
+     - +0.050
+     - 38,937 tracks
+     - -
+     - same outline and netlist as r11
+     - ``r15-floorplans-from-the-data-flow.rst``
+   * - r19 r16 on the netlist that keeps register names, trial
+     - global route, stopped
+     - -
+     - -
+     - -
+     - 10,068 tracks
+     - -
+     - 65,396 logic cells in synthesis
+     - ``r15-floorplans-from-the-data-flow.rst``
+   * - r20 row buffers on the east edge, pairs split, trial
+     - global route, stopped
+     - -
+     - -
+     - -
+     - 4,805 tracks
+     - -
+     - as r19
+     - ``r15-floorplans-from-the-data-flow.rst``
+   * - r21 row buffers on the east edge, one pocket a pair
+     - global route, then detailed routing
+     - -0.584
+     - -2.6
+     - +0.021
+     - 30 tracks
+     - -
+     - as r19, 14.94 m of wire
+     - ``r15-floorplans-from-the-data-flow.rst``

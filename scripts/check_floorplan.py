@@ -193,16 +193,15 @@ def pin_side(box, die, notch):
 
 def check_pins(block, dbu, notch, report):
     die = block.getDieArea()
-    # West pins keep out of the spans of the west macros, and south pins stay
-    # west of the first macro on the south edge.
+    # West and south pins keep out of the spans of the macros along their edge.
     spans = []
-    south_end = die.xMax()
+    south_spans = []
     for inst in block.getInsts():
         box = inst.getBBox()
         if inst.getMaster().isBlock() and box.xMin() - die.xMin() < 50 * dbu:
             spans.append((box.yMin(), box.yMax()))
         if inst.getMaster().isBlock() and box.yMin() - die.yMin() < 50 * dbu:
-            south_end = min(south_end, box.xMin())
+            south_spans.append((box.xMin(), box.xMax()))
 
     wrong = []
     for bterm in block.getBTerms():
@@ -226,8 +225,8 @@ def check_pins(block, dbu, notch, report):
             wrong.append(f"{name} on the {side} edge, not {sides[0]}")
         elif side == "west" and any(low <= box.yMax() and box.yMin() <= high for low, high in spans):
             wrong.append(f"{name} in the span of a west macro")
-        elif side == "south" and box.xMax() > south_end:
-            wrong.append(f"{name} east of {south_end / dbu:.0f} um")
+        elif side == "south" and any(low <= box.xMax() and box.xMin() <= high for low, high in south_spans):
+            wrong.append(f"{name} in the span of a south macro")
         elif side == "notch":
             reach = max(box.xMin() - notch[0], box.yMin() - notch[1])
             if reach > NOTCH_PINS_REACH * dbu:

@@ -20,7 +20,7 @@ step() {
   fi
 }
 
-step signoff signoff run signoff/olmv.toml --out build/signoff/olmv -j "$cores"
+step signoff signoff run signoff/olmv.toml --record --out build/signoff/olmv -j "$cores"
 step floorplan-start openroad -python -exit scripts/check_floorplan.py "$results/2_floorplan.odb" floorplan
 step floorplan-final openroad -python -exit scripts/check_floorplan.py "$results/6_final.odb" final
 step withdrawn-macro python3 scripts/check_withdrawn.py
