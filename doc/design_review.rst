@@ -197,3 +197,22 @@ Lesser observations
 -------------------
 
 The chroma row map uses addresses 0 to 239 and 256 to 495. The luma bank mux sits on the filter side of the pocket. The ``shift`` mode holds ``test_mode`` at 1 as well as ``scan_en``. The inverse transform sends 96 words for every macroblock, skipped ones included. AHB outputs come from registers, because 6.7 + 6.7 + 0.4 ns exceeds the 13.33 ns period. The IR-drop feed points are the chip's assumed TopMetal2 crossings. The macro supply pins are ``VDD!``, ``VDDARRAY!`` and ``VSS!``, and ``VDD!`` covers only a 38.8 um band at the pin edge. The word count a macroblock on ``rc_`` varies at row and picture edges, so the interval is measured over whole pictures.
+
+Surviving mutants
+-----------------
+
+Two mutants of the sign-off's draw survive the testbench. Neither is visible at a port within the reset lengths that the specification allows, and the design is left as it is.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - mutant
+     - why no port sees it
+     - case that would show it
+   * - ``u_mv_pred.product_valid`` never reset
+     - The register loads ``s0_valid`` on every ``clk`` edge, and ``s0_valid`` is held at 0 in reset. The reset synchronizer holds the core in reset until the second ``clk`` edge after ``rst_n`` rises, so a stale 1 is gone before the release, and until then nothing that reaches a port depends on it. The ``core_reset`` run sweeps ``rst_n`` over 16 cycles after a field P differential and meets the vector in every scaling stage, and the mutant still passes.
+     - a core reset with no ``clk`` edge inside it, which needs ``test_mode`` = 1 and an ``rst_n`` pulse shorter than a ``clk`` period
+   * - ``u_param_cdc.start_armed`` never reset
+     - Within the four ``hclk`` cycles of a core reset the fabric sees ``CORE_RESET``, drops its start request, and the core sees the request low. The only difference is that ``CORE_RESET`` can clear one ``hclk`` cycle earlier, which the interface document allows, and a ``START`` in that cycle may get OKAY or ERROR.
+     - a core reset shorter than about three ``hclk`` cycles with a ``START`` in flight, after which the mutant would capture the same start again (finding R8)

@@ -150,3 +150,7 @@ r19 and r20 were stopped after their first global route. On the new netlist the 
 .. image:: r21_congestion.png
 
 Setup after the repair at global routing is -0.584 ns on 7 endpoints, outside the 5% of the period (0.43 ns) that the plan asks before detailed routing. The worst path ends at ``u_direct.high_x[18]`` and runs through direct-unit logic that placement put in the vector channel, so it crosses AVF and CO or detours out of both channel mouths. Detailed routing went ahead on it, with the repair on the routed database (``make eco``) to take the remainder, since the remaining endpoints are few and setup reads better once extracted.
+
+.. image:: r21_placed.png
+
+The picture is the globally routed database of r21: the staging banks on the south edge with the south pins between them, the luma and chroma pockets on the east edge, and the vector stack in the northwest corner.
