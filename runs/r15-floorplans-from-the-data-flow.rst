@@ -154,3 +154,22 @@ Setup after the repair at global routing is -0.584 ns on 7 endpoints, outside th
 .. image:: r21_placed.png
 
 The picture is the globally routed database of r21: the staging banks on the south edge with the south pins between them, the luma and chroma pockets on the east edge, and the vector stack in the northwest corner.
+
+Detailed routing of r21
+-----------------------
+
+Detailed routing ran from the global route of r21 at 8 threads, without a cap on its rounds. It ended after 13 rounds and 61 minutes with no violation, where r11 had stopped at 6,577 after nine.
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 75044.    (round 0)
+   [INFO DRT-0199]   Number of violations = 21022.
+   [INFO DRT-0199]   Number of violations = 19244.
+   [INFO DRT-0199]   Number of violations = 550.
+   [INFO DRT-0199]   Number of violations = 90.
+   [INFO DRT-0199]   Number of violations = 24.       (rounds 8 to 11)
+   [INFO DRT-0199]   Number of violations = 0.        (round 12)
+   [INFO DRT-0267] cpu time = 07:13:46, elapsed time = 01:00:42, memory = 6067.05 (MB), peak = 6460.10 (MB)
+   [INFO GRT-0012] Found 977 antenna violations.
+
+The antenna repair after it then inserted diodes and routed again.
