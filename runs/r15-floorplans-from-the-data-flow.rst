@@ -172,4 +172,27 @@ Detailed routing ran from the global route of r21 at 8 threads, without a cap on
    [INFO DRT-0267] cpu time = 07:13:46, elapsed time = 01:00:42, memory = 6067.05 (MB), peak = 6460.10 (MB)
    [INFO GRT-0012] Found 977 antenna violations.
 
-The antenna repair after it then inserted diodes and routed again.
+The antenna repair after it took three rounds of diodes, each followed by another detailed route that again ended with no violation: 977 nets over the ratio, then 61, then 3, then none, with 1,640, 135 and 11 diodes. The whole stage took 114 minutes (6,829 s).
+
+.. code-block:: text
+
+   [INFO GRT-0012] Found 977 antenna violations.
+   [INFO GRT-0015] Inserted 1640 diodes.
+   [INFO ANT-0002] Found 61 net violations.
+   [INFO GRT-0015] Inserted 135 diodes.
+   [INFO ANT-0002] Found 3 net violations.
+   [INFO GRT-0015] Inserted 11 diodes.
+   [INFO ANT-0002] Found 0 net violations.
+   [INFO DRT-0199]   Number of violations = 0.
+
+The sign-off command's ``routing``, ``antenna`` and ``rtl`` checks were run alone (``--only``, so no sign-off) on a copy of this routed database, ahead of the repair on it and the fill, and all three pass:
+
+.. code-block:: text
+
+   PASS  rtl          6 of 6 items passed, 79 s
+   PASS  antenna      1 of 1 items passed, 95 s
+   PASS  routing      6 of 6 items passed, 440 s
+           note: the router's checker skips some LEF58_ENCLOSURE rules of the LEF
+   figures: wire_length_um=1.27e+07
+
+The repair on the routed database (``make eco``), the final stage, GDS and the full sign-off run on r21 had not ended when the session ended, so DRC, LVS, timing on extracted parasitics, the electrical and clock checks and the record are still to be judged.

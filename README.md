@@ -6,7 +6,7 @@ OLMV is the VC-1 overlap-smoothing and motion-vector neighbour unit of a dual-st
 
 The picture is the routed block of run r11 (macros green, signal wires over the cells, pins at the edges, the notch at the top right), whose floorplan has since been redrawn.
 
-The block is not signed off. The RTL is frozen and the outline fixed at 2988 x 1992 um. Run r11 was the first full pass to GDS and through the whole sign-off run, and its detailed routing failed over the staging bank S1, which stood between its channel and the edge filter. The floorplan has been redrawn from the data flow so that no bank stands between its logic and its consumer, and in run r21 its global routing leaves 30 tracks of overflow against 2,424 in r11, and detailed routing ends with no violation. The sign-off run on r21 has not been made yet, so the sign-off figures below are still those of r11, and each row names its run.
+The block is not signed off. The RTL is frozen and the outline fixed at 2988 x 1992 um. Run r11 was the first full pass to GDS and through the whole sign-off run, and its detailed routing failed over the staging bank S1, which stood between its channel and the edge filter. The floorplan has been redrawn from the data flow so that no bank stands between its logic and its consumer, and in run r21 its global routing leaves 30 tracks of overflow against 2,424 in r11, and detailed routing and three rounds of antenna repair end with no violation. The sign-off `routing`, `antenna` and `rtl` checks, run alone on its routed database, pass. The full sign-off run on r21 has not been made yet, so the sign-off figures below are still those of r11, and each row names its run.
 
 ## Targets and results
 
@@ -25,7 +25,7 @@ The block is not signed off. The RTL is frozen and the outline fixed at 2988 x 1
 | detailed routing | no violation | no router violation after 13 rounds, 61 minutes at 8 threads (r11: 6,577 after nine rounds, 6,112 over the staging bank S1) | r21 |
 | DRC | clean, no waiver | not complete: the parts of the kit's deck that ended report 847 markers, all in the back-end metal rules over the routing violations (M5.b 391, TM1.b 216, M4.b 155, M4.e 56 and 29 others); two rule sets were still running after 100 minutes when the session ended | r11 sign-off |
 | LVS | clean | fails on 22 shorts that follow the routing violations | r11 sign-off |
-| antenna | clean | 1,204 nets over the ratio (repair after routing left out) | r11 sign-off |
+| antenna | clean | passes on the routed database before the repair and fill (`--only antenna`); 977 nets were repaired in three rounds with 1,786 diodes (r11: 1,204 nets, repair left out) | r21 |
 | static IR drop | within 3% per rail | 0.05% on `VDD` (0.60 mV), 0.06% on `VSS` (0.67 mV), fed at the assumed TopMetal2 crossings | r11 sign-off |
 | power | (no figure) | 84.3 mW on the sustained workload at 117.5 MHz, typical corner | r11 sign-off |
 | layers | Metal1 to TopMetal1 | Metal1 to TopMetal1 | r11 |
@@ -37,11 +37,11 @@ The block is not signed off. The RTL is frozen and the outline fixed at 2988 x 1
 
 Closed: the specification and its interface document (with the outcome of every request that meets another on a register or a macro), the design review (with two reviews of the redrawn floorplans and the argued mutant survivors), the reference model, the frozen RTL at `LINES` = 2, the self-checking testbench (twelve runs, all passing at RTL and at gate level, with the row-buffer and throughput checks each shown failing on a bad input), the constraints for `func` and `shift`, the fixed outline, scan stitching, the clock trees, GDS and the hand-off views of run r11, and the project's own checks on the final database of r11, each seen to fail on a bad input. Of the sign-off run on r11, `lock`, `design`, `size`, `bench`, `coverage`, `mutants`, `gatesim`, `equiv`, `structure`, `crossings`, `placement`, `macros`, `grid`, `power`, `ir`, `parasitics`, `corners`, `sdc`, `constrained` and `exceptions` passed. Synthesis now keeps register names, and the `rtl` check passes on the floorplan database of the new netlist.
 
-Run r21, with the redrawn floorplan, left 30 tracks of overflow at global routing, and its detailed routing ended with no violation after 13 rounds (runs/r15-floorplans-from-the-data-flow.rst). The antenna repair after it, the repair on the routed database (`make eco`), the final stage, GDS and the sign-off run on r21 had not ended when the session ended, so the sign-off rows below are still those of r11.
+Run r21, with the redrawn floorplan, left 30 tracks of overflow at global routing, and its detailed routing ended with no violation after 13 rounds, and antenna repair with none after three rounds of diodes (runs/r15-floorplans-from-the-data-flow.rst). The repair on the routed database (`make eco`), the final stage, GDS and the sign-off run on r21 had not ended when the session ended, so the sign-off rows below are still those of r11.
 
 Open, each with its figure in `signoff/pending`:
 
-- Routing, LVS, DRC and antennas: judged by sign-off only on r11, whose detailed routing failed over S1. On r21 the router reached no violation, and 977 antenna violations were being repaired.
+- Routing, LVS, DRC and antennas: the full sign-off judged them only on r11, whose detailed routing failed over S1. On the routed database of r21 (before `make eco` and fill) the `routing` and `antenna` checks pass when run alone; DRC and LVS have not run on it.
 - Setup: -2.95 ns at the slow corner on r11. On r21, -0.584 ns on 7 endpoints after the repair at global routing (direct-unit logic placed in the vector channel), outside the 5% of the period asked before detailed routing; `make eco` is to take it on the routed database, where it has not yet run. Hold on r21 at global routing is +0.021 ns.
 - Electrical and clock slew: figures of r11; r21 repairs with 20% of the slew and capacitance limits in hand and again on the routed database.
 - Macro clock lead: 0.836 ns at S1 (0.94 to 1.02 ns elsewhere) on the tree database of r21 at the slow corner; skew at the registers there is 0.608 ns against the 0.64 ns of r08.
