@@ -173,7 +173,7 @@ The floorplan of run r21, with the row buffers on the east edge, was reviewed ag
      - none yet; the repair on the routed database takes the setup miss
      - detailed routing and make eco of run r21 (open)
    * - F11
-     - The mc_, dma_ and ed_ pins stand far from their port registers (mean 1,572 um for mc_data, 1,899 um for dma_col_data, 1,995 um for ed_data), since the vector logic lies in the north leg. About 230 nets of 1.3 to 2.2 mm cross the south leg. Placed slack of the port paths is 0.907 ns at the least (dma_col inputs).
+     - The ``mc_``, ``dma_`` and ``ed_`` pins stand far from their port registers (mean 1,572 um for mc_data, 1,899 um for dma_col_data, 1,995 um for ed_data), since the vector logic lies in the north leg. About 230 nets of 1.3 to 2.2 mm cross the south leg. Placed slack of the port paths is 0.907 ns at the least (dma_col inputs).
      - moderate
      - none; the port budgets are judged at sign-off
      - sign-off slack and port budgets on run r21 (open)
