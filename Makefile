@@ -36,7 +36,7 @@ final: $(STAMPS)/final.done
 SYNTH_INPUTS = $(RTL) $(SDC) constraints/olmv.sdc $(WORK)/macros.mk flow/config.mk flow/synth.tcl flow/setup.py
 FLOORPLAN_INPUTS = $(STAMPS)/synth.sum flow/floorplan.mk flow/floorplan.tcl flow/scan.tcl flow/tracks.tcl \
   flow/fastroute.tcl flow/macros.tcl flow/pins.tcl flow/tapcell.tcl flow/pdn.tcl flow/checks.tcl
-PLACE_INPUTS = $(STAMPS)/floorplan.sum flow/place.mk flow/scan_chains.tcl flow/global_place.tcl flow/checks.tcl
+PLACE_INPUTS = $(STAMPS)/floorplan.sum flow/place.mk flow/rc.tcl flow/scan_chains.tcl flow/global_place.tcl flow/checks.tcl
 CTS_INPUTS = $(STAMPS)/place.sum flow/clock.mk flow/clock_tree.tcl
 ROUTE_INPUTS = $(STAMPS)/cts.sum flow/route.mk flow/global_route.tcl
 ECO_INPUTS = $(STAMPS)/route.sum flow/eco.tcl flow/handoff.tcl

@@ -84,7 +84,15 @@ if { [info exists ::env(DETAILED_ROUTE_END_ITERATION)] } {
   lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
 }
 detailed_route {*}$route_args
-if { !$::env(SKIP_ANTENNA_REPAIR_POST_DRT) && [repair_antennas] } {
-  detailed_route {*}$route_args
+# Rerouted nets can break the antenna rule again, and one round of diodes left
+# 6 nets over it in run r21: repair and reroute up to three times, as the
+# route stage does.
+if { !$::env(SKIP_ANTENNA_REPAIR_POST_DRT) } {
+  set round 0
+  while { $round < 3 && [check_antennas] } {
+    repair_antennas
+    detailed_route {*}$route_args
+    incr round
+  }
 }
 check_antennas -report_file $::env(REPORTS_DIR)/5_eco_antennas.log

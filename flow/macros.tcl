@@ -4,15 +4,17 @@
 # logic that it serves, so that no net has to cross a macro. The staging banks
 # face the edge filter from the south edge, with the south pins between them.
 # The luma banks and the chroma banks stack on the east edge, each pair facing
-# across a pocket that opens west onto the edge filter. The vector stores stack
-# in the northwest corner with their channels open to the vector logic east of
-# them. A coordinate of west, south, north or east puts the macro flush with
+# across a pocket that opens west onto the edge filter. The four vector stores stand
+# in two rows in the northwest corner, all facing one channel: the direct
+# unit's products run from the colocated store to the above stores, and with
+# the stores in one stack, facing two channels, those nets went round the
+# stack (run r21). A coordinate of west, south, north or east puts the macro flush with
 # that edge of the core (the notch counts for the chroma bank below it).
 set macro_plan {
   AVB *u_above_store*u_bwd*u_macro*         20 north  R0 south
-  AVF *u_above_store*u_fwd*u_macro*         20  1645  MX north
-  CO  *u_direct*u_colocated*u_macro*        20  1521  R0 south
-  FL  *u_above_store*u_flags*u_macro*       20  1311  MX north
+  CO  *u_direct*u_colocated*u_macro*    844.32 north  R0 south
+  AVF *u_above_store*u_fwd*u_macro*         20  1596  MX north
+  FL  *u_above_store*u_flags*u_macro*   1358.4  1596  MX north
   S0  *u_staging*u_bank0*u_macro*         west south  MX north
   S1  *u_staging*u_bank1*u_macro*      1162.08 south  MX north
   L0  *u_rowbuf_luma*u_bank0*u_macro*     east south  MX north

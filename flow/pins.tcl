@@ -93,7 +93,7 @@ set ::corner_x $corner_x
 set ::corner_y $corner_y
 
 # west edge, clear of the macros there
-# Macros less than 100 um apart, such as the two above-vector stores and the
+# Macros less than 150 um apart, such as the two rows of vector stores and the
 # channel between them, count as one span.
 set spans {}
 foreach inst [$block getInsts] {
@@ -105,7 +105,7 @@ foreach inst [$block getInsts] {
 set merged {}
 foreach span [lsort -real -index 0 $spans] {
   lassign $span low high
-  if { $merged != {} && $low - [lindex $merged end 1] < 100 } {
+  if { $merged != {} && $low - [lindex $merged end 1] < 150 } {
     lset merged end 1 [expr {max([lindex $merged end 1], $high)}]
   } else {
     lappend merged $span

@@ -198,7 +198,8 @@ def measure(database, corner, sdc, parasitics):
     session.tcl("set ::clock_tree_built 1")
     session.tcl(f"read_sdc {sdc}")
     session.tcl("set_propagated_clock [all_clocks]")
-    session.tcl(f"source {platform / 'setRC.tcl'}")
+    # the wire parasitics that the flow reads from placement on
+    session.tcl(f"source {PROJECT / 'flow' / 'rc.tcl'}")
     session.tcl(f"estimate_parasitics -{parasitics}")
     session.tcl("report_wns")
     session.tcl(ARRIVALS_TCL)

@@ -17,7 +17,8 @@ foreach macro {512x64 256x64 256x32} {
   read_liberty $sram/RM_IHPSG13_1P_${macro}_c2_bm_bist_${macro_corner}.lib
 }
 read_db $::env(TIMING_DB)
-source $platform/setRC.tcl
+# the wire parasitics that the flow reads from placement on
+source flow/rc.tcl
 
 set ::clock_tree_built 1
 source constraints/$mode.sdc
