@@ -1,5 +1,4 @@
-# Runs repeat exactly at a fixed thread count: seven threads up to global
-# routing and eight for detailed routing, as in the recorded runs.
+# thread counts of runs r19 to r24, at which results repeat
 NUM_CORES ?= 7
 ROUTE_CORES ?= 8
 WORK ?= build/flow
@@ -103,7 +102,7 @@ $(STAMPS)/cts.done: $(STAMPS)/cts.sum | $(STAMPS)/place.done
 	$(ORFS) do-cts
 	touch $@
 
-# global routing with its repair, where routing ideas are judged
+# global routing with its repair, the stage at which floorplan trials are compared
 $(STAMPS)/global_route.done: $(STAMPS)/route.sum | $(STAMPS)/cts.done
 	$(ORFS) clean_route
 	$(ORFS) do-5_1_grt

@@ -1,7 +1,7 @@
 Design review
 =============
 
-The block plan was reviewed before design work by three independent passes that had only the requirements and the plan: ordinary operation, then limits, errors and mode changes, then the budgets. A second reading of the plan against the requirements later added the reset cases N1 to N3. Every finding below was fixed in the plan before the RTL was written. The last column names the testbench run (``+test=NAME`` of the top-level testbench), flow run or check that covers it.
+The block plan was reviewed before design work by three independent passes that had only the requirements and the plan: ordinary operation, then limits, errors and mode changes, then the budgets. A second reading of the plan against the requirements later added the reset cases N1 to N3. Every finding of the first review (R1 to R13, N1 to N3) was fixed in the plan before the RTL was written. The floorplan findings (F1 to F14) came after RTL freeze, and each row says whether and how it was fixed. The last column names the testbench run (``+test=NAME`` of the top-level testbench), flow run or check that covers it.
 
 Findings
 --------
@@ -69,12 +69,12 @@ Findings
      - S0 and S1, and AVF and AVB, were mirrored 0.22 um apart, so their NWell and Metal4 supply straps broke NW.b and the Metal4 spacing rule.
      - moderate
      - back-to-back macros at least 5 um apart; AVF and AVB face a shared channel
-     - the floorplan check in CI; DRC once the first full pass is routed
+     - the floorplan check in CI; the sign-off ``drc`` check was stopped on r11 before it ended, and on r21 it is in run record r21 sign-off and fitted wire parasitics
    * - R12
      - Macro input hold reaches 1.38 ns at the slow corner. A macro clock that leads by 0.9 ns fails the port window wherever a port lands on a macro pin.
      - moderate
      - every port lands in and leaves from a register on the register tree; macro clocks taken above the register leaves; hold repair at both corners
-     - run r08 (``scripts/clock_tree.py``: lead 0.73 to 1.04 ns at the slow corner, hold repaired at the tree); sign-off ``clocks`` and ``slack`` once the pass is routed
+     - run r08 (``scripts/clock_tree.py``: lead 0.73 to 1.04 ns at the slow corner, hold repaired at the tree); sign-off ``clocks`` and ``slack``, which failed on r11 (hold -0.67 ns on one scan path); on r21 hold is met at every corner (run record r21 sign-off and fitted wire parasitics)
    * - R13
      - 52% was counted over the die; over the core the same die gives 54.2%.
      - minor
@@ -156,12 +156,12 @@ The floorplan of run r21, with the row buffers on the east edge, was reviewed ag
      - All the overflow left at global routing (30 tracks in 39 tiles, Metal3 and Metal5) is one track over in single tiles, 38 of them in columns under a TopMetal1 strap, where the via stacks down to the Metal1 rails leave 22 to 24 tracks against about 28 elsewhere.
      - minor
      - none in the floorplan; the detailed router gets those tiles as they are
-     - detailed routing of run r21 (open)
+     - detailed routing of run r21: no violation after 13 rounds
    * - F8
      - The vector channel's east mouth is at capacity: 276 of the 378 nets that leave the channel go east through the 90.6 um mouth, and 1,185 cells were placed in the channel.
      - moderate
-     - none yet
-     - detailed routing of run r21 (open)
+     - the vector stores were redrawn in two rows facing one channel that opens south through a 554 um gap (run r24)
+     - detailed routing of run r21 (no violation); global routing of run r24 (rows F15 to F22)
    * - F9
      - The plan says read data goes straight from A_DOUT into a capture register beside the pins. On the placed database that holds for the row-buffer banks (mean 45 to 68 um) but not for the staging banks (mean 345 um from S0, 336 um from S1) or the vector stores (634 um from AVF). Read setup slack on the tree database is 1.93 to 3.44 ns at the slow corner.
      - minor
@@ -170,28 +170,80 @@ The floorplan of run r21, with the row buffers on the east edge, was reviewed ag
    * - F10
      - 99 nets join the vector channel and the direct unit's channel directly, so they cross AVF and CO or detour out of both mouths. The worst setup path at global routing (u_direct.high_x[18], -0.584 ns) runs through direct-unit logic placed in the vector channel. 24 nets join the luma and chroma pockets across L1 and C0.
      - moderate
-     - none yet; the repair on the routed database takes the setup miss
-     - detailed routing and make eco of run r21 (open)
+     - the wire parasitics were fitted to extraction and the vector stores redrawn, since ``make eco`` could not take the miss (-3.219 ns at sign-off on r21, -3.39 ns at global routing on r22 with fitted parasitics)
+     - sign-off of run r21; global routing of runs r22 and r24 (-0.198 ns on r24)
    * - F11
      - The ``mc_``, ``dma_`` and ``ed_`` pins stand far from their port registers (mean 1,572 um for mc_data, 1,899 um for dma_col_data, 1,995 um for ed_data), since the vector logic lies in the north leg. About 230 nets of 1.3 to 2.2 mm cross the south leg. Placed slack of the port paths is 0.907 ns at the least (dma_col inputs).
      - moderate
      - none; the port budgets are judged at sign-off
-     - sign-off slack and port budgets on run r21 (open)
+     - sign-off slack and port budgets on run r21: met (port skew 0.264 ns on ``clk``); on r24 see row F19
    * - F12
      - On the tree database the macro lead is 0.853 ns at S1, under the plan's 0.9 ns, and 0.34 to 0.49 ns at the fast corner. The lead buffers of L0 and L1 were moved onto one net that then drove stubs of about 1,000 um, and the four northwest macros hang on one net with stubs of 534 to 867 um. Input hold slack at the fast corner is 0.098 ns at FL, 0.111 ns at S1 and 0.140 ns at AVB.
      - moderate
-     - none yet
-     - clock report on the routed database and sign-off hold at the fast corner (open)
+     - the plan gives the measured leads and the slack they leave at every macro pin (section Clock trees)
+     - ``scripts/clock_tree.py`` and ``scripts/macro_slack.tcl`` on the final database of run r21 with the sign-off extraction: leads 0.908 to 1.161 ns slow, 0.390 to 0.481 ns fast; hold at the macro inputs at least 0.727 ns slow and 0.271 ns fast; sign-off hold met at every corner
    * - F13
      - The plan's hold figures at the macro inputs mix tables: 1.38 ns for the address is the slow table at a 0.595 ns clock slew, at which the data rise constraint is 1.218 ns, not 1.09 ns. At the 0.1 ns slew of a lead buffer beside the pin they are 0.94 ns for the address and 1.08 ns for the data.
      - minor
-     - none yet in the plan's text
-     - the kit's Liberty tables (read)
+     - the plan gives both tables' figures (section Clock trees)
+     - the kit's slow Liberty tables of the three macro types
    * - F14
      - Hold repair at placement runs on ideal clocks, before the lead exists, and inserted 708 delay cells on macro inputs (worst -0.688 ns at S0/A_DIN[37]), 519 of them in the two pockets. After the tree, input hold slack there is 0.84 to 0.89 ns at the slow corner, so most of the padding is surplus.
      - minor
      - none yet; the pockets have room (35% and 39% cell area)
      - delay-cell count on the tree database of run r21
+
+The northwest corner of run r24, with the vector stores in two rows facing one channel, was reviewed from the requirements, the plan, the run record of its derivation and the databases of that run up to its global route (placement and global-route parasitics only).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 10 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F15
+     - One tree buffer below AVF drives the lead buffers of AVF and AVB in the channel, over nets routed 1,505 and 1,217 um round AVF. At global routing the lead falls to 0.662 ns (AVF) and 0.751 ns (AVB) at the slow corner and 0.19 ns at the fast, where input hold at the two stores is 0.058 and 0.071 ns; every other macro keeps at least 0.995 ns of lead and 0.300 ns of hold.
+     - moderate
+     - none yet; ``make eco`` repairs hold on extracted parasitics
+     - global routing of run r24; sign-off of r24 (open)
+   * - F16
+     - 39 nets join the channel above AVF to the logic below it and 37 go round FL, routed at about twice their pin span; ``u_mv_pred.op_value[78]`` (-0.117 ns at global routing) ends on a 161 um net routed about 850 um round AVF.
+     - moderate
+     - none yet
+     - global routing of run r24 (open)
+   * - F17
+     - FL faces north into the channel, but all its logic except the address registers stands below it, so its data and enable nets go round it, 11 of them through the 18 um strip beside the notch edge. Timing holds.
+     - minor
+     - none yet
+     - global routing of run r24
+   * - F18
+     - The write data of AVB comes from registers 673 to 1,366 um away, and that of AVF from gates 146 to 784 um away; write setup into AVF is 2.415 ns at the slow corner, the least of the ten macros.
+     - minor
+     - none; the slack is positive
+     - global routing of run r24
+   * - F19
+     - The direct unit's port registers now stand in the vector channel, 1.8 to 2.0 mm from their south pins: ``dma_col_valid`` to ``u_direct.dma_col_ready`` has 0.379 ns of setup slack at global routing, against 0.907 ns placed on r21.
+     - moderate
+     - none yet
+     - global routing of run r24; sign-off port budgets on r24 (open)
+   * - F20
+     - The ``ed_`` pins moved down the west edge and land 1,377 to 2,349 um from their registers; every west port path keeps at least 1.244 ns of slack at global routing.
+     - minor
+     - none; the slack is ample
+     - global routing of run r24
+   * - F21
+     - Both ends of the vector channel are closed by the core edge, so the soft blockages that ``flow/macros.tcl`` draws at channel ends stand inside it, at the two sides of the gap and at CO's east end, and not at ends as the plan's text says.
+     - minor
+     - none yet
+     - floorplan of run r24
+   * - F22
+     - The overflow figure of r24 (209 tracks) is the first global route's table; the congestion report of the run lists 225 one-track tiles, 222 of them under a TopMetal1 strap, and two of them lie in the notch, outside the L, with no capacity.
+     - minor
+     - none; the figure and the report count different things
+     - global routing of run r24
 
 Lesser observations
 -------------------

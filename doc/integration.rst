@@ -17,9 +17,9 @@ Outline and pins
      - x from 1793 um, y from 1096 um
    * - core margin
      - 17.5 um
-   * - west edge, from y = 150 to 779 um, above the staging bank S0
+   * - west edge, from y = 151 to 951 um, above the staging bank S0
      - ``it_data[0]`` to ``[63]``, ``it_ready``, ``it_valid``, ``clk``, ``rst_n``, ``ed_data[0]`` to ``[63]``, ``ed_hybrid_needed``, ``ed_hybrid_ready``, ``ed_hybrid_valid``, ``ed_ready``, ``ed_valid``, from the south
-   * - west edge, from y = 869 to 1276 um, below the macros in the northwest corner
+   * - west edge, from y = 1042 to 1560 um, below the vector stores in the northwest corner
      - ``hclk``, ``hresetn``, ``ahb_haddr``, ``ahb_hrdata``, ``ahb_hready``, ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hsel``, ``ahb_hsize``, ``ahb_htrans``, ``ahb_hwdata``, ``ahb_hwrite``, ``ahb_irq``, from the south, each bus from bit 0
    * - notch edges
      - ``rc_`` data low half and control on the north-facing edge, high half with ``rc_word`` and ``rc_row`` on the east-facing edge, from 10 um off the inner corner

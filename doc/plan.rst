@@ -320,7 +320,7 @@ Vector pipeline
 
 The header intake queues ``ed_`` words for the predictor, which resolves the vectors of a macroblock one at a time. A vector is issued with its candidates from the left-macroblock registers, the current macroblock's own blocks and the above-store registers. The median is registered, then pullback and the three wrapped sums (predictor, ``A`` and ``B`` plus the differential) are computed side by side and the chosen sum is registered as the vector. The left-neighbour recurrence therefore closes in two cycles, and a block of a four-vector macroblock can be issued as soon as the previous block's vector is registered.
 
-Field scaling takes three registered stages of its own ahead of the median, and only in field pictures, because a 16 by 10 bit product ahead of the median needed 12.2 ns. The factor is split at bit 5 into two partial products, which the third stage adds. Each candidate has its own factor register, and an unscaled candidate gets the factor 256. The hybrid tests take a stage after the sums, and only in P pictures, where the request round trip sets the pace in any case. With a decoder that answers in the next cycle, a progressive four-vector P macroblock with four hybrid round trips takes 37 cycles from its header to its last ``mc_`` word. The scaling stages add two cycles a vector in field pictures, about 49 cycles for such a macroblock (estimated from the stages, not measured). The macroblock position flags and every decode of the picture parameters are registers, loaded one cycle after ``pic_start``, since the active set changes only while the vector side is idle. The vector side averages 8.5 to 17.2 cycles a macroblock on the workload, far inside the 130 that the sample side takes.
+Field scaling takes three registered stages of its own ahead of the median, and only in field pictures, because a 16 by 10 bit product ahead of the median needed 12.2 ns (a synthesis trial during the RTL design, not kept in the run table). The factor is split at bit 5 into two partial products, which the third stage adds. Each candidate has its own factor register, and an unscaled candidate gets the factor 256. The hybrid tests take a stage after the sums, and only in P pictures, where the request round trip sets the pace in any case. With a decoder that answers in the next cycle, a progressive four-vector P macroblock with four hybrid round trips takes 37 cycles from its header to its last ``mc_`` word (RTL simulation during the design, not kept in the run table). The scaling stages add two cycles a vector in field pictures, about 49 cycles for such a macroblock (estimated from the stages, not measured). The macroblock position flags and every decode of the picture parameters are registers, loaded one cycle after ``pic_start``, since the active set changes only while the vector side is idle. The vector side averages 8.5 to 17.2 cycles a macroblock on the workload (RTL simulation during the design, not kept in the run table), far inside the 130 that the sample side takes.
 
 The above store reads column ``c+1`` of AVF, AVB and FL once for each macroblock and writes column ``c`` after that read. The above-left and above columns are kept in registers from the two previous reads, because the previous macroblock has already rewritten its column (design review R6). FL holds, from bit 0, the intra bits of Y2, Y3 and chroma, overlap on, the two-field-vector flag and the forward polarity of Y2 and Y3 and the backward polarity. Backward vectors are the same in every block of a B macroblock.
 
@@ -396,23 +396,44 @@ The chains are stitched by location after a rough placement. The registers of ea
 Clock trees
 -----------
 
-``clk`` and ``hclk`` each get a buffered tree with leaf clusters of at most eight sinks and buffers every 200 um, within IHP's fanout limit of 8. The clock gates are sinks of the root tree and drive subtrees of their own. The macros are clocked about 0.9 ns ahead of the registers at the slow corner. A macro input needs up to 1.38 ns of hold there, and a read takes most of the cycle, so the lead takes time from the address and write paths into a macro and gives it to the read and to the input hold. After the tree is built, each macro's clock pin therefore leaves its leaf for a buffer of its own, driven from the first tree level that is at least 0.9 ns ahead of the mean register arrival. A branch that the tree builder leaves with more than eight loads is split behind buffers of its own. Setup and hold are then repaired on the built tree, with the constraints read again so that the port budgets follow the mean arrival.
+``clk`` and ``hclk`` each get a buffered tree with leaf clusters of at most eight sinks and buffers every 200 um, within IHP's fanout limit of 8. The clock gates are sinks of the root tree and drive subtrees of their own. The macros are clocked about 0.9 ns ahead of the registers at the slow corner. A macro input needs up to 1.38 ns of address hold and 1.22 ns of data hold there at a 0.6 ns clock slew, and 0.94 ns and 1.08 ns at the 0.1 ns slew of a lead buffer beside the pin (design review, row F13), and a read takes most of the cycle, so the lead takes time from the address and write paths into a macro and gives it to the read and to the input hold. After the tree is built, each macro's clock pin therefore leaves its leaf for a buffer of its own, driven from the first tree level that is at least 0.9 ns ahead of the mean register arrival. A branch that the tree builder leaves with more than eight loads is split behind buffers of its own. Setup and hold are then repaired on the built tree, with the constraints read again so that the port budgets follow the mean arrival.
+
+On the final database of run r21, with the sign-off extraction, the lead is 0.908 ns (S1) to 1.161 ns (L0, L1) at the slow corner and 0.390 to 0.481 ns at the fast corner (``scripts/clock_tree.py``), so the planned lead is taken as 0.9 to 1.2 ns at the slow corner. With it every macro keeps at least 3.21 ns of setup and 0.727 ns of hold at its inputs and 1.97 ns of setup on its read paths at the slow corner, and 6.33 ns, 0.271 ns and 5.99 ns at the fast corner (``scripts/macro_slack.tcl``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - lead (ns)
+     - input setup (ns)
+     - input hold (ns)
+     - read setup (ns)
+   * - slow
+     - 0.908 to 1.161
+     - 3.211 (AVF) to 5.527 (CO)
+     - 0.727 (S1) to 1.120 (CO)
+     - 1.972 (C1) to 3.595 (FL)
+   * - fast
+     - 0.390 to 0.481
+     - 6.326 (AVF) to 7.141 (CO)
+     - 0.271 (S0) to 0.384 (C1)
+     - 5.992 (C1) to 6.583 (FL)
 
 Size
 ----
 
-The requirements estimate about 30,000 placed cells. The frozen design at ``LINES`` = 2, the lowest setting, places about 89,000 (88,916 in the final database of run r11, without fill), of which 13,656 are flip-flops, 21,770 buffers of every kind and 535 clock gates. Synthesis gives 64,226 logic cells, buffers and ties aside. The count is held mostly by the edge filter's 112-word window, which is kept in flip-flops (7,168 bits, all scan flops), with its registered one-hot lane selects and write strobes, one copy a lane. The edge filter holds 9,315 of the 13,656 flip-flops. ``LINES`` cannot go lower, and every lane reads the window in the same cycle, so it stays in flip-flops. The planned size of the synthesized logic is 60,000 cells, which the ``size`` check holds to 1.5 times. The estimate of the requirements is therefore missed by about three times, and neither padding nor a cut in function is used to move the count.
+The block was estimated at about 30,000 placed cells. The frozen design at ``LINES`` = 2, the lowest setting, places about 89,000 (88,916 in the final database of run r11, without fill), of which 13,656 are flip-flops, 21,770 buffers of every kind and 535 clock gates. The synthesis of run r21 gives 65,396 logic cells, buffers and ties aside. The count is held mostly by the edge filter's 112-word window, which is kept in flip-flops (7,168 bits, all scan flops), with its registered one-hot lane selects and write strobes, one copy a lane. The edge filter holds 9,315 of the 13,656 flip-flops. ``LINES`` cannot go lower, and every lane reads the window in the same cycle, so it stays in flip-flops. The planned size of the synthesized logic is 60,000 cells, which the ``size`` check holds to 1.5 times. The estimate is therefore missed by about three times, and neither padding nor a cut in function is used to move the count.
 
 Floorplan
 ---------
 
-The outline is a 3:2 rectangle less its northeast corner, 40% of the width by 45% of the height, where the reconstruction and deblocking block sits. Utilization is counted over the core of the L, which is the L less the 17.5 um core margin, so the core area is ``(W - 35)(H - 35) - 0.4W * 0.45H``. Cells are counted with every flip-flop at the size of its scan equivalent and without synthesis buffers and tie cells, which placement replaces. The outline was fixed at RTL freeze from the synthesis of the frozen RTL at ``LINES`` = 2: 1,329,800 um2 of cells and 1,115,800 um2 of macros fill the core of 4,699,182 um2 (the formula's core, snapped to the site grid) to 52.0%, so the box is 2988 x 1992 um and the notch starts at x = 1793 um and y = 1096 um. The first synthesis (1,149,500 um2 of cells) had given a box of 2876 x 1917 um, and the first plan's 2555 x 1703 um box assumed 660,000 um2 of cells. The RTL is frozen with the outline, and a later change to it needs a reason from a report, a review or a failing test.
+The outline is a 3:2 rectangle less its northeast corner, 40% of the width by 45% of the height, where the reconstruction and deblocking block sits. Utilization is counted over the core of the L, which is the L less the 17.5 um core margin, so the core area is ``(W - 35)(H - 35) - 0.4W * 0.45H``. Cells are counted with every flip-flop at the size of its scan equivalent and without synthesis buffers and tie cells, which placement replaces. The outline was fixed at RTL freeze from the synthesis of the frozen RTL at ``LINES`` = 2 (run r08): 1,329,800 um2 of cells and 1,115,800 um2 of macros fill the core of 4,699,182 um2 (the formula's core, snapped to the site grid) to 52.0%, so the box is 2988 x 1992 um and the notch starts at x = 1793 um and y = 1096 um. The first synthesis (run r02, 1,149,500 um2 of cells) had given a box of 2876 x 1917 um, and the first plan's 2555 x 1703 um box assumed 660,000 um2 of cells. The RTL is frozen with the outline, and a later change to it needs a reason from a report, a review or a failing test.
 
 Every macro stands against an edge of the core with its pin edge toward the logic that it serves, so that no net has to cross a macro. Over a macro only Metal5 and TopMetal1 are free, and both carry supply straps, so a net that crosses a macro detours or crowds those two layers. The placement follows the data flow of the sample pipeline: ``it_`` enters low on the west edge, the staging banks take the samples and the edge filter reads them, the filter reads and writes the row buffers, and its output leaves on ``rc_`` at the inner corner of the notch. The edge filter holds most of the cells and keeps the open middle of the south leg, around the inner corner of the notch.
 
-The staging banks stand side by side on the south edge, both facing north into the edge filter, S0 flush with the southwest corner of the core. The ``mc_``, ``dma_``, scan and test pins lie on the south edge between them. Their port registers lie far from them, because the vector logic stays in the north leg beside its stores (design review F11). The row buffers stack on the east edge of the south leg. L0 stands on the south edge and faces L1 across the luma pocket, and C0 stands back to back with L1 and faces C1, which is flush with the notch, across the chroma pocket. Each pocket holds both banks of one row buffer, with their capture registers and the bank multiplexer, and opens west onto the edge filter, so no row-buffer net has to cross a bank. The vector stores, the colocated store and the flags stack in the northwest corner, in two pairs that face each other across a channel, and their channels open east onto the vector logic in the north leg. Every macro is R0 or MX, so that its Metal4 supply pins stay upright.
+The staging banks stand side by side on the south edge, both facing north into the edge filter, S0 flush with the southwest corner of the core. The ``mc_``, ``dma_``, scan and test pins lie on the south edge between them. Their port registers lie far from them, because the vector logic stays in the north leg beside its stores (design review F11). The row buffers stack on the east edge of the south leg. L0 stands on the south edge and faces L1 across the luma pocket, and C0 stands back to back with L1 and faces C1, which is flush with the notch, across the chroma pocket. Each pocket holds both banks of one row buffer, with their capture registers and the bank multiplexer, and opens west onto the edge filter, so no row-buffer net has to cross a bank. The vector stores, the colocated store and the flags stand in two rows in the northwest corner, all facing one vector channel: AVB and CO on the north edge face south, AVF below AVB and FL against the notch edge face north. The direct unit reads CO and feeds the above stores, and the vector predictor reads the above stores, so their logic lies in that one channel and in the area below it, which the 554 um gap between AVF and FL opens onto. Every macro is R0 or MX, so that its Metal4 supply pins stay upright.
 
-The floorplan was chosen at global routing, where it left 30 tracks of overflow (run r21), after six trials (runs r15 to r20). Each took the traffic off a macro that the one before had made it cross. With the staging banks facing each other across a channel in the middle of the south edge, the staging nets crossed S1 (run r11). With both facing north, the same crossing moved to the chroma bank C0, which stood between its channel and the filter, and to the vector stack, which stood between its channels and the vector logic under C0 (runs r16 and r19). With the row buffers on the east edge but each bank pair split over two pockets, the bank multiplexers' nets crossed the banks between the pockets (run r20).
+The south leg was chosen at global routing, where it left 30 tracks of overflow (run r21), after six trials (runs r15 to r20). Each took the traffic off a macro that the one before had made it cross. With the staging banks facing each other across a channel in the middle of the south edge, the staging nets crossed S1 (run r11). With both facing north, the same crossing moved to the chroma bank C0, which stood between its channel and the filter, and to the vector stack, which stood between its channels and the vector logic under C0 (runs r16 and r19). With the row buffers on the east edge but each bank pair split over two pockets, the bank multiplexers' nets crossed the banks between the pockets (run r20). The vector stores were drawn again once the wire parasitics were fitted to extraction (runs r22 to r24). In one stack facing two channels, the direct unit's multiplier joined CO's channel to the above stores' channel round the stack, with nets of 1.1 mm (-3.39 ns at global routing, run r22). With both rows facing one channel but FL beside AVF, the lower row walled the channel off from the logic below it (-1.59 ns, run r23). With FL at the notch edge, global routing reads -0.198 ns on three endpoints and 209 tracks of overflow, one track over under the TopMetal1 straps (run r24).
 
 .. list-table::
    :header-rows: 1
@@ -425,18 +446,18 @@ The floorplan was chosen at global routing, where it left 30 tracks of overflow 
      - (20, 1854.38), flush with the top of the core
      - R0
      - south, into the vector channel
+   * - CO
+     - (844.32, 1854.38), flush with the top of the core
+     - R0
+     - south, into the vector channel
    * - AVF
-     - (20, 1645)
+     - (20, 1596)
      - MX
      - north, into the vector channel
-   * - CO
-     - (20, 1521)
-     - R0
-     - south, into the direct unit's channel
    * - FL
-     - (20, 1311)
+     - (1358.4, 1596), flush with the notch edge
      - MX
-     - north, into the direct unit's channel
+     - north, into the vector channel
    * - S0
      - (17.76, 18.9), flush with the southwest corner of the core
      - MX
@@ -462,7 +483,7 @@ The floorplan was chosen at global routing, where it left 30 tracks of overflow 
      - R0
      - south, into the chroma pocket
 
-Facing channels are 90.6 um (vectors), 91.2 um (direct unit), 150.0 um (luma pocket) and 137.8 um (chroma pocket). AVF and CO, and L1 and C0, stand 5.2 um apart back to back. S0 and S1 leave 359.8 um between them for the south pins. The ``it_``, ``clk``, ``rst_n`` and ``ed_`` pins lie low on the west edge above S0, ``hclk``, ``hresetn`` and ``ahb_`` above them below the vector stack, the ``rc_`` pins on both notch edges next to the inner corner, and the ``mc_``, ``dma_``, scan and test pins on the south edge between the staging banks.
+Facing channels are 139.6 um (vectors), 150.0 um (luma pocket) and 137.8 um (chroma pocket). AVB and CO stand 39.8 um apart side by side, and L1 and C0 5.2 um apart back to back. S0 and S1 leave 359.8 um between them for the south pins. The ``it_``, ``clk``, ``rst_n`` and ``ed_`` pins lie low on the west edge above S0, ``hclk``, ``hresetn`` and ``ahb_`` above them below the vector stores, the ``rc_`` pins on both notch edges next to the inner corner, and the ``mc_``, ``dma_``, scan and test pins on the south edge between the staging banks.
 
 Every macro keeps a placement halo of 10 um, and of 4 um at its pin edge, so that the capture registers can stand beside the pins while no cell is placed in a strip too narrow to route or to feed. Placement puts them there for the row buffers only (design review F9). Soft blockages keep global placement out of the ends of the channels. Global routing closes Metal2 and Metal4 over the macros, except for a 15 um band at each pin edge. The kit's abstracts block Metal1 and Metal3 there and leave narrow gaps between obstructions and supply pins on Metal2 and Metal4, which the global router would otherwise count as free tracks.
 

@@ -1,9 +1,9 @@
 Runs
 ====
 
-The pictures are small images of flow/picture.tcl: olmv_routed.png of the final database of run r11, which the README shows, and olmv_place.png of run r08 after its clock tree.
+The pictures are small images of flow/picture.tcl: olmv_routed.png of the final database of run r21, which the README shows, and olmv_place.png of run r08 after its clock tree.
 
-Each row is one run of the flow or of the sign-off command on the committed sources of its day. Slack is on ``clk`` at the slow corner (1.08 V, 125 C) with 5% derates and the specification's uncertainty, from the flow's own estimate of placement parasitics. A dash means that the stage did not reach the figure.
+Each row is one run of the flow or of the sign-off command on the committed sources of its day. Slack is on ``clk`` at the slow corner (1.08 V, 125 C) with 5% derates and the specification's uncertainty, from the flow's own estimate of placement parasitics unless the cell says otherwise. The sign-off rows are on extracted parasitics, and rows r15 to r24 give the figure after the repair at global routing. A dash means that the stage did not reach the figure.
 
 .. list-table::
    :header-rows: 1
@@ -25,7 +25,7 @@ Each row is one run of the flow or of the sign-off command on the committed sour
      - -
      - -
      - 49,309 cells at ``LINES`` = 2, 51,306 at 4
-     - ``r01-synthesis-count.rst``
+     - r01: first synthesis count
    * - r02 first floorplan
      - floorplan, stopped
      - -
@@ -34,7 +34,7 @@ Each row is one run of the flow or of the sign-off command on the committed sour
      - -
      - -
      - 66.4% over the L core at 2555 x 1703 um
-     - ``r02-outline.rst``
+     - r02: the outline from the first synthesis
    * - r03 grid
      - power grid, stopped
      - -
@@ -43,7 +43,7 @@ Each row is one run of the flow or of the sign-off command on the committed sour
      - -
      - -
      - 52.1% at 2876 x 1917 um
-     - ``r02-outline.rst``
+     - r02: the outline from the first synthesis
    * - r04 first placement
      - detailed placement
      - -7.09
@@ -52,7 +52,7 @@ Each row is one run of the flow or of the sign-off command on the committed sour
      - 21% of tiles (placer estimate)
      - -
      - 78,155 cells, 1,340,838 um2, 56.5% over the L core
-     - ``r04-first-placement.rst``
+     - r04: first placement of the whole block
    * - r05 setup repair after placement
      - placement, setup and hold repair (``make place-repair``)
      - -1.07
@@ -61,7 +61,7 @@ Each row is one run of the flow or of the sign-off command on the committed sour
      - not run
      - -
      - +0.3% cell area over r04
-     - ``r05-placement-repair.rst``
+     - r05: setup repair after placement
    * - r06 shorter paths
      - placement, setup and hold repair
      - -0.86 (-5.05 before repair)
@@ -70,7 +70,7 @@ Each row is one run of the flow or of the sign-off command on the committed sour
      - not run
      - -
      - 92,057 cells, 1,572,149 um2, 61.9% over the L core
-     - ``r06-shorter-paths.rst``
+     - r06: shorter paths in the edge filter and the vector side
    * - r07 scan chains and first clock tree
      - clock tree; global routing stopped at round 19 of 30
      - -1.17 after the tree (-2.00 placed)
@@ -79,7 +79,7 @@ Each row is one run of the flow or of the sign-off command on the committed sour
      - congestion report full (20,000 tiles) at every fifth round
      - -
      - 66.9% of the L core at the tree, 2876 x 1917 um
-     - ``r07-first-tree.rst``
+     - r07: scan chains and the first clock tree on the 2876 um outline
    * - r08 first full pass
      - first round of detailed routing
      - -0.42 after the tree (-0.53 placed)
@@ -88,7 +88,7 @@ Each row is one run of the flow or of the sign-off command on the committed sour
      - 54,779 tracks at global routing
      - 545,855 router violations after the first round
      - 86,739 cells, 60.5% of the L core at the tree, 2988 x 1992 um
-     - ``r08-first-full-pass.rst``
+     - r08: first full pass on the frozen outline
    * - r09 lower placement density (0.48), trial
      - global routing
      - -1.05 after the tree (-0.21 placed)
@@ -97,7 +97,7 @@ Each row is one run of the flow or of the sign-off command on the committed sour
      - 45,457 tracks at global routing
      - -
      - same outline and netlist as r08
-     - ``r09-lower-density.rst``
+     - r09: a lower placement density on the frozen outline
    * - r10 macros on the edges of the core
      - global routing, stopped in its ninth round
      - -0.25 after the tree (-0.35 placed)
@@ -106,7 +106,7 @@ Each row is one run of the flow or of the sign-off command on the committed sour
      - 5,049 overflowed tiles after five rounds
      - -
      - same outline and netlist as r08
-     - ``r10-macros-on-the-edges.rst``
+     - r10 to r12: macros on the edges of the core
    * - r11 r10 with timing-driven placement
      - global routing with its repair
      - -0.21 after the tree (-0.05 placed); -0.32 at global routing
@@ -115,7 +115,7 @@ Each row is one run of the flow or of the sign-off command on the committed sour
      - 2,424 tracks at global routing
      - -
      - same outline and netlist as r08
-     - ``r10-macros-on-the-edges.rst``
+     - r10 to r12: macros on the edges of the core
    * - r12 staging banks side by side, trial
      - global routing
      - -0.55 after the tree (+0.01 placed)
@@ -124,7 +124,7 @@ Each row is one run of the flow or of the sign-off command on the committed sour
      - 13,477 tracks at global routing
      - -
      - same outline and netlist as r08
-     - ``r10-macros-on-the-edges.rst``
+     - r10 to r12: macros on the edges of the core
    * - r11 first full pass to GDS
      - sign-off run on the final database
      - -2.95 in ``func`` at the slow corner (sign-off, extracted)
@@ -133,7 +133,7 @@ Each row is one run of the flow or of the sign-off command on the committed sour
      - 2,424 tracks at global routing
      - 6,577 router violations; 847 DRC markers in the parts of the deck that ended
      - 88,916 cells, 61.1% of the L core
-     - ``r11-second-full-pass.rst``
+     - r11: the first full pass to GDS and sign-off
    * - r13 S1 between the luma banks, trial
      - global routing
      - -0.32 after the tree (0.00 placed)
@@ -142,7 +142,7 @@ Each row is one run of the flow or of the sign-off command on the committed sour
      - 11,314 tracks at global routing
      - -
      - same outline and netlist as r08
-     - ``r11-second-full-pass.rst``
+     - r11: the first full pass to GDS and sign-off
    * - r14 staging banks in the southwest corner, trial
      - floorplan, stopped (PSM-0069)
      - -
@@ -151,7 +151,7 @@ Each row is one run of the flow or of the sign-off command on the committed sour
      - -
      - -
      - same outline and netlist as r08
-     - ``r11-second-full-pass.rst``
+     - r11: the first full pass to GDS and sign-off
    * - r15 staging banks side by side in the southwest corner, trial
      - global route
      - -0.340
@@ -160,7 +160,7 @@ Each row is one run of the flow or of the sign-off command on the committed sour
      - 4,313 tracks
      - -
      - same outline and netlist as r11
-     - ``r15-floorplans-from-the-data-flow.rst``
+     - r15 to r21: floorplans from the data flow
    * - r16 south pins between the staging banks, trial
      - global route
      - -0.133
@@ -169,7 +169,7 @@ Each row is one run of the flow or of the sign-off command on the committed sour
      - 2,334 tracks
      - -
      - same outline and netlist as r11
-     - ``r15-floorplans-from-the-data-flow.rst``
+     - r15 to r21: floorplans from the data flow
    * - r17 r16 with the upper layers closed over the macros, trial
      - global route
      - +0.006
@@ -178,7 +178,7 @@ Each row is one run of the flow or of the sign-off command on the committed sour
      - 11,390 tracks
      - -
      - r16's tree database
-     - ``r15-floorplans-from-the-data-flow.rst``
+     - r15 to r21: floorplans from the data flow
    * - r18 chroma banks on the north edge, vector stack on the west edge, trial
      - global route
      - -0.381
@@ -187,7 +187,7 @@ Each row is one run of the flow or of the sign-off command on the committed sour
      - 38,937 tracks
      - -
      - same outline and netlist as r11
-     - ``r15-floorplans-from-the-data-flow.rst``
+     - r15 to r21: floorplans from the data flow
    * - r19 r16 on the netlist that keeps register names, trial
      - global route, stopped
      - -
@@ -196,7 +196,7 @@ Each row is one run of the flow or of the sign-off command on the committed sour
      - 10,068 tracks
      - -
      - 65,396 logic cells in synthesis
-     - ``r15-floorplans-from-the-data-flow.rst``
+     - r15 to r21: floorplans from the data flow
    * - r20 row buffers on the east edge, pairs split, trial
      - global route, stopped
      - -
@@ -205,13 +205,40 @@ Each row is one run of the flow or of the sign-off command on the committed sour
      - 4,805 tracks
      - -
      - as r19
-     - ``r15-floorplans-from-the-data-flow.rst``
+     - r15 to r21: floorplans from the data flow
    * - r21 row buffers on the east edge, one pocket a pair
-     - global route, then detailed routing
-     - -0.584
-     - -2.6
-     - +0.021
-     - 30 tracks
-     - -
+     - detailed routing, antenna repair, ``make eco``, GDS and sign-off
+     - -0.584 at global routing; -3.219 at sign-off (extracted)
+     - -2.6 at global routing; -129.6 at sign-off
+     - met at every corner at sign-off
+     - 30 tracks; no router violation after 13 rounds
+     - main rules and four extra sets clean; two extra sets stopped after 100 minutes
      - as r19, 14.94 m of wire
-     - ``r15-floorplans-from-the-data-flow.rst``
+     - r21 sign-off and fitted wire parasitics, trials r22 to r24
+   * - r22 r21 with wire parasitics fitted to r21's extraction, trial
+     - global route, stopped
+     - -3.39
+     - -21.4
+     - -0.017
+     - 91 tracks
+     - -
+     - as r19
+     - r21 sign-off and fitted wire parasitics, trials r22 to r24
+   * - r23 vector stores in two rows facing one channel, trial
+     - global route, stopped
+     - -1.59
+     - -54.5
+     - -0.027
+     - 130 tracks
+     - -
+     - as r19
+     - r21 sign-off and fitted wire parasitics, trials r22 to r24
+   * - r24 r23 with FL at the notch edge, channel open to the south
+     - detailed routing (running)
+     - -0.198
+     - -0.34
+     - +0.028
+     - 209 tracks
+     - -
+     - as r19, 15.32 m of wire at global routing
+     - r21 sign-off and fitted wire parasitics, trials r22 to r24

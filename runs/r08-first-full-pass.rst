@@ -1,7 +1,7 @@
 r08: first full pass on the frozen outline
 ==========================================
 
-The frozen RTL was synthesized again and taken through every stage on the 2988 x 1992 um outline, which its cell area fills to 52.0% at the floorplan (8 threads to the clock tree, 10 for routing). The flow constraints bound ``scan_en`` and ``test_mode`` at the shift period, the clock buffers stand 200 um apart, and clock branches over a fanout of 8 are split.
+The frozen RTL was synthesized again and taken through every stage on the 2988 x 1992 um outline, which its cell area fills to 52.0% at the floorplan (8 threads to the clock tree, 10 for global routing, 12 for detailed routing). The flow constraints bound ``scan_en`` and ``test_mode`` at the shift period, the clock buffers stand 200 um apart, and clock branches over a fanout of 8 are split.
 
 .. code-block:: text
 
@@ -52,7 +52,7 @@ The layers are half used on average, so the overflow is local. ``r08_congestion.
 
 .. image:: r08_congestion.png
 
- It covers the whole of the vector stores AVF and AVB in the west leg, the staging bank S1 and the luma bank L1, and the edge filter's region between S1 and the inner corner of the notch. Over a macro only Metal5 and TopMetal1 are free, and both carry supply straps, so the vertical traffic between the south pins and the edge filter crowds onto Metal4 beside the staging banks. The flow's repair on global-route parasitics ran its incremental routes with fifty rounds and no allowance for overflow, which stopped the stage, so this pass skips that repair and every global route of the stage keeps ten rounds and goes on with its overflow. Detailed routing is bounded at ten rounds.
+It covers the whole of the vector stores AVF and AVB in the west leg, the staging bank S1 and the luma bank L1, and the edge filter's region between S1 and the inner corner of the notch. Over a macro only Metal5 and TopMetal1 are free, and both carry supply straps, so the vertical traffic between the south pins and the edge filter crowds onto Metal4 beside the staging banks. The flow's repair on global-route parasitics ran its incremental routes with fifty rounds and no allowance for overflow, which stopped the stage, so this pass skips that repair and every global route of the stage keeps ten rounds and goes on with its overflow. Detailed routing is bounded at ten rounds.
 
 ``scripts/timing.tcl`` read the global-routed database (global-route parasitics, one session for each mode and corner, no repair at global routing):
 
@@ -89,7 +89,7 @@ The setup misses are the edge filter's ``merge_data`` and ``operand_q`` register
 
 On the globally routed database ``scripts/scan_shift.py`` shifted all eight chains through their 183 to 473 repair and hold buffers (8 of 8 pass, 59 s), the floorplan and scan check passed at 60.8% utilization, and ``scripts/check_withdrawn.py --stage synth`` found no 1024x64 in the macro list, the LEFs or the synthesized netlist.
 
-Detailed routing started at 23:45 with 12 threads:
+Detailed routing ran at 12 threads:
 
 .. code-block:: text
 
@@ -99,4 +99,4 @@ Detailed routing started at 23:45 with 12 threads:
        Completing 10% with 545855 violations.
        elapsed time = 00:06:26, memory = 8403.55 (MB).
 
-The second round ran at the pace of the first, so it could not end, nor the third, the GDS and the sign-off after it, before the session's end. The GDS, the whole sign-off run and the checks on the final database are still open. Half a million violations after the first round say that a routed database from this placement would not be clean in any number of rounds, so the next step is the congestion itself, at the floorplan and the placement: traffic crosses the 784 um wide vector stores, which fill 44% of the west leg's width, and the staging banks on Metal5 and TopMetal1 alone, both of which also carry supply straps. Placement is not timing-driven either, which leaves the window's select and merge wires long.
+The second round ran at the pace of the first, and the run was stopped during it. The GDS, the whole sign-off run and the checks on the final database are still open. Half a million violations after the first round say that a routed database from this placement would not be clean in any number of rounds, so the next step is the congestion itself, at the floorplan and the placement: traffic crosses the 784 um wide vector stores, which fill 44% of the west leg's width, and the staging banks on Metal5 and TopMetal1 alone, both of which also carry supply straps. Placement is not timing-driven either, which leaves the window's select and merge wires long.

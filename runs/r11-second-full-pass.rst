@@ -1,7 +1,7 @@
 r11: the first full pass to GDS and sign-off
 ============================================
 
-Run r11 (the floorplan of ``r10-macros-on-the-edges.rst``, timing-driven placement) went on from its global route through detailed routing, fill, the final report and GDS, and then through the whole sign-off run and the project's own checks. Placement, the clock tree and global routing ran at 7 threads, detailed routing at 8 and the finishing steps at 14.
+Run r11 (the floorplan of run record r10 to r12, timing-driven placement) went on from its global route through detailed routing, fill, the final report and GDS, and then through the whole sign-off run and the project's own checks. Placement, the clock tree and global routing ran at 7 threads, detailed routing at 8 and the finishing steps at 14.
 
 Detailed routing
 ----------------
@@ -79,7 +79,7 @@ Sign-off
    FAIL  lvs          11 of 12 items passed, 1096 s
    fail shorts: 22 shorts: VDD [FILLER_75_4868/VDD (2354.88, 304.29)] with VSS [FILLER_75_4868/VSS (2354.88, 304.29)] with u_mv_pred.op_value[57] [_119439_/B1 (1002.96, 1317.33)], _064109_ [_138940_/Y (2377.92, 859.95)] wit
 
-The ``drc`` check had not ended when the session ended: of the kit's deck, the front-end, well and four of the six maximum rule sets found nothing, the back-end tables found 847 markers (M5.b 391, TM1.b 216, M4.b 155, M4.e 56 and 29 others, all over the routing violations), and two rule sets were still running after 100 minutes. The check counts as failed. The ``goals``, ``levels``, ``faults`` and ``record`` results, which the run gives at its end, were not reached either.
+The ``drc`` check was stopped after 100 minutes, so it counts as failed: of the kit's deck, the front-end, well and four of the six maximum rule sets found nothing, the back-end tables found 847 markers (M5.b 391, TM1.b 216, M4.b 155, M4.e 56 and 29 others, all over the routing violations), and two rule sets were still running after 100 minutes. The check counts as failed. The ``goals``, ``levels``, ``faults`` and ``record`` results, which the run gives at its end, were not reached either.
 
 Every other check passed: lock, design, size, bench, coverage, mutants, gatesim, equiv, structure, crossings, placement, macros, grid, power, ir, parasitics, corners, sdc, constrained and exceptions.
 

@@ -1,4 +1,4 @@
-r15 to r18: floorplans from the data flow
+r15 to r21: floorplans from the data flow
 =========================================
 
 In r11 the staging bank S1 faced its pins down into the channel that it shared with S0, while the edge filter, which reads both banks, lay to the north. Every net between the channel and the filter crossed S1 on Metal5 and TopMetal1, and detailed routing left 6,112 of its 6,577 violations there. The trials below redraw the macro placement from the data flow (``it_`` on the west edge to the staging banks, the staging banks and the row buffers to the edge filter, the filter to ``rc_`` at the notch) and were judged at global routing. All four ran from the netlist of r11, with the settings of r11, at 6 threads (r17 at 4).
@@ -195,4 +195,4 @@ The sign-off command's ``routing``, ``antenna`` and ``rtl`` checks were run alon
            note: the router's checker skips some LEF58_ENCLOSURE rules of the LEF
    figures: wire_length_um=1.27e+07
 
-The repair on the routed database (``make eco``), the final stage, GDS and the full sign-off run on r21 had not ended when the session ended, so DRC, LVS, timing on extracted parasitics, the electrical and clock checks and the record are still to be judged.
+The repair on the routed database (``make eco``), the final stage, GDS and the full sign-off run on r21 are recorded in run record r21 sign-off and fitted wire parasitics.

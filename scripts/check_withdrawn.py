@@ -70,7 +70,7 @@ def in_lefs(lefs):
 
 
 def names_from(command, what):
-    # a helper session prints one name a line, then a count, so a cut-off list is noticed
+    # the listing subprocess prints one name a line, then a count, so a cut-off list is noticed
     run = subprocess.run(command, capture_output=True, text=True)
     lines = [line for line in run.stdout.splitlines() if line.startswith(("name ", "count "))]
     names = [line[5:] for line in lines if line.startswith("name ")]

@@ -1,5 +1,4 @@
 #!/usr/bin/env bash
-# runs every landing check in order and ends with a count of passes and failures
 cd "$(dirname "$0")/.."
 cores=${NUM_CORES:-7}
 results=build/flow/results/ihp-sg13g2/olmv/base

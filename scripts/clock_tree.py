@@ -41,6 +41,9 @@ MACRO_CLOCK_PIN = "A_CLK"
 # the kit's integrated clock gates
 CLOCK_GATE = re.compile(r"^sg13g2_s?lgcp_\d+$")
 
+# the kit's antenna diode, which antenna repair hangs on clock nets too
+ANTENNA = re.compile(r"^sg13g2_antennanp$")
+
 # Every flip-flop of the kit and every macro clocks on the rising edge of its pin, so the arrival is the latest
 # rise at the pin less the time of the source edge that caused it, which is the fall for an inverted branch.
 ARRIVALS_TCL = r"""
@@ -121,7 +124,7 @@ def clock_network(design, block, port):
         raise RuntimeError(f"no port or net {port}")
     network = {
         "nets": {}, "registers": {}, "macros": {}, "buffers": 0, "inverters": 0,
-        "dummy_loads": 0, "clock_gates": 0, "other": [],
+        "dummy_loads": 0, "clock_gates": 0, "antenna_diodes": 0, "other": [],
     }
     pending = [(bterm.getNet(), 0)]
     seen = set()
@@ -132,12 +135,17 @@ def clock_network(design, block, port):
         seen.add(net.getName())
         loads = [iterm for iterm in net.getITerms() if iterm.isInputSignal()]
         ports = [other for other in net.getBTerms() if other.getIoType() == "OUTPUT"]
-        network["nets"][net.getName()] = len(loads) + len(ports)
+        # antenna diodes load a net but are no fanout
+        diodes = [iterm for iterm in loads if ANTENNA.match(iterm.getInst().getMaster().getName())]
+        network["antenna_diodes"] += len(diodes)
+        network["nets"][net.getName()] = len(loads) - len(diodes) + len(ports)
 
         for iterm in loads:
             inst = iterm.getInst()
             master = inst.getMaster()
             outputs = [pin.getNet() for pin in inst.getITerms() if pin.isOutputSignal() and pin.getNet() is not None]
+            if ANTENNA.match(master.getName()):
+                continue
             if master.isBlock():
                 network["macros"][unescaped(inst.getName())] = iterm.getMTerm().getName()
             elif CLOCK_GATE.match(master.getName()):
@@ -172,7 +180,7 @@ def summary(values):
     }
 
 
-def measure(database, corner, sdc, parasitics):
+def measure(database, corner, sdc, parasitics, spef_dir=None):
     import openroad
     from openroad import Design, Tech
 
@@ -193,14 +201,22 @@ def measure(database, corner, sdc, parasitics):
     if parasitics == "global_routing" and not guides:
         raise RuntimeError("global-route parasitics asked for, but the database holds no route guides")
 
-    # the SDC's port budgets read the tree, and it sources its helper by the project's path
+    # the mode files are read from the project's root, and their port budgets read the built tree
     os.chdir(PROJECT)
     session.tcl("set ::clock_tree_built 1")
     session.tcl(f"read_sdc {sdc}")
     session.tcl("set_propagated_clock [all_clocks]")
     # the wire parasitics that the flow reads from placement on
     session.tcl(f"source {PROJECT / 'flow' / 'rc.tcl'}")
-    session.tcl(f"estimate_parasitics -{parasitics}")
+    if spef_dir:
+        # the sign-off command's extraction, named after the corner of the cell library
+        spef = Path(spef_dir) / (files[0].name.replace("sg13g2_stdcell_", "").replace(".lib", "") + ".spef")
+        if not spef.is_file():
+            raise RuntimeError(f"no parasitics {spef}")
+        session.tcl(f"read_spef {spef}")
+        parasitics = f"extracted ({spef.name})"
+    else:
+        session.tcl(f"estimate_parasitics -{parasitics}")
     session.tcl("report_wns")
     session.tcl(ARRIVALS_TCL)
 
@@ -268,6 +284,7 @@ def measure(database, corner, sdc, parasitics):
             "buffers": network["buffers"],
             "inverters": network["inverters"],
             "dummy_loads": network["dummy_loads"],
+            "antenna_diodes": network["antenna_diodes"],
             "clock_gates": network["clock_gates"],
             "nets": len(network["nets"]),
             "max_fanout": fanout,
@@ -325,6 +342,7 @@ def table(results):
             ("buffers", "clock buffers"),
             ("inverters", "clock inverters"),
             ("dummy_loads", "dummy loads"),
+            ("antenna_diodes", "antenna diodes"),
             ("clock_gates", "clock gates"),
             ("max_fanout", "largest clock-net fanout"),
         ):
@@ -356,7 +374,7 @@ def one_corner(arguments):
     database = Path(arguments.database).resolve()
     json_file = Path(arguments.json).resolve() if arguments.json else None
     try:
-        figures = measure(database, arguments.corner, arguments.sdc, arguments.parasitics)
+        figures = measure(database, arguments.corner, arguments.sdc, arguments.parasitics, arguments.spef_dir)
     except Exception as error:
         figures = {"database": str(database), "corner": arguments.corner, "clocks": {}, "macros": {},
                    "errors": [f"measurement failed: {error}"]}
@@ -380,6 +398,8 @@ def all_corners(arguments):
             command = [arguments.openroad, "-python", "-exit", "-threads", "1", str(Path(__file__).resolve()),
                        str(database), corner, "--json", str(output), "--sdc", arguments.sdc,
                        "--parasitics", arguments.parasitics]
+            if arguments.spef_dir:
+                command += ["--spef-dir", str(Path(arguments.spef_dir).resolve())]
             run = subprocess.run(command, capture_output=True, text=True)
             if arguments.verbose:
                 print(run.stdout + run.stderr)
@@ -420,6 +440,8 @@ def main():
     parser.add_argument("--sdc", default="constraints/olmv.sdc", help="relative to the project's root")
     parser.add_argument("--parasitics", choices=("auto", "placement", "global_routing"), default="auto",
                         help="auto takes global routing where the database holds route guides")
+    parser.add_argument("--spef-dir", help="read CORNER.spef from this folder (the sign-off run's parasitics) "
+                                           "in place of an estimate")
     arguments = parser.parse_args()
     unknown = [corner for corner in getattr(arguments, "corners", []) if corner not in STDCELL_CORNERS]
     if unknown:

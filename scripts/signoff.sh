@@ -1,6 +1,4 @@
 #!/usr/bin/env bash
-# runs the sign-off command on the final database, then the project's own checks,
-# and ends with a count of passes and failures
 cd "$(dirname "$0")/.."
 cores=${NUM_CORES:-7}
 results=build/flow/results/ihp-sg13g2/olmv/base
@@ -24,7 +22,7 @@ step signoff signoff run signoff/olmv.toml --record --out build/signoff/olmv -j 
 step floorplan-start openroad -python -exit scripts/check_floorplan.py "$results/2_floorplan.odb" floorplan
 step floorplan-final openroad -python -exit scripts/check_floorplan.py "$results/6_final.odb" final
 step withdrawn-macro python3 scripts/check_withdrawn.py
-step clock-tree python3 scripts/clock_tree.py "$results/6_final.odb" --json build/signoff/clock_tree.json
+step clock-tree python3 scripts/clock_tree.py "$results/6_final.odb" --spef-dir build/signoff/olmv/parasitics --json build/signoff/clock_tree.json
 step scan-shift python3 scripts/scan_shift.py "$results/6_final.odb" --build build/scan-shift --threads 2
 step four-state scripts/four_state.sh
 

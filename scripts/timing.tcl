@@ -1,7 +1,4 @@
-# setup and hold of one mode at one corner on a database of the flow
-# Run from the project's root with TIMING_DB, TIMING_MODE (func or shift) and
-# TIMING_CORNER (slow or fast) set; one corner a session, since a session with
-# both mixes their clock latencies.
+# one corner a session, since a session with both mixes their clock latencies
 set corner $::env(TIMING_CORNER)
 set mode $::env(TIMING_MODE)
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2

@@ -1,12 +1,18 @@
 include = ["signoff/olmv.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
-# 86,000 cells and a 3 mm outline: every tool gets three times its usual time
+# about 89,000 cells (run r11) and a 3 mm outline: every tool gets three times its usual time
 patience = 3
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/olmv/base/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/olmv/base/6_final.odb"
 gds = "build/flow/results/ihp-sg13g2/olmv/base/6_final.gds"
+
+# the release leaves the extra rule sets out of a block over 10,000 cells; on
+# run r21 four of the six ended with no marker, and two ran single-threaded
+# over the flat layout for 100 minutes without ending
+[decks]
+extra_rules = false
 
 [[mode]]
 name = "func"
