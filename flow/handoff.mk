@@ -4,7 +4,7 @@ HANDOFF_CORNERS = slow typ fast
 
 HANDOFF_VIEWS = $(HANDOFF)/olmv.gds $(HANDOFF)/olmv.lef $(HANDOFF)/olmv.v $(HANDOFF)/olmv_pg.v \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/olmv_$(corner).spef $(HANDOFF)/olmv_$(corner).lib) \
-  $(HANDOFF)/func.sdc $(HANDOFF)/shift.sdc $(HANDOFF)/olmv.sdc
+  $(HANDOFF)/func.sdc $(HANDOFF)/shift.sdc
 
 HANDOFF_SESSION = HANDOFF_DB=$(abspath $(HANDOFF_DB)) HANDOFF_OUT=$(abspath $@) \
   $(OPENROAD) -no_init -exit flow/handoff.tcl
@@ -33,11 +33,12 @@ $(HANDOFF)/olmv_%.spef: $(STAMPS)/final.done flow/handoff.tcl
 	HANDOFF_VIEW=spef HANDOFF_CORNER=$* $(HANDOFF_SESSION)
 
 # functional mode, from the constraints as delivered
-$(HANDOFF)/olmv_%.lib: $(HANDOFF)/olmv_%.spef $(HANDOFF)/func.sdc $(HANDOFF)/olmv.sdc flow/handoff.tcl
+$(HANDOFF)/olmv_%.lib: $(HANDOFF)/olmv_%.spef $(HANDOFF)/func.sdc flow/handoff.tcl
 	HANDOFF_VIEW=liberty HANDOFF_CORNER=$* HANDOFF_SPEF=$(abspath $<) HANDOFF_SDC=$(abspath $(HANDOFF)/func.sdc) \
 	  $(HANDOFF_SESSION)
 
-# the mode files source olmv.sdc beside them
-$(HANDOFF)/%.sdc: constraints/%.sdc
+# each mode's constraints as plain commands, with the port budgets as numbers
+$(HANDOFF)/%.sdc: constraints/%.sdc constraints/olmv.sdc $(STAMPS)/final.done flow/handoff_sdc.tcl
 	@mkdir -p $(HANDOFF)
-	cp $< $@
+	HANDOFF_DB=$(abspath $(HANDOFF_DB)) HANDOFF_OUT=$(abspath $@) HANDOFF_SDC=$(abspath $<) \
+	  $(OPENROAD) -no_init -exit flow/handoff_sdc.tcl
