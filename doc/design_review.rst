@@ -207,8 +207,8 @@ The northwest corner of run r24, with the vector stores in two rows facing one c
    * - F15
      - One tree buffer below AVF drives the lead buffers of AVF and AVB in the channel, over nets routed 1,505 and 1,217 um round AVF. At global routing the lead falls to 0.662 ns (AVF) and 0.751 ns (AVB) at the slow corner and 0.19 ns at the fast, where input hold at the two stores is 0.058 and 0.071 ns; every other macro keeps at least 0.995 ns of lead and 0.300 ns of hold.
      - moderate
-     - none yet; ``make eco`` repairs hold on extracted parasitics
-     - global routing of run r24; sign-off of r24 (open)
+     - none taken yet; a lead target of 1.15 ns on placement parasitics restores 1.34 ns at AVF and AVB at global routing, but register skew there rose from 0.863 to 1.025 ns (trial r25)
+     - global routing of runs r24 and r25; sign-off of r24 (open)
    * - F16
      - 39 nets join the channel above AVF to the logic below it and 37 go round FL, routed at about twice their pin span; ``u_mv_pred.op_value[78]`` (-0.117 ns at global routing) ends on a 161 um net routed about 850 um round AVF.
      - moderate

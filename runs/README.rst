@@ -214,7 +214,7 @@ Each row is one run of the flow or of the sign-off command on the committed sour
      - 30 tracks; no router violation after 13 rounds
      - main rules and four extra sets clean; two extra sets stopped after 100 minutes
      - as r19, 14.94 m of wire
-     - r21 sign-off and fitted wire parasitics, trials r22 to r24
+     - r21 sign-off and fitted wire parasitics, trials r22 to r25
    * - r22 r21 with wire parasitics fitted to r21's extraction, trial
      - global route, stopped
      - -3.39
@@ -223,7 +223,7 @@ Each row is one run of the flow or of the sign-off command on the committed sour
      - 91 tracks
      - -
      - as r19
-     - r21 sign-off and fitted wire parasitics, trials r22 to r24
+     - r21 sign-off and fitted wire parasitics, trials r22 to r25
    * - r23 vector stores in two rows facing one channel, trial
      - global route, stopped
      - -1.59
@@ -232,13 +232,22 @@ Each row is one run of the flow or of the sign-off command on the committed sour
      - 130 tracks
      - -
      - as r19
-     - r21 sign-off and fitted wire parasitics, trials r22 to r24
+     - r21 sign-off and fitted wire parasitics, trials r22 to r25
    * - r24 r23 with FL at the notch edge, channel open to the south
-     - detailed routing (running)
+     - detailed routing (no violation after 8 rounds), then antenna repair, ``make eco`` and sign-off (not recorded)
      - -0.198
      - -0.34
      - +0.028
      - 209 tracks
      - -
      - as r19, 15.32 m of wire at global routing
-     - r21 sign-off and fitted wire parasitics, trials r22 to r24
+     - r21 sign-off and fitted wire parasitics, trials r22 to r25
+   * - r25 r24 with a macro lead target of 1.15 ns, trial
+     - global route, stopped
+     - -0.215
+     - -0.80
+     - +0.033
+     - 199 tracks
+     - -
+     - as r19
+     - r21 sign-off and fitted wire parasitics, trials r22 to r25

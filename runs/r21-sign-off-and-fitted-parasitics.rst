@@ -1,7 +1,7 @@
-r21 sign-off and fitted wire parasitics, trials r22 to r24
+r21 sign-off and fitted wire parasitics, trials r22 to r25
 ==========================================================
 
-Run r21 (the floorplan of run record r15 to r21, commit 2890d72) went on from its routed database through ``make eco``, fill, the final report, GDS and the whole sign-off run with ``--record``. Its extracted setup was far worse than global routing had read, and the cause was the flow's wire capacitance on Metal5. Runs r22 to r24 were judged at global routing with fitted parasitics, and r24 went on to detailed routing. The eco stage ran at 8 threads, the sign-off run at 7, r22 to r24 at 7 up to global routing.
+Run r21 (the floorplan of run record r15 to r21, commit 2890d72) went on from its routed database through ``make eco``, fill, the final report, GDS and the whole sign-off run with ``--record``. Its extracted setup was far worse than global routing had read, and the cause was the flow's wire capacitance on Metal5. Runs r22 to r25 were judged at global routing with fitted parasitics, and r24 went on to detailed routing. The eco stage ran at 8 threads, the sign-off run at 7, r22 to r24 at 7 up to global routing.
 
 Repair on the routed database
 -----------------------------
@@ -163,12 +163,28 @@ The overflow of r24 is 209 tracks, 153 on Metal5 and 47 on Metal3, at most one t
 Detailed routing of r24
 -----------------------
 
-Detailed routing of r24 started from its global route at 8 threads, with ``make signoff`` after it (``make eco``, fill, GDS and the sign-off run). Its figures are not recorded here yet.
+Detailed routing of r24 ran at 8 threads from its global route, with ``make signoff`` after it (``make eco``, fill, GDS and the sign-off run). The router cleared the 209 tracks of overflow and ended with no violation after eight rounds in 55 minutes (r21: 13 rounds, 61 minutes), with 12.95 m of wire:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 77298.
+   [INFO DRT-0199]   Number of violations = 22450.
+   [INFO DRT-0199]   Number of violations = 21527.
+   [INFO DRT-0199]   Number of violations = 516.
+   [INFO DRT-0199]   Number of violations = 7.
+   [INFO DRT-0199]   Number of violations = 2.
+   [INFO DRT-0199]   Number of violations = 2.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO GRT-0012] Found 941 antenna violations.
+
+Antenna repair after it (941 nets in the first round) and the later steps had not ended when this record was written.
+
+A trial for design review row F15 (r25) built the tree of r24 again with a lead target of 1.15 ns on placement parasitics in place of 0.9 ns, a 0.25 ns allowance for clock nets that global routing takes round a macro. At global routing the leads are 1.154 ns (FL) to 1.378 ns (S1) at the slow corner and 0.472 to 0.627 ns at the fast, AVF and AVB 1.337 and 1.338 ns (r24: 0.662 and 0.751 ns). Setup is -0.215 ns on 9 endpoints, hold +0.033 ns and overflow 199 tracks, close to r24, but register skew at global routing is 1.025 ns at the slow corner against 0.863 ns on r24 (``scripts/clock_tree.py``), so the change was not taken before the skew is understood.
 
 Not run or not judged
 ---------------------
 
-- The sign-off of r24: DRC, LVS, antennas, timing on extracted parasitics, the electrical and clock checks. The sign-off configuration now leaves the extra DRC rule sets out (``[decks] extra_rules = false``), as the release does for a block over 10,000 cells.
+- The sign-off of r24: DRC, LVS, antennas, timing on extracted parasitics, the electrical and clock checks, the macro lead and the register skew on its final database. The sign-off configuration now leaves the extra DRC rule sets out (``[decks] extra_rules = false``), as the release does for a block over 10,000 cells.
 - The two extra DRC rule sets that were stopped on r21 have no result.
 - The fast corner is repaired before extraction with the slow corner's fitted wire capacitance, which reads hold optimistically until ``make eco``.
 - The clock slew on the gated subtree ``u_edge_filter.request_clock`` was not fixed in the flow; r24 builds its tree with the fitted clock wire values and is not yet judged.

@@ -22,7 +22,7 @@ The block is not signed off. The RTL is frozen and the outline fixed at 2988 x 1
 | cells | about 30,000 placed (an estimate) | 91,866 in the final database without fill (13,825 flip-flops), 65,386 logic cells in synthesis. The 112-word filter window is held in flip-flops and `LINES` = 2 is the lowest setting, so the planned size is corrected to the measured count (plan, section Size) | r21 sign-off |
 | area | (no figure) | 1,790,900 um2 of cells and 1,115,800 um2 of macros in a core of 5,769,900 um2 | r21 sign-off |
 | SRAM macros | ten, no 1024x64 | ten; no 1024x64 in the LEFs, the netlists, the final database or the GDS (`check_withdrawn.py`) | r21 |
-| global routing | no overflow | 209 tracks of overflow, at most one track over in a tile, in columns under the TopMetal1 straps (r21: 30 tracks of the same kind, which detailed routing cleared) | r24 |
+| global routing | no overflow | 209 tracks of overflow, at most one track over in a tile, in columns under the TopMetal1 straps, which detailed routing cleared (no violation after 8 rounds; r21: 30 tracks, 13 rounds) | r24 |
 | detailed routing | no violation | no router violation; sign-off `routing`: no open, no short | r21 sign-off |
 | DRC | clean, no waiver | the kit's main rules (front end, back end, wells) and four of the six extra rule sets with no marker; the two other extra sets were stopped after 100 minutes, and the extra sets are now left out as at a release | r21 sign-off |
 | LVS | clean | clean (the kit's macros as black boxes) | r21 sign-off |
@@ -43,7 +43,7 @@ Closed: the specification and its interface document (with the outcome of every 
 
 Open, each with its figure in `signoff/pending`:
 
-- Setup: -3.219 ns on r21 (direct-unit nets of 1.1 mm round the old vector stack). The committed floorplan (r24) reads -0.198 ns at global routing with the fitted parasitics; its detailed routing and sign-off are not yet recorded.
+- Setup: -3.219 ns on r21 (direct-unit nets of 1.1 mm round the old vector stack). The committed floorplan (r24) reads -0.198 ns at global routing with the fitted parasitics; its detailed routing ended with no violation after 8 rounds, and its antenna repair, `make eco` and sign-off are not yet recorded.
 - Antennas, slew and capacitance, and the clock slew at the typical corner: figures of r21 above, on nets that the repair on the routed database buffered without parasitics for its new nets, on the direct unit's long nets, and on one gated clock subtree whose leaf net runs 1,468 um.
 - Global routing of r24 leaves 209 tracks of overflow, one track over under the TopMetal1 straps.
 - The cell count is about three times the estimate (plan, section Size), because the filter window is held in flip-flops. It is not a limit.
