@@ -35,7 +35,7 @@ The outline is fixed since RTL freeze, at 52% utilization of the frozen netlist 
 Hand-off views
 --------------
 
-``make handoff`` writes the block's views into ``build/flow/handoff/`` from the final database of the flow (``6_final.odb`` and ``6_final.gds``, routed and filled), building that database first if it is out of date. Each view is written in an OpenROAD session of its own. A Liberty or SPEF session loads exactly one corner, because with several corners loaded the fast view gets the slow corner's delays. A view that cannot be written stops the target, and no partial file is left under the view's name.
+``make handoff`` writes the block's views into ``build/flow/handoff/`` from the final database of the flow (``6_final.odb`` and ``6_final.gds``, routed and filled), building that database first if it is out of date. Each view is written in an OpenROAD session of its own. A Liberty or SPEF session loads exactly one corner, because with several corners loaded the fast view gets the slow corner's delays. A view that cannot be written stops the target, and no partial file is left under the view's name. Once every view is written, ``scripts/check_withdrawn.py --stage handoff`` reads each of them and fails on any 1024x64 SRAM; it was seen to fail on a folder whose abstract names the withdrawn macro, and has not yet run on real views.
 
 .. list-table::
    :header-rows: 1

@@ -10,6 +10,7 @@ HANDOFF_SESSION = HANDOFF_DB=$(abspath $(HANDOFF_DB)) HANDOFF_OUT=$(abspath $@) 
   $(OPENROAD) -no_init -exit flow/handoff.tcl
 
 handoff: $(HANDOFF_VIEWS)
+	$(PYTHON) scripts/check_withdrawn.py --work $(WORK) --stage handoff
 
 $(HANDOFF)/olmv.gds: $(STAMPS)/final.done
 	@mkdir -p $(HANDOFF)

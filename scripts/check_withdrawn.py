@@ -14,7 +14,9 @@ import setup  # noqa: E402
 WITHDRAWN = re.compile("|".join(sorted(setup.WITHDRAWN) + [r"RM_IHPSG13_\w*1024x64\w*"]))
 
 RESULTS = Path("results") / "ihp-sg13g2" / "olmv" / "base"
-STAGES = ("synth", "final")
+STAGES = ("synth", "final", "handoff")
+DEFAULT_STAGES = ("synth", "final")
+CORNERS = ("slow", "typ", "fast")
 
 
 class Report:
@@ -134,9 +136,10 @@ def check(name, report, path, finder):
 
 def main():
     parser = argparse.ArgumentParser(description="fails where the withdrawn 1024x64 SRAM appears in the flow's "
-                                                 "macro list, LEF files, netlists, final database or GDS")
+                                                 "macro list, LEF files, netlists, final database, GDS "
+                                                 "or hand-off views")
     parser.add_argument("--work", default=str(PROJECT / "build" / "flow"), help="the flow's work folder")
-    parser.add_argument("--stage", default=",".join(STAGES),
+    parser.add_argument("--stage", default=",".join(DEFAULT_STAGES),
                         help=f"the stages to check, of {', '.join(STAGES)}; every file of a named stage must exist")
     parser.add_argument("--list-masters", help=argparse.SUPPRESS)
     parser.add_argument("--list-cells", help=argparse.SUPPRESS)
@@ -167,6 +170,13 @@ def main():
         check("final netlist", report, results / "6_final.v", in_text)
         check("final database masters", report, results / "6_final.odb", in_database)
         check("final GDS cells", report, results / "6_final.gds", in_gds)
+
+    if "handoff" in stages:
+        handoff = work / "handoff"
+        check("hand-off GDS cells", report, handoff / "olmv.gds", in_gds)
+        for view in ["olmv.lef", "olmv.v", "olmv_pg.v", "func.sdc", "shift.sdc"] \
+                + [f"olmv_{corner}.{kind}" for corner in CORNERS for kind in ("spef", "lib")]:
+            check(f"hand-off {view}", report, handoff / view, in_text)
 
     if report.failures:
         print(f"{report.failures} checks found the withdrawn macro or could not run")
