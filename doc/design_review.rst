@@ -69,12 +69,12 @@ Findings
      - S0 and S1, and AVF and AVB, were mirrored 0.22 um apart, so their NWell and Metal4 supply straps broke NW.b and the Metal4 spacing rule.
      - moderate
      - back-to-back macros at least 5 um apart; AVF and AVB face a shared channel
-     - the floorplan check in CI; the sign-off ``drc`` check was stopped on r11 before it ended, and on r21 it is in run record r21 sign-off and fitted wire parasitics
+     - the floorplan check in CI; the sign-off ``drc`` check was stopped on r11 before it ended, and on r21 it is in run record r21 sign-off and fitted wire parasitics, trials r22 to r25
    * - R12
      - Macro input hold reaches 1.38 ns at the slow corner. A macro clock that leads by 0.9 ns fails the port window wherever a port lands on a macro pin.
      - moderate
      - every port lands in and leaves from a register on the register tree; macro clocks taken above the register leaves; hold repair at both corners
-     - run r08 (``scripts/clock_tree.py``: lead 0.73 to 1.04 ns at the slow corner, hold repaired at the tree); sign-off ``clocks`` and ``slack``, which failed on r11 (hold -0.67 ns on one scan path); on r21 hold is met at every corner (run record r21 sign-off and fitted wire parasitics)
+     - run r08 (``scripts/clock_tree.py``: lead 0.73 to 1.04 ns at the slow corner, hold repaired at the tree); sign-off ``clocks`` and ``slack``, which failed on r11 (hold -0.67 ns on one scan path); on r21 hold is met at every corner (run record r21 sign-off and fitted wire parasitics, trials r22 to r25)
    * - R13
      - 52% was counted over the die; over the core the same die gives 54.2%.
      - minor

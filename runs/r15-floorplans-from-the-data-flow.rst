@@ -195,4 +195,4 @@ The sign-off command's ``routing``, ``antenna`` and ``rtl`` checks were run alon
            note: the router's checker skips some LEF58_ENCLOSURE rules of the LEF
    figures: wire_length_um=1.27e+07
 
-The repair on the routed database (``make eco``), the final stage, GDS and the full sign-off run on r21 are recorded in run record r21 sign-off and fitted wire parasitics.
+The repair on the routed database (``make eco``), the final stage, GDS and the full sign-off run on r21 are recorded in run record r21 sign-off and fitted wire parasitics, trials r22 to r25.

@@ -39,13 +39,14 @@ The block is not signed off. The RTL is frozen and the outline fixed at 2988 x 1
 
 ## Status
 
-Closed: the specification and its interface document (with the outcome of every request that meets another on a register or a macro), the design review (with two reviews of redrawn floorplans and the argued mutant survivors), the reference model, the frozen RTL at `LINES` = 2, the self-checking testbench (twelve runs, all passing at RTL and at gate level in the `gatesim` check of the r21 sign-off run, with the row-buffer and throughput checks each shown failing on a bad input), the constraints for `func` and `shift`, the fixed outline, scan stitching, the clock trees, and the project's own checks on the final database of r21. Of the sign-off run on r21, `lock`, `design`, `size`, `structure`, `bench`, `equiv`, `crossings`, `placement`, `coverage`, `grid`, `parasitics`, `rtl`, `corners`, `power`, `gatesim`, `mutants`, `exceptions`, `constrained`, `sdc`, `macros`, `ir`, `goals` and `faults` passed, and `routing` and `lvs` failed only because their pending rows had to go (run record r21 sign-off and fitted wire parasitics). The verdict of that run was SIGNOFF FAIL for those two rows and the unwritten record; with them gone, what stays open is listed below.
+Closed: the specification and its interface document (with the outcome of every request that meets another on a register or a macro), the design review (with three reviews of redrawn floorplans and the argued mutant survivors), the reference model, the frozen RTL at `LINES` = 2, the self-checking testbench (twelve runs, all passing at RTL and at gate level in the `gatesim` check of the r21 sign-off run, with the row-buffer and throughput checks each shown failing on a bad input), the constraints for `func` and `shift`, the fixed outline, scan stitching, the clock trees, the project's own checks on the final database of r21, hand-off constraints written as plain commands, and the withdrawn-macro check on every hand-off view. Of the sign-off run on r21, `lock`, `design`, `size`, `structure`, `bench`, `equiv`, `crossings`, `placement`, `coverage`, `grid`, `parasitics`, `rtl`, `corners`, `power`, `gatesim`, `mutants`, `exceptions`, `constrained`, `sdc`, `macros`, `ir`, `goals` and `faults` passed, and `routing` and `lvs` failed only because their pending rows had to go (run record r21 sign-off and fitted wire parasitics, trials r22 to r25). The verdict of that run was SIGNOFF FAIL for those two rows and the unwritten record; with them gone, what stays open is listed below.
 
 Open, each with its figure in `signoff/pending`:
 
 - Setup: -3.219 ns on r21 (direct-unit nets of 1.1 mm round the old vector stack). The committed floorplan (r24) reads -0.198 ns at global routing with the fitted parasitics; its detailed routing ended with no violation after 8 rounds, and its antenna repair, `make eco` and sign-off are not yet recorded.
 - Antennas, slew and capacitance, and the clock slew at the typical corner: figures of r21 above, on nets that the repair on the routed database buffered without parasitics for its new nets, on the direct unit's long nets, and on one gated clock subtree whose leaf net runs 1,468 um.
 - Global routing of r24 leaves 209 tracks of overflow, one track over under the TopMetal1 straps.
+- The macro clock lead of r24 at global routing is 0.662 ns at AVF and 0.751 ns at AVB, whose lead buffers hang on a tree net that runs round AVF, and register skew there is 0.863 ns (design review, row F15). A higher lead target restored the lead but raised the skew (trial r25).
 - The cell count is about three times the estimate (plan, section Size), because the filter window is held in flip-flops. It is not a limit.
 - Mutant survivors `u_mv_pred.product_valid` and `u_param_cdc.start_armed`, not visible at a port within the specified reset lengths (design review, section Surviving mutants).
 - The row-buffer latency is checked by an assertion and at the ports but is not printed as a figure of its own, because the testbench cannot see inside a flat netlist.
