@@ -234,10 +234,10 @@ Each row is one run of the flow or of the sign-off command on the committed sour
      - as r19
      - r21 sign-off and fitted wire parasitics, trials r22 to r25
    * - r24 r23 with FL at the notch edge, channel open to the south
-     - detailed routing (no violation after 8 rounds), then antenna repair, ``make eco`` and sign-off (not recorded)
-     - -0.198
+     - detailed routing (no violation after 8 rounds), antenna repair in four rounds; sign-off checks on the routed database before ``make eco``
+     - -0.198 at global routing; +0.376 on the routed database (sign-off extraction)
      - -0.34
-     - +0.028
+     - +0.028 at global routing; -0.062 at the fast corner before ``make eco``
      - 209 tracks
      - -
      - as r19, 15.32 m of wire at global routing

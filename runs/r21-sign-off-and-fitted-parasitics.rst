@@ -177,14 +177,50 @@ Detailed routing of r24 ran at 8 threads from its global route, with ``make sign
    [INFO DRT-0199]   Number of violations = 0.
    [INFO GRT-0012] Found 941 antenna violations.
 
-Antenna repair after it (941 nets in the first round) and the later steps had not ended when this record was written.
+Antenna repair took four rounds of diodes, 941, 41, 4 and 1 nets, each reroute ending with no violation, and the route stage took 2 hours 16 minutes. ``make eco`` then read the routed database on its extraction at both corners:
+
+.. code-block:: text
+
+   slack routed, worst of both corners
+   worst slack max 0.376
+   worst slack min -0.093
+   tns max 0.000
+
+against -4.347 ns on r21. The sign-off checks run alone (``--only``) on a copy of that routed database, before ``make eco``, gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - r21 at sign-off
+     - r24 routed, before ``make eco``
+   * - slack, setup
+     - -3.219 ns, 188 endpoints
+     - met in both modes at every corner, +0.376 ns
+   * - slack, hold
+     - met
+     - -0.062 ns at the fast corner, 44 endpoints (``it_data[16]`` to ``u_staging.it_data_q[16]``), -0.053 ns at the slow corner, 5 endpoints
+   * - antenna
+     - 6 nets
+     - passes
+   * - routing
+     - passes
+     - passes, 12.9 m of wire
+   * - electrical
+     - 258 slew and 92 capacitance pins at the slow corner
+     - 2 capacitance pins (``place49718``, 388.7 fF against 300 at the slow corner), no slew or fanout miss
+   * - clocks, slew at the typical corner
+     - 10 pins, 237.6 ps
+     - 6 pins, 201.8 ps (``u_edge_filter.gather_select[0][1]``); skew within its limit
+
+``make eco``, which repairs the hold misses on extracted parasitics, the final stage, GDS and the full sign-off run of r24 had not ended when this record was written.
 
 A trial for design review row F15 (r25) built the tree of r24 again with a lead target of 1.15 ns on placement parasitics in place of 0.9 ns, a 0.25 ns allowance for clock nets that global routing takes round a macro. At global routing the leads are 1.154 ns (FL) to 1.378 ns (S1) at the slow corner and 0.472 to 0.627 ns at the fast, AVF and AVB 1.337 and 1.338 ns (r24: 0.662 and 0.751 ns). Setup is -0.215 ns on 9 endpoints, hold +0.033 ns and overflow 199 tracks, close to r24, but register skew at global routing is 1.025 ns at the slow corner against 0.863 ns on r24 (``scripts/clock_tree.py``), so the change was not taken before the skew is understood.
 
 Not run or not judged
 ---------------------
 
-- The sign-off of r24: DRC, LVS, antennas, timing on extracted parasitics, the electrical and clock checks, the macro lead and the register skew on its final database. The sign-off configuration now leaves the extra DRC rule sets out (``[decks] extra_rules = false``), as the release does for a block over 10,000 cells.
+- The full sign-off of r24 after ``make eco``: DRC, LVS, hold after the repair, the electrical and clock checks, the macro lead and the register skew on its final database. The sign-off configuration now leaves the extra DRC rule sets out (``[decks] extra_rules = false``), as the release does for a block over 10,000 cells.
 - The two extra DRC rule sets that were stopped on r21 have no result.
 - The fast corner is repaired before extraction with the slow corner's fitted wire capacitance, which reads hold optimistically until ``make eco``.
 - The clock slew on the gated subtree ``u_edge_filter.request_clock`` was not fixed in the flow; r24 builds its tree with the fitted clock wire values and is not yet judged.

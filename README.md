@@ -6,15 +6,15 @@ OLMV is the VC-1 overlap-smoothing and motion-vector neighbour unit of a dual-st
 
 The picture is the routed block of run r21 (macros green, signal wires over the cells, pins at the edges, the notch at the top right).
 
-The block is not signed off. The RTL is frozen and the outline fixed at 2988 x 1992 um. The last full sign-off run is that of run r21 (commit 2890d72, `runs/signoff.csv`): routing, LVS, hold, IR drop, power and the main DRC rules are clean there, and setup, antennas, slew and capacitance and the clock slew at the typical corner are not. The setup miss came from the flow's wire model, whose Metal5 capacitance was under half of the extracted one. The wire parasitics are now fitted to extraction, and the vector stores have been redrawn in two rows facing one channel (run r24, the committed floorplan), which reads -0.198 ns at global routing against -3.39 ns for the old stack with the same parasitics. Run r24 has not been through sign-off yet.
+The block is not signed off. The RTL is frozen and the outline fixed at 2988 x 1992 um. The last full sign-off run is that of run r21 (commit 2890d72, `runs/signoff.csv`): routing, LVS, hold, IR drop, power and the main DRC rules are clean there, and setup, antennas, slew and capacitance and the clock slew at the typical corner are not. The setup miss came from the flow's wire model, whose Metal5 capacitance was under half of the extracted one. The wire parasitics are now fitted to extraction, and the vector stores have been redrawn in two rows facing one channel (run r24, the committed floorplan), which reads -0.198 ns at global routing against -3.39 ns for the old stack with the same parasitics. On the routed database of r24, before the repair that follows routing, the sign-off's own checks meet setup at every corner (+0.376 ns) and pass routing and antennas; its full sign-off run has not been made yet.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at the slow corner with OCV | 117.5 MHz (8.51 ns) | `func`: WNS -3.219 ns, 188 of 28,768 endpoints miss, TNS -129.6 ns, all on the direct unit's nets round the old vector stack (sign-off, extracted). Committed floorplan: -0.198 ns on 3 endpoints at global routing (fitted parasitics), placed +0.495 ns | r21 sign-off; r24 |
+| core clock, setup at the slow corner with OCV | 117.5 MHz (8.51 ns) | committed floorplan: met, WNS +0.376 ns in `func` and `shift` at every corner on the routed database with the sign-off extraction (before `make eco`). r21: -3.219 ns, 188 of 28,768 endpoints, on the direct unit's nets round the old vector stack | r24 routed (`--only`); r21 sign-off |
 | setup at the fast corner, `hclk`, scan shift | met | met in `func` and `shift` at the fast and typical corners, `hclk` met, `shift` met at the slow corner | r21 sign-off |
-| hold | met at the fast corner (and the slow) | met in both modes at every corner (worst +0.023 ns); the r11 miss on the scan input of `u_above_store.right_low[60]` is gone | r21 sign-off |
+| hold | met at the fast corner (and the slow) | r21: met in both modes at every corner (worst +0.023 ns); the r11 miss on the scan input of `u_above_store.right_low[60]` is gone. r24 before `make eco`: -0.062 ns at the fast corner on 44 endpoints (`it_data` input registers), which `make eco` repairs | r21 sign-off; r24 routed |
 | port budgets | the locked limits | met: port skew 0.264 ns on `clk` and 0.041 ns on `hclk` at the slow corner, against 0.5 ns | r21 sign-off |
 | throughput | at most 200 cycles a macroblock | 129 (`bench_cycles_per_mb`) | r21 sign-off, bench on the frozen RTL |
 | outline | 3:2 less the northeast 40% x 45%, fixed at RTL freeze | 2988 x 1992 um, notch from (1793, 1096) um | r21 |
@@ -26,9 +26,9 @@ The block is not signed off. The RTL is frozen and the outline fixed at 2988 x 1
 | detailed routing | no violation | no router violation; sign-off `routing`: no open, no short | r21 sign-off |
 | DRC | clean, no waiver | the kit's main rules (front end, back end, wells) and four of the six extra rule sets with no marker; the two other extra sets were stopped after 100 minutes, and the extra sets are now left out as at a release | r21 sign-off |
 | LVS | clean | clean (the kit's macros as black boxes) | r21 sign-off |
-| antenna | clean | 6 nets at ratios of 201 to 212 against 200, left by the single round of diodes on the routed database; `make eco` now repairs up to three rounds | r21 sign-off |
-| slew, capacitance, fanout | within the limits at every corner | 258 pins over the slew limit and 92 over the capacitance limit at the slow corner, 8 macro pins over the slew limit at the fast corner; fanout met | r21 sign-off |
-| clock slew | at most 150 ps at the typical corner | 10 pins at up to 237.6 ps, on one gated subtree of the edge filter | r21 sign-off |
+| antenna | clean | r24 routed: passes after four rounds of diodes (941, 41, 4, 1 nets). r21: 6 nets at ratios of 201 to 212, left by the single round in `make eco`, which now repairs up to three rounds | r24 routed; r21 sign-off |
+| slew, capacitance, fanout | within the limits at every corner | r24 routed: 2 pins over the capacitance limit (388.7 fF against 300), no slew or fanout miss. r21: 258 slew and 92 capacitance pins at the slow corner | r24 routed; r21 sign-off |
+| clock slew | at most 150 ps at the typical corner | r24 routed: 6 pins at up to 201.8 ps (`u_edge_filter.gather_select`). r21: 10 pins at up to 237.6 ps | r24 routed; r21 sign-off |
 | register skew | no worse than the 0.64 ns of r08 | 0.621 ns at the slow corner, 0.257 ns at the fast, on the final database with the sign-off extraction | r21, `scripts/clock_tree.py` |
 | macro clock lead | about 0.9 ns at the slow corner | 0.908 ns (S1) to 1.161 ns (L0, L1) at the slow corner, 0.390 to 0.481 ns at the fast, on the final database with the sign-off extraction; every macro pin keeps at least 0.727 ns of hold and 3.21 ns of setup at the slow corner and 0.271 ns of hold at the fast (plan, section Clock trees) | r21, `scripts/clock_tree.py`, `scripts/macro_slack.tcl` |
 | static IR drop | within 3% per rail | 0.043% on `VDD` (0.52 mV), 0.05% on `VSS` (0.60 mV), fed at the assumed TopMetal2 crossings | r21 sign-off |
@@ -43,8 +43,8 @@ Closed: the specification and its interface document (with the outcome of every 
 
 Open, each with its figure in `signoff/pending`:
 
-- Setup: -3.219 ns on r21 (direct-unit nets of 1.1 mm round the old vector stack). The committed floorplan (r24) reads -0.198 ns at global routing with the fitted parasitics; its detailed routing ended with no violation after 8 rounds, and its antenna repair, `make eco` and sign-off are not yet recorded.
-- Antennas, slew and capacitance, and the clock slew at the typical corner: figures of r21 above, on nets that the repair on the routed database buffered without parasitics for its new nets, on the direct unit's long nets, and on one gated clock subtree whose leaf net runs 1,468 um.
+- The full sign-off of r24 after `make eco`: its routed database meets setup, routing and antennas in the sign-off's own checks, and misses hold by 0.062 ns before the repair. DRC, LVS and the rest have not run on it.
+- Capacitance on 2 pins and clock slew on 6 pins at the typical corner, on the routed database of r24.
 - Global routing of r24 leaves 209 tracks of overflow, one track over under the TopMetal1 straps.
 - The macro clock lead of r24 at global routing is 0.662 ns at AVF and 0.751 ns at AVB, whose lead buffers hang on a tree net that runs round AVF, and register skew there is 0.863 ns (design review, row F15). A higher lead target restored the lead but raised the skew (trial r25).
 - The cell count is about three times the estimate (plan, section Size), because the filter window is held in flip-flops. It is not a limit.
