@@ -1,18 +1,24 @@
-# timing repair on the routed database
-# Runs before the fill cells go in. Slew, capacitance, setup and hold are repaired on extracted
-# parasitics at both corners, the cells that the repair added or resized are
-# legalized while every other cell stays where it is, and only their nets are
-# routed again.
 set block [ord::get_db_block]
+set ::eco_dir [file dirname [file normalize [info script]]]
 set_propagated_clock [all_clocks]
 
-# parasitics
-# Extraction drops the router's patches, so the routed database is extracted
-# at both corners in sessions of its own before this one (flow/handoff.tcl),
-# and the repair reads those files.
-proc read_corners { } {
+set ::route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1]
+if { [info exists ::env(DETAILED_ROUTE_END_ITERATION)] } {
+  lappend ::route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+}
+
+# in-session extraction drops the router's patches, so each corner is
+# extracted in a session of its own (flow/handoff.tcl)
+proc read_corners { db tag } {
   foreach corner {slow fast} {
-    set spef $::env(RESULTS_DIR)/5_2_route_$corner.spef
+    set spef $::env(RESULTS_DIR)/${tag}_$corner.spef
+    if { $db ne "" } {
+      set ::env(HANDOFF_VIEW) spef
+      set ::env(HANDOFF_CORNER) $corner
+      set ::env(HANDOFF_DB) $db
+      set ::env(HANDOFF_OUT) $spef
+      exec [info nameofexecutable] -no_init -exit $::eco_dir/handoff.tcl >@ stdout 2>@ stderr
+    }
     if { ![file exists $spef] } {
       utl::error FLW 993 "no parasitics at $spef"
     }
@@ -27,72 +33,405 @@ proc report_slack { label } {
   report_tns -digits 3
 }
 
-read_corners
-report_slack "routed"
-
-# cells before the repair
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-
-global_route -start_incremental
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
-repair_timing -setup -setup_margin 0.02 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 0.03 -verbose
-
-# legalize the new and resized cells only
-set changed {}
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { [dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] } {
-    if { [$inst getPlacementStatus] == "PLACED" } {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  } else {
-    lappend changed $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-utl::info FLW 991 "[llength $changed] cells added or resized by the repair"
-
-# reroute the nets of those cells
-set rerouted 0
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net == "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND} } {
+# the drivers of capacitance and slew misses
+proc electrical_drivers { } {
+  sta::redirect_string_begin
+  report_check_types -max_capacitance -max_slew -violators
+  set text [sta::redirect_string_end]
+  set drivers {}
+  foreach line [split $text "\n"] {
+    if { ![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name] } {
       continue
     }
+    set pin [sta::find_pin $name]
+    if { $pin eq "NULL" || $pin eq "" } {
+      utl::warn FLW 997 "no pin $name"
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if { $iterm eq "NULL" || $iterm eq "" } {
+      continue
+    }
+    set net [$iterm getNet]
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] && [lsearch -exact $drivers [$iterm getInst]] < 0 } {
+        lappend drivers [$iterm getInst]
+      }
+    }
+  }
+  return $drivers
+}
+
+proc driver_of { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return $iterm
+    }
+  }
+  return "NULL"
+}
+
+# register and macro input pins that miss hold
+proc hold_endpoints { } {
+  sta::redirect_string_begin
+  report_checks -path_delay min -group_path_count 1000 -format end -slack_max 0
+  set text [sta::redirect_string_end]
+  set endpoints {}
+  foreach line [split $text "\n"] {
+    if { [regexp {^(\S+/\S+) .*\s(-[0-9.]+) \(VIOLATED\)} $line -> name slack] } {
+      set pin [sta::find_pin $name]
+      if { $pin ne "NULL" && $pin ne "" } {
+        lappend endpoints [list $pin $slack]
+      }
+    }
+  }
+  return $endpoints
+}
+
+proc size_up { inst } {
+  if { ![regexp {^(.*)_([0-9]+)$} [[$inst getMaster] getName] -> family size] } {
+    return 0
+  }
+  foreach bigger {2 4 8 16} {
+    set master [[ord::get_db] findMaster ${family}_$bigger]
+    if { $bigger > $size && $master != "NULL" && "${family}_$bigger" ni $::env(DONT_USE_CELLS) } {
+      $inst swapMaster $master
+      return 1
+    }
+  }
+  return 0
+}
+
+# legalize the cells added or resized since the snapshot, reroute their nets
+proc snapshot { } {
+  set cells [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set cells [$inst getName] [[$inst getMaster] getName]
+  }
+  return $cells
+}
+
+proc reroute_changes { before extra_nets } {
+  set changed {}
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if { [dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName] } {
+      if { [$inst getPlacementStatus] == "PLACED" } {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    } else {
+      lappend changed $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  set nets $extra_nets
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net != "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND} } {
+        lappend nets $net
+      }
+    }
+  }
+  set rerouted 0
+  foreach net [lsort -unique $nets] {
     set wire [$net getWire]
     if { $wire != "NULL" } {
       odb::dbWire_destroy $wire
       incr rerouted
     }
   }
-}
-utl::info FLW 992 "$rerouted nets unrouted for the repair"
-global_route -end_incremental
+  utl::info FLW 991 "[llength $changed] cells added or resized, $rerouted nets unrouted"
+  global_route -end_incremental
+  detailed_route {*}$::route_args
 
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1]
-if { [info exists ::env(DETAILED_ROUTE_END_ITERATION)] } {
-  lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+  # rerouted nets can break the antenna rule again (r21: 6 nets after one
+  # round), so repair up to three times
+  if { !$::env(SKIP_ANTENNA_REPAIR_POST_DRT) } {
+    set round 0
+    while { $round < 3 && [check_antennas] } {
+      repair_antennas
+      detailed_route {*}$::route_args
+      incr round
+    }
+  }
 }
-detailed_route {*}$route_args
-# Rerouted nets can break the antenna rule again, and one round of diodes left
-# 6 nets over it in run r21: repair and reroute up to three times, as the
-# route stage does.
-if { !$::env(SKIP_ANTENNA_REPAIR_POST_DRT) } {
-  set round 0
-  while { $round < 3 && [check_antennas] } {
-    repair_antennas
-    detailed_route {*}$route_args
-    incr round
+
+read_corners "" 5_2_route
+report_slack "routed"
+
+# clock pins over the slew limit
+# the tree builder can hang a gated clock's few registers on one leaf across
+# the core (r24: 7 registers over 900 um, 201.8 ps typical). a pin over
+# 0.17 ns slow (typical is at most 0.82 of slow there) gets a buffer of its
+# own, shared with its leaf's pins within 100 um
+set clock_slew_limit 0.17
+set clock_group_radius 100.0
+set dbu [$block getDbUnitsPerMicron]
+
+set over [dict create]
+foreach pin [get_pins -hierarchical */CLK] {
+  set slew [get_property $pin slew_max]
+  if { $slew eq "" || $slew <= $clock_slew_limit } {
+    continue
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  set net [$iterm getNet]
+  if { $net != "NULL" } {
+    dict lappend over [$net getName] [list $iterm $slew]
+  }
+}
+
+# register skew
+# leaves whose registers all clock more than 0.58 ns before the latest one
+# get one or two buffers ahead of their leaf buffer, each about 0.13 ns at
+# the slow corner (r24: 0.82 ns of skew, 111 leaves of 582 registers below
+# the window). leaves with clock gates or macros are left, since their
+# subtrees are late
+set skew_window 0.58e-9
+set leaf_arrivals [dict create]
+set mixed [dict create]
+foreach pin [get_pins -hierarchical */CLK] {
+  set iterm [sta::sta_to_db_pin $pin]
+  set net [$iterm getNet]
+  if { $net == "NULL" } {
+    continue
+  }
+  if { ![string match sg13g2_sdf* [[[$iterm getInst] getMaster] getName]] } {
+    dict set mixed [$net getName] 1
+    continue
+  }
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+  if { $path eq "NULL" || $path eq ""
+       || ![regexp {(\S+) ([v^]) \(clock} [$path tag] -> clock mark] || $clock ne "clk" } {
+    continue
+  }
+  dict lappend leaf_arrivals [$net getName] [$path arrival]
+}
+set latest 0.0
+dict for {name times} $leaf_arrivals {
+  set latest [expr {max($latest, [tcl::mathfunc::max {*}$times])}]
+}
+set early_leaves {}
+dict for {name times} $leaf_arrivals {
+  if { [dict exists $mixed $name] || [dict exists $over $name] } {
+    continue
+  }
+  set net [$block findNet $name]
+  foreach iterm [$net getITerms] {
+    if { [[[$iterm getInst] getMaster] isBlock] } {
+      dict set mixed $name 1
+    }
+  }
+  set driver [driver_of $net]
+  set short [expr {$latest - $skew_window - [tcl::mathfunc::min {*}$times]}]
+  if { ![dict exists $mixed $name] && $driver != "NULL" && $short > 0 } {
+    lappend early_leaves [list $driver $short]
+  }
+}
+utl::info FLW 966 [format "latest register clock %.3f ns, %d leaves below the window" \
+  [expr {$latest * 1e9}] [llength $early_leaves]]
+
+if { [dict size $over] > 0 || [llength $early_leaves] > 0 } {
+  set before [snapshot]
+  global_route -start_incremental
+  set split_nets {}
+  set buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
+  dict for {name pins} $over {
+    set net [$block findNet $name]
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isOutputSignal] && ![[[$iterm getInst] getMaster] isBlock] } {
+        lassign [$iterm getAvgXY] found x y
+        lappend sinks [list $iterm $x $y]
+      }
+    }
+    # fed from the leaf buffer's input where that net has room, so that the
+    # new buffer takes the leaf buffer's place in the path, unless the leaf
+    # is early and the extra stage helps the skew
+    set feed $net
+    set leaf_driver [driver_of $net]
+    set early 0
+    if { [dict exists $leaf_arrivals $name] } {
+      set early [expr {[tcl::mathfunc::min {*}[dict get $leaf_arrivals $name]] < $latest - $skew_window}]
+    }
+    if { $leaf_driver != "NULL" && !$early
+         && [string match sg13g2_buf_* [[[$leaf_driver getInst] getMaster] getName]] } {
+      set feed [[[$leaf_driver getInst] findITerm A] getNet]
+      lappend split_nets $feed
+    }
+    set taken {}
+    set group_count 0
+    foreach seed [lsort -real -decreasing -index 1 $pins] {
+      set seed_iterm [lindex $seed 0]
+      if { [lsearch -exact $taken $seed_iterm] >= 0 } {
+        continue
+      }
+      lassign [$seed_iterm getAvgXY] found seed_x seed_y
+      set group {}
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach sink $sinks {
+        lassign $sink iterm x y
+        if { [lsearch -exact $taken $iterm] < 0
+             && abs($x - $seed_x) + abs($y - $seed_y) <= $clock_group_radius * $dbu } {
+          lappend group $iterm
+          lappend taken $iterm
+          set sum_x [expr {$sum_x + $x}]
+          set sum_y [expr {$sum_y + $y}]
+        }
+      }
+      set count [llength $group]
+      set buffer_name "clock_slew_[string map {. _ [ _ ] _ $ _} $name]_$group_count"
+      incr group_count
+      set buffer [odb::dbInst_create $block $buffer_master $buffer_name]
+      set output [odb::dbNet_create $block "${buffer_name}_net"]
+      $output setSigType CLOCK
+      $buffer setLocation [expr {int($sum_x / $count)}] [expr {int($sum_y / $count)}]
+      $buffer setPlacementStatus PLACED
+      if { [llength [$feed getITerms]] <= 8 } {
+        [$buffer findITerm A] connect $feed
+      } else {
+        [$buffer findITerm A] connect $net
+      }
+      [$buffer findITerm X] connect $output
+      foreach iterm $group {
+        $iterm disconnect
+        $iterm connect $output
+      }
+      utl::info FLW 994 [format "%s: %d clock pins behind %s, worst %.3f ns before" \
+        $name $count $buffer_name [lindex $seed 1]]
+    }
+    lappend split_nets $net
+  }
+
+  set delay_master [[ord::get_db] findMaster sg13g2_buf_2]
+  foreach leaf $early_leaves {
+    lassign $leaf driver short
+    set leaf_buffer [$driver getInst]
+    set input [$leaf_buffer findITerm A]
+    set parent [$input getNet]
+    lappend split_nets $parent
+    lassign [$input getAvgXY] found x y
+    set stages [expr {$short > 0.15e-9 ? 2 : 1}]
+    for { set stage 0 } { $stage < $stages } { incr stage } {
+      set name "clock_skew_[$leaf_buffer getName]_$stage"
+      set buffer [odb::dbInst_create $block $delay_master $name]
+      set output [odb::dbNet_create $block "${name}_net"]
+      $output setSigType CLOCK
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm A] connect $parent
+      [$buffer findITerm X] connect $output
+      set parent $output
+    }
+    $input disconnect
+    $input connect $parent
+  }
+  utl::info FLW 967 "[llength $early_leaves] leaf buffers delayed for the register skew"
+
+  global_connect
+  reroute_changes $before $split_nets
+
+  write_db $::env(RESULTS_DIR)/5_2_route_clock.odb
+  read_corners $::env(RESULTS_DIR)/5_2_route_clock.odb 5_2_route_clock
+  report_slack "with the clock buffers"
+  set earliest 1.0
+  set latest 0.0
+  foreach pin [get_pins -hierarchical */CLK] {
+    set cell [get_cells -of_objects $pin]
+    if { [string match sg13g2_sdf* [get_property $cell ref_name]] } {
+      set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+      if { $path ne "NULL" && $path ne "" && [regexp {(\S+) ([v^]) \(clock} [$path tag] -> clock mark]
+           && $clock eq "clk" } {
+        set earliest [expr {min($earliest, [$path arrival])}]
+        set latest [expr {max($latest, [$path arrival])}]
+      }
+    }
+  }
+  utl::info FLW 968 [format "register clock arrivals %.3f to %.3f ns" [expr {$earliest * 1e9}] [expr {$latest * 1e9}]]
+  foreach pin [get_pins -hierarchical */CLK] {
+    set slew [get_property $pin slew_max]
+    if { $slew ne "" && $slew > $clock_slew_limit } {
+      utl::warn FLW 996 [format "%s still at %.3f ns" [get_full_name $pin] $slew]
+    }
+  }
+}
+
+# repair rounds
+# repair_design counts the antenna diodes as fanout, which the sign-off does
+# not, and in r24 it buffered 134 nets for them blind to their new wires (12
+# capacitance and 12 slew misses, -0.72 ns of setup once routed). drivers of
+# capacitance and slew misses are sized up instead, and setup is repaired
+# without new buffers, so that every net keeps its extracted parasitics.
+# each round is routed and extracted, and a second round repairs what the
+# first left
+for { set round 1 } { $round <= 2 } { incr round } {
+  set before [snapshot]
+  global_route -start_incremental
+
+  set sized 0
+  for { set pass 0 } { $pass < 3 } { incr pass } {
+    set drivers [electrical_drivers]
+    set count 0
+    foreach inst $drivers {
+      incr count [size_up $inst]
+    }
+    incr sized $count
+    if { $count == 0 } {
+      break
+    }
+  }
+  set left [llength [electrical_drivers]]
+  utl::info FLW 998 "round $round: $sized drivers sized up, $left drivers still over a limit"
+
+  # the first round repairs hold with repair_timing. in r26 its second round
+  # read a routed miss as met and added nothing (-0.032 ns at
+  # chroma_store_count[1]/SCD), so later rounds give each endpoint that
+  # misses on the extracted parasitics a delay cell ahead of its pin
+  if { $round == 1 } {
+    repair_timing -setup -setup_margin 0.02 -repair_tns 100 -skip_buffering -skip_gate_cloning -verbose
+    repair_timing -hold -hold_margin 0.03 -verbose
+  } else {
+    set delayed 0
+    foreach endpoint [hold_endpoints] {
+      lassign $endpoint pin slack
+      set setup [get_property $pin slack_max]
+      if { $setup eq "" || $setup < 1.0 } {
+        utl::warn FLW 989 [format "%s misses hold by %.3f ns with %s ns of setup, not delayed" \
+          [get_full_name $pin] $slack $setup]
+        continue
+      }
+      set iterm [sta::sta_to_db_pin $pin]
+      set name "hold_delay_[incr delayed]_round$round"
+      set cell [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_dlygate4sd1_1] $name]
+      set output [odb::dbNet_create $block "${name}_net"]
+      lassign [$iterm getAvgXY] found x y
+      $cell setLocation $x $y
+      $cell setPlacementStatus PLACED
+      [$cell findITerm A] connect [$iterm getNet]
+      [$cell findITerm X] connect $output
+      $iterm disconnect
+      $iterm connect $output
+      utl::info FLW 988 [format "%s: hold %.3f ns, delay cell %s" [get_full_name $pin] $slack $name]
+    }
+    global_connect
+  }
+  reroute_changes $before {}
+
+  write_db $::env(RESULTS_DIR)/5_2_route_eco.odb
+  read_corners $::env(RESULTS_DIR)/5_2_route_eco.odb 5_2_route_eco
+  report_slack "after repair round $round, extracted"
+  set left [llength [electrical_drivers]]
+  utl::info FLW 999 "round $round: $left drivers over a limit after routing"
+  if { $left == 0 && [sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= 0 } {
+    break
   }
 }
 check_antennas -report_file $::env(REPORTS_DIR)/5_eco_antennas.log

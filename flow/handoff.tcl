@@ -1,15 +1,13 @@
 set view $::env(HANDOFF_VIEW)
 set out $::env(HANDOFF_OUT)
 
-# Each view is written under a temporary name and renamed once complete, so
-# that make never takes a broken view for a finished one.
+# written under a temporary name, so that make never takes a broken view
 set part $out.part
 
 # corners
-# A session loads one corner, since with several the fast timing view gets
-# the slow corner's delays. The platform's extraction rules are nominal only,
-# so the slow and fast corners scale all capacitance by 12%, about the spread
-# of the kit's own maximum and minimum rule sets around its nominal one.
+# one corner a session, since with several the fast view gets slow delays.
+# the extraction rules are nominal, so slow and fast scale capacitance by 12%,
+# about the spread of the kit's maximum and minimum rule sets
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set corners {
   slow {cells slow_1p08V_125C macros slow_1p08V_125C capacitance 1.12}
@@ -25,10 +23,9 @@ file delete -force $out $part $part.raw
 
 switch $view {
   lef {
-    # The writer obstructs every layer over the whole bounding box, the notch
-    # and TopMetal2 included. The obstructions are drawn again on the L, with
-    # an overlap polygon as the outline, and only up to the top layer of the
-    # grid and pins, so that the chip can use the notch and its TopMetal2.
+    # the writer obstructs the whole bounding box on every layer, so the
+    # obstructions are redrawn on the L and only up to the grid's top layer,
+    # which leaves the notch and TopMetal2 to the chip
     set outline {}
     set vector [[$block getDieAreaPolygon] getPoints]
     for { set i 0 } { $i < [$vector size] } { incr i } {
@@ -156,9 +153,7 @@ switch $view {
       read_liberty $sram/${macro}_[dict get $corner macros].lib
     }
 
-    # The model would count each input's driving cell into its arcs, where
-    # the chip places its own drivers, so the constraints are read without
-    # them. The model also leaves out port delays, loads and derates.
+    # read without driving cells, which the model would count into its arcs
     rename set_driving_cell set_driving_cell_of_sdc
     proc set_driving_cell { args } {}
     set ::clock_tree_built 1
@@ -167,8 +162,8 @@ switch $view {
     rename set_driving_cell_of_sdc set_driving_cell
     set_propagated_clock [all_clocks]
 
-    # Parasitics come after the constraints, so that no net is reduced with
-    # the port loads that the model leaves out.
+    # parasitics after the constraints, so that no net is reduced with the
+    # port loads that the model leaves out
     read_spef $::env(HANDOFF_SPEF)
     report_parasitic_annotation
 
