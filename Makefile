@@ -39,7 +39,7 @@ PLACE_INPUTS = $(STAMPS)/floorplan.sum flow/place.mk flow/rc.tcl flow/scan_chain
 CTS_INPUTS = $(STAMPS)/place.sum flow/clock.mk flow/clock_tree.tcl
 ROUTE_INPUTS = $(STAMPS)/cts.sum flow/route.mk flow/global_route.tcl
 ECO_INPUTS = $(STAMPS)/route.sum flow/eco.tcl flow/handoff.tcl
-FINAL_INPUTS = $(STAMPS)/eco.sum
+FINAL_INPUTS = $(STAMPS)/eco.sum flow/final_report.tcl
 
 # A stage's checksum file is rewritten only when the content of its inputs
 # changes, so the stage runs again on new content and never on a new date.
@@ -90,8 +90,7 @@ $(STAMPS)/global_place.done: $(STAMPS)/place.sum | $(STAMPS)/floorplan.done
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	touch $@
 
-# The placed database that the clock tree starts from is the one after setup
-# repair, which the placed timing target is read on.
+# the tree starts from the database after setup repair
 $(STAMPS)/place.done: $(STAMPS)/global_place.done
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place.sdc do-3_6_place_repair_timing
 	cp $(RESULTS)/3_6_place_repair_timing.odb $(RESULTS)/3_place.odb
@@ -112,9 +111,8 @@ $(STAMPS)/route.done: $(STAMPS)/global_route.done
 	$(ORFS_ROUTE) do-5_2_route
 	touch $@
 
-# Timing repair on the routed database, a stage of its own that redoes the
-# fill step from 5_2_route.odb with flow/eco.tcl ahead of the fill cells. The
-# routed database is extracted first, at each corner in a session of its own.
+# repair on the routed database, which redoes the fill step from
+# 5_2_route.odb with flow/eco.tcl ahead of the fill cells
 eco: $(STAMPS)/eco.done
 
 $(STAMPS)/eco.done: $(STAMPS)/eco.sum | $(STAMPS)/route.done

@@ -1,7 +1,7 @@
 # hand-off constraints
-# The mode file is read on the final database at the slow corner and written
-# back as plain commands, so that the port budgets, which a sign-off helper
-# measures from the built tree, reach the chip's tools without that helper.
+# the mode file is written back as plain commands, so that the port budgets,
+# which a sign-off helper measures from the built tree, reach the chip's tools
+# without that helper
 set out $::env(HANDOFF_OUT)
 set part $out.part
 file delete -force $out $part

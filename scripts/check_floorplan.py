@@ -110,7 +110,7 @@ def check_outline(block, dbu, report):
 
 
 def check_utilization(block, dbu, stage, report):
-    # Filler cells take up what is left, so they are not counted.
+    # fill cells are not counted
     core_area = polygon_area(points(block.getCoreAreaPolygon())) / dbu / dbu
     cells = 0.0
     macros = 0.0
@@ -118,8 +118,8 @@ def check_utilization(block, dbu, stage, report):
         master = inst.getMaster()
         if master.getType() == "CORE_SPACER":
             continue
-        # The start is counted without buffers and tie cells, which placement
-        # replaces, as the floorplan script counts it.
+        # buffers and tie cells are left out at the start, since placement
+        # replaces them
         if stage == "floorplan" and re.match(r"^sg13g2_(buf|tie)", master.getName()):
             continue
         area = master.getWidth() * master.getHeight() / dbu / dbu
@@ -193,7 +193,7 @@ def pin_side(box, die, notch):
 
 def check_pins(block, dbu, notch, report):
     die = block.getDieArea()
-    # West and south pins keep out of the spans of the macros along their edge.
+    # west and south pins keep clear of the macros along their edge
     spans = []
     south_spans = []
     for inst in block.getInsts():

@@ -44,8 +44,8 @@ CLOCK_GATE = re.compile(r"^sg13g2_s?lgcp_\d+$")
 # the kit's antenna diode, which antenna repair hangs on clock nets too
 ANTENNA = re.compile(r"^sg13g2_antennanp$")
 
-# Every flip-flop of the kit and every macro clocks on the rising edge of its pin, so the arrival is the latest
-# rise at the pin less the time of the source edge that caused it, which is the fall for an inverted branch.
+# every flop and macro clocks on its pin's rising edge, so the arrival is the
+# latest rise less its source edge's time (the fall on an inverted branch)
 ARRIVALS_TCL = r"""
 proc clock_pin_arrivals {pins} {
   set lines {}

@@ -34,8 +34,8 @@ for tool in iverilog vvp python3; do
   command -v "$tool" > /dev/null || fail "$tool not found"
 done
 
-# Icarus 12 leaves the delayed nets of the kit's timing checks undriven, so
-# every clock gate of the cell model would give an unknown clock.
+# Icarus 12 leaves the delayed nets of the timing checks undriven, which
+# makes every clock gate's output unknown
 version=$(iverilog -V 2>&1 | sed -n 's/^Icarus Verilog version \([0-9][0-9]*\)\..*/\1/p' | head -n 1)
 [ -n "$version" ] || fail "cannot read the iverilog version"
 [ "$version" -ge 13 ] || fail "iverilog $version found, 13 or later needed"
@@ -82,8 +82,8 @@ for source in "${sources[@]}"; do
 done
 
 # build
-# The kit's cell library gives "sorry" notes on its specify blocks, which are not
-# simulated here. Concurrent assertions are left out, because Icarus cannot run them.
+# specify blocks give "sorry" notes and are not simulated, and concurrent
+# assertions are left out because Icarus cannot run them
 if ! iverilog -g2012 -gsupported-assertions -DFUNCTIONAL -s olmv_x_tb \
     -o "$build/olmv_x_tb.vvp" "${models[@]}" "${files[@]}" tb/olmv_x_tb.sv \
     > "$build/compile.log" 2>&1; then

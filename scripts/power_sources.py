@@ -2,9 +2,8 @@ import sys
 
 import odb
 
-# The chip's TopMetal2 straps run east to west at 75.6 um, VDD and VSS
-# alternating 37.8 um apart, and feed the block's TopMetal1 straps only
-# where they cross them.
+# chip TopMetal2 straps run east to west at 75.6 um, VDD and VSS 37.8 um
+# apart, and feed the block only where they cross its TopMetal1 straps
 PITCH = 75.6
 FIRST = {"VDD": 37.8, "VSS": 75.6}
 LAYER = "TopMetal1"

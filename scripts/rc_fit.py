@@ -152,8 +152,8 @@ def main():
     for layer in FITTED:
         index = LAYERS.index(layer)
         lines.append(f"# {layer}: {layer_length[index] / 1e3:.0f} mm of routed wire")
-        # Metal1 carries about 1% of the wire, in short pieces whose resistance
-        # the fit cannot tell from the vias': it keeps the platform's resistance.
+        # Metal1 keeps the platform's resistance, since its short pieces (1% of
+        # the wire) cannot be told from the vias in the fit
         resistance_value = 8.54576e-03 if layer == "Metal1" else res_fit[index] / 1e3
         lines.append(f"set_layer_rc -layer {layer} -resistance {resistance_value:.5E} "
                      f"-capacitance {cap_fit[index]:.5E}")
