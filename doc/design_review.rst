@@ -207,8 +207,8 @@ The northwest corner of run r24, with the vector stores in two rows facing one c
    * - F15
      - One tree buffer below AVF drives the lead buffers of AVF and AVB in the channel, over nets routed 1,505 and 1,217 um round AVF. At global routing the lead falls to 0.662 ns (AVF) and 0.751 ns (AVB) at the slow corner and 0.19 ns at the fast, where input hold at the two stores is 0.058 and 0.071 ns; every other macro keeps at least 0.995 ns of lead and 0.300 ns of hold.
      - moderate
-     - none taken yet; a lead target of 1.15 ns on placement parasitics restores 1.34 ns at AVF and AVB at global routing, but register skew there rose from 0.863 to 1.025 ns (trial r25)
-     - global routing of runs r24 and r25; sign-off of r24 (open)
+     - the lead target stays at 0.9 ns, since a target of 1.15 ns restored 1.34 ns at AVF and AVB at global routing but raised register skew there from 0.863 to 1.025 ns (trial r25). Once routed and extracted, AVF leads by 0.845 ns at the slow corner and keeps 0.664 ns of input hold there and 0.227 ns at the fast corner, the least of the ten macros, and the plan takes the measured leads with those slacks
+     - run r29: ``scripts/clock_tree.py`` and ``scripts/macro_slack.tcl`` on the final database with the sign-off extraction; sign-off ``slack`` passes
    * - F16
      - 39 nets join the channel above AVF to the logic below it and 37 go round FL, routed at about twice their pin span; ``u_mv_pred.op_value[78]`` (-0.117 ns at global routing) ends on a 161 um net routed about 850 um round AVF.
      - moderate
@@ -227,8 +227,8 @@ The northwest corner of run r24, with the vector stores in two rows facing one c
    * - F19
      - The direct unit's port registers now stand in the vector channel, 1.8 to 2.0 mm from their south pins: ``dma_col_valid`` to ``u_direct.dma_col_ready`` has 0.379 ns of setup slack at global routing, against 0.907 ns placed on r21.
      - moderate
-     - none yet
-     - global routing of run r24; sign-off port budgets on r24 (open)
+     - none; the port budgets hold once routed
+     - global routing of run r24; sign-off ``slack`` and ``clocks`` of run r29 pass, port paths and port skew included
    * - F20
      - The ``ed_`` pins moved down the west edge and land 1,377 to 2,349 um from their registers; every west port path keeps at least 1.244 ns of slack at global routing.
      - minor

@@ -83,14 +83,14 @@ The timing models cover the functional mode, with ``scan_en`` and ``test_mode`` 
 
 The platform's extraction rules are nominal only. The slow and fast SPEF scale every capacitance by 12%, about the spread of the kit's own maximum and minimum rule sets around its nominal one, and leave resistance unscaled. The typical SPEF is extracted as the flow's final report extracts its own.
 
-The views were last written from run r11, the first full pass, which is not signed off: its routing is not clean over the staging bank S1, and its timing misses setup in the edge filter. They have not been written from run r21 or from the committed floorplan (run r24).
+The views of release 1.0 are written by ``make handoff`` from the final database of run r29, the release run, which gives SIGNOFF PASS. ``scripts/check_withdrawn.py`` finds no 1024x64 macro in any of them.
 
-The project's mode files source ``olmv.sdc``, which sources a helper of the sign-off command to find the register whose clock arrival is nearest the mean, from which the port budgets count. The hand-off SDC files are those constraints read on the final database and written back as plain commands: no file is sourced, and each port delay names that register's clock pin with ``-reference_pin`` (one register for ``clk``, one for ``hclk``), whose arrival at each corner is the mean arrival given under Figures of the last sign-off run. The written file is checked to source nothing and to name nothing of the tool installation; the check was seen to fail on a mode file that names a clock ``/opt/bad``. The view was tried on the final database of run r21 (1,124 port delays, two reference pins).
+The project's mode files source ``olmv.sdc``, which sources a helper of the sign-off command to find the register whose clock arrival is nearest the mean, from which the port budgets count. The hand-off SDC files are those constraints read on the final database and written back as plain commands: no file is sourced, and each port delay names that register's clock pin with ``-reference_pin`` (one register for ``clk``, one for ``hclk``), whose arrival at each corner is the mean arrival given under Figures of the last sign-off run. The written file is checked to source nothing and to name nothing of the tool installation; the check was seen to fail on a mode file that names a clock ``/opt/bad``. On the final database of run r29 each mode file has 1,124 port delays and two reference pins.
 
 Figures of the last sign-off run
 --------------------------------
 
-The figures below come from the final database of run r21 (commit 2890d72), the last run through the whole sign-off. Its floorplan differs from the committed one (run r24) in the northwest corner only, and r24 has not been through sign-off, so each figure is an estimate for the block as committed.
+The figures below come from the final database of run r29 (commit c95ae4e), the release run.
 
 .. list-table::
    :header-rows: 1
@@ -100,27 +100,27 @@ The figures below come from the final database of run r21 (commit 2890d72), the 
      - fast corner
      - from
    * - ``clk`` arrival at the registers, min, mean, max
-     - 3.806, 4.119, 4.427 ns
-     - 1.632, 1.769, 1.889 ns
+     - 3.988, 4.274, 4.629 ns
+     - 1.703, 1.829, 2.008 ns
      - ``scripts/clock_tree.py`` with the sign-off extraction
    * - ``hclk`` arrival at the registers, min, mean, max
-     - 1.376, 1.418, 1.457 ns
-     - 0.546, 0.561, 0.576 ns
+     - 1.112, 1.147, 1.180 ns
+     - 0.449, 0.468, 0.483 ns
      - the same
    * - skew at the ``clk`` port registers
-     - 0.264 ns (limit 0.5 ns)
-     - (typical corner 0.179 ns)
+     - 0.242 ns (limit 0.5 ns)
+     - 0.133 ns (typical corner 0.179 ns)
      - sign-off ``clocks``
    * - port budgets
      - met in ``func`` and ``shift``
      - met
      - sign-off ``slack``
    * - static drop, ``VDD`` and ``VSS``
-     - 0.043% and 0.05% at the typical corner's workload power
+     - 0.052% and 0.094% at the typical corner's workload power
      -
      - sign-off ``ir``
 
-The clock arrival at the typical corner was not measured. At the typical corner the sustained workload draws 82.6 mW at 117.5 MHz: 57.4 mW internal, 25.1 mW switching and 0.03 mW leakage, of which the clock network takes 33.7 mW and the ten macros 10.2 mW (sign-off ``power``, activity from a simulation without cell delays, so glitches are left out). The block's own static drop, fed at the assumed TopMetal2 crossings, is 0.05% of the supply, which leaves about 2.95% of the 3% to the chip grid above the crossings. That share is an estimate, since it rests on the assumed feed points.
+The register clock arrival at the typical corner was not measured by ``scripts/clock_tree.py``; the sign-off's mean at the ``clk`` port registers is 2.579 ns there. At the typical corner the sustained workload draws 84.1 mW at 117.5 MHz: 58.1 mW internal, 26.0 mW switching and 0.03 mW leakage, of which the clock network takes 35.0 mW and the ten macros 10.2 mW (sign-off ``power``, activity from a simulation without cell delays, so glitches are left out). The block's own static drop, fed at the assumed TopMetal2 crossings, is at most 0.094% of the supply (1.13 mV on ``VSS``), which leaves about 2.9% of the 3% to the chip grid above the crossings. That share is an estimate, since it rests on the assumed feed points.
 
 The abstract holds no timing, no antenna figures of its pins and no supply network below TopMetal1. The Liberty models hold no port delays, loads, derates or scan-shift arcs.
 

@@ -398,7 +398,9 @@ Clock trees
 
 ``clk`` and ``hclk`` each get a buffered tree with leaf clusters of at most eight sinks and buffers every 200 um, within IHP's fanout limit of 8. The clock gates are sinks of the root tree and drive subtrees of their own. The macros are clocked about 0.9 ns ahead of the registers at the slow corner. A macro input needs up to 1.38 ns of address hold and 1.22 ns of data hold there at a 0.6 ns clock slew, and 0.94 ns and 1.08 ns at the 0.1 ns slew of a lead buffer beside the pin (design review, row F13), and a read takes most of the cycle, so the lead takes time from the address and write paths into a macro and gives it to the read and to the input hold. After the tree is built, each macro's clock pin therefore leaves its leaf for a buffer of its own, driven from the first tree level that is at least 0.9 ns ahead of the mean register arrival. A branch that the tree builder leaves with more than eight loads is split behind buffers of its own. Setup and hold are then repaired on the built tree, with the constraints read again so that the port budgets follow the mean arrival.
 
-On the final database of run r21, with the sign-off extraction, the lead is 0.908 ns (S1) to 1.161 ns (L0, L1) at the slow corner and 0.390 to 0.481 ns at the fast corner (``scripts/clock_tree.py``), so the planned lead is taken as 0.9 to 1.2 ns at the slow corner. With it every macro keeps at least 3.21 ns of setup and 0.727 ns of hold at its inputs and 1.97 ns of setup on its read paths at the slow corner, and 6.33 ns, 0.271 ns and 5.99 ns at the fast corner (``scripts/macro_slack.tcl``):
+The tree builder spreads the few registers of some gated clocks over one leaf across the core, and balances gated subtrees only coarsely. The repair on the routed database therefore finishes the trees before it repairs timing. A register or gate clock pin over 0.17 ns of slew at the slow corner gets a buffer of its own near it, shared with the pins of its leaf within 100 um, since the typical slew of the routed clock pins is at most 0.82 times the slow one and the limit is 150 ps at the typical corner. The buffer is fed from the leaf buffer's input, so that it takes that buffer's place in the path, unless the leaf is early. A leaf whose registers all clock more than 0.58 ns before the latest register, and which drives no clock gate and no macro, gets one or two buffers ahead of its leaf buffer, about 0.13 ns each at the slow corner. The changed nets are routed and extracted before the timing repair reads them.
+
+On the final database of run r29, with the sign-off extraction, the lead is 0.845 ns (AVF) to 1.110 ns (L1) at the slow corner and 0.355 to 0.475 ns at the fast corner (``scripts/clock_tree.py``). AVF falls short of 0.9 ns because its lead buffer hangs on a tree net that runs round the macro (design review, row F15), so the plan takes the lead as measured, 0.85 to 1.11 ns at the slow corner. With it every macro keeps at least 3.06 ns of setup and 0.664 ns of hold at its inputs and 1.68 ns of setup on its read paths at the slow corner, and 6.30 ns, 0.227 ns and 5.87 ns at the fast corner (``scripts/macro_slack.tcl``):
 
 .. list-table::
    :header-rows: 1
@@ -409,15 +411,17 @@ On the final database of run r21, with the sign-off extraction, the lead is 0.90
      - input hold (ns)
      - read setup (ns)
    * - slow
-     - 0.908 to 1.161
-     - 3.211 (AVF) to 5.527 (CO)
-     - 0.727 (S1) to 1.120 (CO)
-     - 1.972 (C1) to 3.595 (FL)
+     - 0.845 (AVF) to 1.110 (L1)
+     - 3.061 (AVF) to 5.787 (C0, C1)
+     - 0.664 (AVF) to 0.915 (L1)
+     - 1.678 (C1) to 3.122 (AVB)
    * - fast
-     - 0.390 to 0.481
-     - 6.326 (AVF) to 7.141 (CO)
-     - 0.271 (S0) to 0.384 (C1)
-     - 5.992 (C1) to 6.583 (FL)
+     - 0.355 (AVF) to 0.475 (L1)
+     - 6.302 (AVF) to 7.207 (C0)
+     - 0.227 (AVF) to 0.381 (L1)
+     - 5.873 (C1) to 6.419 (AVB)
+
+Register skew on ``clk`` is 0.641 ns at the slow corner and 0.305 ns at the fast corner on the same database, against the 0.64 ns that the tree database of run r08 gave.
 
 Size
 ----

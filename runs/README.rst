@@ -1,7 +1,7 @@
 Runs
 ====
 
-The pictures are small images of flow/picture.tcl: olmv_routed.png of the final database of run r21, which the README shows, and olmv_place.png of run r08 after its clock tree.
+The pictures are small images of flow/picture.tcl: olmv_routed.png of the final database of run r29, which the README shows, and olmv_place.png of run r08 after its clock tree.
 
 Each row is one run of the flow or of the sign-off command on the committed sources of its day. Slack is on ``clk`` at the slow corner (1.08 V, 125 C) with 5% derates and the specification's uncertainty, from the flow's own estimate of placement parasitics unless the cell says otherwise. The sign-off rows are on extracted parasitics, and rows r15 to r24 give the figure after the repair at global routing. A dash means that the stage did not reach the figure.
 
@@ -242,6 +242,15 @@ Each row is one run of the flow or of the sign-off command on the committed sour
      - -
      - as r19, 15.32 m of wire at global routing
      - r21 sign-off and fitted wire parasitics, trials r22 to r25
+   * - r24 sign-off
+     - ``make eco`` (``repair_design``, setup and hold repair), GDS, whole sign-off run (SIGNOFF OPEN: slack, clocks, electrical)
+     - -0.718 (7 endpoints, ``u_edge_filter.select_line[95]``, a net that the repair buffered)
+     - -2.03
+     - +0.024 at the fast corner
+     - -
+     - no marker (main rules)
+     - 1,792,190 um2 of cells, 12.95 m of wire; 12 slew and 12 capacitance pins, 6 clock pins at 203.6 ps, register skew 0.820 ns
+     - r24 sign-off and repair on the routed database, runs r26 to r29
    * - r25 r24 with a macro lead target of 1.15 ns, trial
      - global route, stopped
      - -0.215
@@ -251,3 +260,39 @@ Each row is one run of the flow or of the sign-off command on the committed sour
      - -
      - as r19
      - r21 sign-off and fitted wire parasitics, trials r22 to r25
+   * - r26 new repair on r24's routed database
+     - clock slew buffers, sizing for slew and capacitance, setup without new buffers, hold; two rounds, each routed and extracted; GDS, whole sign-off run
+     - +0.377
+     - 0
+     - -0.032 at the fast corner (1 endpoint, ``u_edge_filter.chroma_store_count[1]`` scan input)
+     - -
+     - no marker (main rules)
+     - no slew or capacitance miss, clock slew at most 132.6 ps (typical), register skew 0.935 ns
+     - r24 sign-off and repair on the routed database, runs r26 to r29
+   * - r27 r26 with buffers ahead of early leaves, trial
+     - eco clock step, stopped
+     - +0.376 (eco extraction)
+     - 0
+     - -
+     - -
+     - -
+     - register arrivals 3.939 to 4.692 ns (0.753)
+     - r24 sign-off and repair on the routed database, runs r26 to r29
+   * - r28 r27 with slew buffers in place of their leaf buffer, trial
+     - eco clock step, stopped
+     - +0.376 (eco extraction)
+     - 0
+     - -
+     - -
+     - -
+     - register arrivals 3.891 to 4.628 ns (0.737)
+     - r24 sign-off and repair on the routed database, runs r26 to r29
+   * - r29 release run
+     - r28 with the slew buffers of early leaves on the leaf net, delay cells for hold in the second round; GDS, whole sign-off run, hand-off views
+     - +0.377
+     - 0
+     - +0.017 at the fast corner
+     - -
+     - no marker (main rules)
+     - 1,791,174 um2 of cells, 91,716 placed cells, 12.91 m of wire; clock slew at most 132.6 ps (typical), register skew 0.641 ns; SIGNOFF PASS
+     - r24 sign-off and repair on the routed database, runs r26 to r29
