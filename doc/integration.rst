@@ -120,7 +120,7 @@ The figures below come from the final database of run r29 (commit c95ae4e), the 
      -
      - sign-off ``ir``
 
-The register clock arrival at the typical corner was not measured by ``scripts/clock_tree.py``; the sign-off's mean at the ``clk`` port registers is 2.579 ns there. At the typical corner the sustained workload draws 84.1 mW at 117.5 MHz: 58.1 mW internal, 26.0 mW switching and 0.03 mW leakage, of which the clock network takes 35.0 mW and the ten macros 10.2 mW (sign-off ``power``, activity from a simulation without cell delays, so glitches are left out). The block's own static drop, fed at the assumed TopMetal2 crossings, is at most 0.094% of the supply (1.13 mV on ``VSS``), which leaves about 2.9% of the 3% to the chip grid above the crossings. That share is an estimate, since it rests on the assumed feed points.
+``scripts/clock_tree.py`` does not measure the typical corner. There the sign-off's mean arrival at the ``clk`` port registers is 2.579 ns. At the typical corner the sustained workload draws 84.1 mW at 117.5 MHz: 58.1 mW internal, 26.0 mW switching and 0.03 mW leakage, of which the clock network takes 35.0 mW and the ten macros 10.2 mW (sign-off ``power``, activity from a simulation without cell delays, so glitches are left out). The block's own static drop, fed at the assumed TopMetal2 crossings, is at most 0.094% of the supply (1.13 mV on ``VSS``), which leaves about 2.9% of the 3% to the chip grid above the crossings. That share is an estimate, since it rests on the assumed feed points.
 
 The abstract holds no timing, no antenna figures of its pins and no supply network below TopMetal1. The Liberty models hold no port delays, loads, derates or scan-shift arcs.
 

@@ -1,7 +1,7 @@
 r24 sign-off and repair on the routed database, runs r26 to r29
 =================================================================
 
-Run r24 (the committed floorplan, commit 9faa6c4) went through ``make eco``, fill, GDS and the whole sign-off run. Routing, LVS, DRC and antennas were clean, and the repair on the routed database itself broke setup and the electrical limits. Runs r26 to r29 start again from r24's routed database with a new ``flow/eco.tcl``, so everything up to detailed routing is r24's. Each ran at 7 threads with ``ROUTE_CORES`` = 8 for the routing inside the eco stage, and the sign-off runs at 7.
+Run r24 (the committed floorplan, commit 9faa6c4) went through ``make eco``, fill, GDS and the whole sign-off run. Routing, LVS, DRC and antennas were clean, and the repair on the routed database itself broke setup and the electrical limits. Runs r26 to r29 start again from r24's routed database with a new ``flow/eco.tcl``, so everything up to detailed routing is r24's. r26 ran the clock slew step and the new repair rounds without the skew step, and its slew buffers on late leaves raised the skew to 0.935 ns. Each ran at 7 threads with ``ROUTE_CORES`` = 8 for the routing inside the eco stage, and the sign-off runs at 7.
 
 Sign-off of r24
 ---------------
@@ -29,7 +29,7 @@ The new repair
 Clock slew
 ----------
 
-The 6 clock pins over the limit hang on leaves that the tree builder spread across the core: the leaf ``clknet_3_1_0_u_edge_filter.gather_clock`` drives 7 registers from x = 116 to 1,031 um, 344 fF of wire, and the farthest register saw 201.8 ps at the typical corner from a ``sg13g2_buf_16``. Across all clock pins of the routed database, the typical slew was at most 0.82 times the slow one, so a limit of 0.17 ns at the slow corner keeps a pin under 140 ps at the typical one. Each pin over it gets an ``sg13g2_buf_4`` at the centre of its leaf's pins within 100 um. In r26 this placed 18 buffers on 8 nets, and the sign-off's clock check passed (fails only on its pending row, which had to go).
+The 6 clock pins over the limit hang on leaves that the tree builder spread across the core. The leaf ``clknet_3_1_0_u_edge_filter.gather_clock`` drives 7 registers from x = 116 to 1,031 um, 344 fF of wire, and the farthest register saw 201.8 ps at the typical corner from a ``sg13g2_buf_16``. Across all clock pins of the routed database, the typical slew was at most 0.82 times the slow one, so a limit of 0.17 ns at the slow corner keeps a pin under 140 ps at the typical one. Each pin over it gets an ``sg13g2_buf_4`` at the centre of its leaf's pins within 100 um. In r26 this placed 18 buffers on 8 nets, and the sign-off's clock check failed only because its pending row was still listed after the target was met.
 
 Register skew
 -------------
@@ -77,17 +77,17 @@ r29 kept the split of r28 except on early leaves, whose slew buffers stay on the
    worst slack max 0.377
    worst slack min 0.017
 
-On the final database with the sign-off extraction the skew is 0.641 ns, 1 ps over the 0.64 ns of r08's tree database. It stays on the pending list as a target that three attempts have missed. What limits it is the late side: the latest registers (4.63 ns) are gated sample registers of the filter window behind their own clock gates, and the repair delays only leaves without a gate, so the window can only be closed from below, in steps of about 0.13 ns.
+On the final database with the sign-off extraction the skew is 0.641 ns, 1 ps over the 0.64 ns of r08's tree database. It stays on the pending list as a target that three attempts have missed. The late side limits it. The latest registers (4.63 ns) are gated sample registers of the filter window behind their clock gates, and the repair delays only leaves without a gate, so the window closes from below only, in steps of about 0.13 ns.
 
 Hold in r26
 -----------
 
-r26's sign-off missed hold by 0.032 ns at the fast corner on one scan input, ``u_edge_filter.luma_write_address[1]`` to ``u_edge_filter.chroma_store_count[1]`` (``SCD``). Its second repair round had found the same endpoint at -0.033 ns on the extracted parasitics, and ``repair_timing -hold`` then reported it met with no cell added, so the miss came back unchanged after routing. The second round now puts a delay cell ahead of each pin that misses on the extracted parasitics; in r29 that was this one pin, with 7.9 ns of setup to spare.
+r26's sign-off missed hold by 0.032 ns at the fast corner on one scan input, ``u_edge_filter.luma_write_address[1]`` to ``u_edge_filter.chroma_store_count[1]`` (``SCD``). Its second repair round had found the same endpoint at -0.033 ns on the extracted parasitics, and ``repair_timing -hold`` then reported it met with no cell added, so the miss came back unchanged after routing. The second round now puts a delay cell ahead of each pin that misses on the extracted parasitics. In r29 this was the only such pin (-0.044 ns over both corners, printed as -0.04 in the endpoint report), with 7.9 ns of setup to spare.
 
 Sign-off of r29
 ---------------
 
-r29 is the release run: a clean clone of commit c95ae4e whose build folder holds r24's stages up to detailed routing, which the content checksums showed unchanged, and r29's eco stage. ``make signoff`` there ran the final stage, GDS and the whole sign-off run with ``--record``, and then the project's own checks:
+r29 is the release run. It is a clean clone of commit c95ae4e whose build folder holds r24's stages up to detailed routing, which the content checksums showed unchanged, and r29's eco stage. ``make signoff`` there ran the final stage, GDS and the whole sign-off run with ``--record``, and then the project's own checks:
 
 .. code-block:: text
 
@@ -101,7 +101,7 @@ r29 is the release run: a clean clone of commit c95ae4e whose build folder holds
    SIGNOFF PASS olmv: 30 passed; not applicable: frozen, rebuilt, levels, record
    signoff: 7 passed, 0 failed
 
-The DRC ran the kit's main rules; the extra rule sets are left out above 10,000 cells, as at a release, and density was not checked (the check's own notes).
+``signoff run signoff/olmv.toml --release`` on the same build, at 12 threads, then gave ``SIGNOFF PASS olmv: 31 passed; not applicable: frozen, rebuilt, levels``, its ``record`` check matching ``runs/signoff.csv``. A first try of it ran beside ``make signoff`` and ``make handoff`` and was stopped by the kernel's out-of-memory killer after its ``mutants`` check. The DRC ran the kit's main rules. The extra rule sets are left out above 10,000 cells, as at a release, and density was not checked (the check's notes).
 
 Figures
 -------
@@ -155,7 +155,7 @@ Figures
      - 1,791,174 um2
    * - verdict
      - SIGNOFF OPEN
-     - SIGNOFF FAIL (pending rows that had to go, and hold)
+     - SIGNOFF FAIL (hold, and two pending rows still listed after their targets were met)
      - SIGNOFF PASS
 
 Not run here: the kit's extra DRC rule sets and the density check (above), and a rebuild of the stages before the eco stage, which r29 took from r24 by their checksums.

@@ -6,7 +6,7 @@ OLMV is the VC-1 overlap-smoothing and motion-vector neighbour unit of a dual-st
 
 The picture is the routed block of run r29, the release run (macros green, signal wires over the cells, pins at the edges, the notch at the top right).
 
-The block is signed off. A clean clone of commit c95ae4e ran `make signoff` (run r29) to SIGNOFF PASS, and the project's own checks passed. Its build folder held the stages up to detailed routing from run r24, whose inputs the content checksums showed unchanged, so those stages were not run again; the eco stage, the final stage, GDS, the sign-off run and the hand-off views were made there. The figures below are those of r29 (`runs/signoff.csv`). Two targets of the project stay open: global-route overflow and register skew, the latter 1 ps over its figure.
+The block is signed off and released as release 1.0, commit c95ae4e. A clean clone of that commit ran `make signoff` (run r29) to SIGNOFF PASS, and the project's own checks passed. Its build folder held the stages up to detailed routing from run r24, whose inputs the content checksums showed unchanged, so those stages were not run again. The eco stage, the final stage, GDS, the sign-off run and the hand-off views were made there. The figures below are those of r29 (`runs/signoff.csv`). Two targets of the project stay open: global-route overflow and register skew, the latter 1 ps over its figure.
 
 ## Targets and results
 
@@ -20,7 +20,7 @@ The block is signed off. A clean clone of commit c95ae4e ran `make signoff` (run
 | outline | 3:2 less the northeast 40% x 45%, fixed at RTL freeze | 2988 x 1992 um, notch from (1793, 1096) um | `scripts/check_floorplan.py` |
 | starting utilization over the L core | 52% | 52.0% at the floorplan | `scripts/check_floorplan.py` |
 | cells | about 30,000 placed (an estimate) | 91,716 placed in the final database without fill (13,825 flip-flops), 65,386 logic cells in synthesis. The 112-word filter window is held in flip-flops and `LINES` = 2 is the lowest setting, so the planned size is corrected to the measured count (plan, section Size) | sign-off `size` |
-| area | (no figure) | 1,791,174 um2 of cells and 1,115,801 um2 of macros in a core of 5,769,914 um2 | sign-off |
+| area | (no figure) | 1,791,174 um2 of cells and 1,115,801 um2 of macros in a core of 5,769,914 um2 (the sign-off's figure, over the core's bounding rectangle) | sign-off |
 | SRAM macros | ten, no 1024x64 | ten; no 1024x64 in the LEFs, the netlists, the final database, the GDS or any hand-off view | `scripts/check_withdrawn.py` |
 | global routing | no overflow | open: 209 tracks of overflow, at most one track over in a tile, in columns under the TopMetal1 straps (r24's global route, which r29 reuses); the detailed router cleared them | r24 |
 | detailed routing | no violation | no router violation, no open, no short | sign-off `routing` |
@@ -39,7 +39,7 @@ The block is signed off. A clean clone of commit c95ae4e ran `make signoff` (run
 
 ## Status
 
-Closed: the specification and its interface document, the design review (with three reviews of redrawn floorplans and the argued mutant survivors), the reference model, the frozen RTL at `LINES` = 2, the self-checking testbench (twelve runs, all passing at RTL and on both netlists, with the row-buffer and throughput checks each shown failing on a bad input), the constraints for `func` and `shift`, the fixed outline, scan stitching, the clock trees, the floorplan of run r24, the repair on the routed database (`flow/eco.tcl`), and the hand-off views of the release run. Every check of the sign-off run on r29 passed or had nothing to judge (`frozen`, `rebuilt` and `levels` N/A, `record` written), and the project's seven checks passed (`scripts/signoff.sh`). The run records r21 sign-off and fitted wire parasitics, trials r22 to r25, and r24 sign-off and repair on the routed database, runs r26 to r29, give the path from the first full pass.
+Closed: the specification and its interface document, the design review (with three reviews of redrawn floorplans and the argued mutant survivors), the reference model, the frozen RTL at `LINES` = 2, the self-checking testbench (twelve runs, all passing at RTL and on both netlists, with the row-buffer and throughput checks each shown failing on a bad input), the constraints for `func` and `shift`, the fixed outline, scan stitching, the clock trees, the floorplan of run r24, the repair on the routed database (`flow/eco.tcl`), and the hand-off views of the release run. Every check of the sign-off run on r29 passed, except `frozen`, `rebuilt` and `levels`, which had nothing to judge, and `record`, which wrote `runs/signoff.csv`, and the project's seven checks passed (`scripts/signoff.sh`). The run records r21 sign-off and fitted wire parasitics, trials r22 to r25, and r24 sign-off and repair on the routed database, runs r26 to r29, give the path from the first full pass.
 
 Open, each in `signoff/pending` with its figure:
 
@@ -52,7 +52,11 @@ Also open, without a row:
 - Mutant survivors `u_mv_pred.product_valid` and `u_param_cdc.start_armed`, not visible at a port within the specified reset lengths (design review, section Surviving mutants).
 - The row-buffer latency is checked by an assertion in the row buffer and at the ports, but it is not printed as a `FIGURE` line of its own, because the sign-off's bench rules keep the testbench from reaching inside the design, and a flat netlist has no row-buffer address at a port.
 - The stages before the eco stage of the release run were taken from run r24 by their content checksums and not rebuilt from the committed files in that run. The kit's extra DRC rule sets and the density check were not run.
-- Most explanatory comments in the RTL and in the flow scripts up to the clock tree are capitalised sentences, against the team's lower-case style; they are left because editing the frozen RTL or a stage's inputs reruns the stages. The scripts outside the stages and the eco and hand-off scripts follow it.
+- Explanatory comments in the RTL and in the flow scripts up to the clock tree are left as written, as capitalised sentences, because editing the frozen RTL or a stage's inputs would rerun the stages.
+
+## Release 1.0
+
+Release 1.0 is commit c95ae4e. On the release run r29, `make signoff` gave SIGNOFF PASS (30 checks passed, `frozen`, `rebuilt` and `levels` with nothing to judge, `record` written) and the project's seven checks passed, and `signoff run signoff/olmv.toml --release` then gave SIGNOFF PASS with 31 checks passed, its `record` check matching `runs/signoff.csv`. The block is one level, so `levels` has nothing to judge. The hand-off views in `build/flow/handoff` come from that run's final database (`make handoff`): GDS, the abstract LEF on the L, the netlist with and without physical cells, SPEF and Liberty at the slow, typical and fast corners, and the `func` and `shift` constraints as plain commands, with no 1024x64 macro in any of them. The pending rows that stand are global-route overflow (209 tracks, one track over under the TopMetal1 straps, cleared by the detailed router) and register skew (0.641 ns against 0.64 ns).
 
 ## Macro map
 
