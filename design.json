@@ -17,6 +17,7 @@
     "rtl/olmv_ref_sel.sv",
     "rtl/olmv_staging.sv",
     "rtl/olmv_rowbuf.sv",
+    "rtl/olmv_edge_walk.sv",
     "rtl/olmv_edge_filter.sv",
     "rtl/olmv.sv"
   ],

@@ -488,9 +488,9 @@ module olmv #(
   logic        staging_read_valid;
   logic        staging_read_bank;
   logic [6:0]  staging_read_address;
-  logic        staging_read_held;
+  logic        staging_read_slot;
   logic        staging_read_ready;
-  logic [6:0]  staging_available [2];
+  logic        staging_grant;
   logic [63:0] staging_read_data;
 
   logic        luma_rows_read_valid;
@@ -527,9 +527,9 @@ module olmv #(
     .read_valid   (staging_read_valid),
     .read_bank    (staging_read_bank),
     .read_address (staging_read_address),
-    .read_held    (staging_read_held),
+    .read_slot    (staging_read_slot),
     .read_ready   (staging_read_ready),
-    .available    (staging_available),
+    .grant        (staging_grant),
     .read_data    (staging_read_data)
   );
 
@@ -579,9 +579,9 @@ module olmv #(
     .stage_read_valid       (staging_read_valid),
     .stage_read_bank        (staging_read_bank),
     .stage_read_address     (staging_read_address),
-    .stage_read_held        (staging_read_held),
+    .stage_read_slot        (staging_read_slot),
     .stage_read_ready       (staging_read_ready),
-    .stage_available        (staging_available),
+    .stage_grant            (staging_grant),
     .stage_read_data        (staging_read_data),
     .luma_read_valid        (luma_rows_read_valid),
     .luma_read_row          (luma_rows_read_row),

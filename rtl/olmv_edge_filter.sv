@@ -1,5 +1,5 @@
 module olmv_edge_filter #(
-  parameter int LINES = 4
+  parameter int LINES = 2
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -16,10 +16,10 @@ module olmv_edge_filter #(
 
   output logic        stage_read_valid,
   output logic        stage_read_bank,
+  output logic        stage_read_slot,
   output logic [6:0]  stage_read_address,
-  output logic        stage_read_held,
   input  logic        stage_read_ready,
-  input  logic [6:0]  stage_available [2],
+  output logic        stage_grant,
   input  logic [63:0] stage_read_data,
 
   output logic        luma_read_valid,
@@ -53,22 +53,15 @@ module olmv_edge_filter #(
   output logic        smp_done
 );
 
-  // window slots: luma rows -2 to 15 of four word columns (slots 0 to 71),
-  // then Cb and Cr rows -2 to 7 of two word columns (72 to 91, 92 to 111);
-  // slot order is the output order, so drain and loaders compare slot numbers
-  localparam int SLOTS     = 112;
-  localparam int SEGMENTS  = 12;
-  localparam int STEPS     = (8 + LINES - 1) / LINES;
+  localparam int STEPS     = (16 + LINES - 1) / LINES;
   localparam int STEP_BITS = (STEPS > 1) ? $clog2(STEPS) : 1;
+  localparam int ROWS      = 5;
+  localparam int ROW_BITS  = $clog2(ROWS);
+  localparam int LATENCY   = 4;
 
-  // the drain gathers one word column of the window at a time: groups 0 to 3
-  // are the luma word columns, 4 to 7 those of Cb and Cr
-  localparam int GROUPS = 8;
-
-  // read latencies in cycles: staging address, macro, capture and output
-  // registers; the row buffers add the request register of this side
-  localparam int STAGE_DEPTH = 4;
-  localparam int ABOVE_DEPTH = 5;
+  function automatic logic [ROW_BITS-1:0] row_after(logic [ROW_BITS-1:0] index, int distance);
+    return ROW_BITS'((int'(index) + distance + ROWS) % ROWS);
+  endfunction
 
   // edge-enable word
   localparam int V_LEFT0  = 0;
@@ -82,158 +75,55 @@ module olmv_edge_filter #(
   localparam int H_TOP1   = 8;
   localparam int H_TOP_C  = 9;
 
-  // segments of eight lines:
-  //  0 to 3   luma left edge rows 0-7, 8-15, inner edge rows 0-7, 8-15
-  //  4, 5     Cb and Cr left edge
-  //  6, 7     luma top edge, window columns 0-7 and 8-15
-  //  8, 9     luma inner horizontal edge, window columns 0-7 and 8-15
-  //  10, 11   Cb and Cr top edge
-  // luma goes first, so that its edges run while chroma still loads and the
-  // drain starts on luma before chroma is smoothed
-  localparam logic [4*SEGMENTS-1:0] ORDER = {4'd11, 4'd10, 4'd5, 4'd4, 4'd9, 4'd8, 4'd7, 4'd6, 4'd3, 4'd2, 4'd1, 4'd0};
-  localparam int FIRST_CHROMA = 8;
-  function automatic int slot_of(int component, int row, int word);
-    if (component == 0) begin
-      return 4 * row + word;
-    end
-    return 72 + 20 * (component - 1) + 2 * row + word;
-  endfunction
+  // read sources
+  localparam logic [1:0] FROM_STAGING = 2'd0;
+  localparam logic [1:0] FROM_LUMA    = 2'd1;
+  localparam logic [1:0] FROM_CHROMA  = 2'd2;
 
-  function automatic int slot_component(int slot);
-    if (slot < 72) begin
-      return 0;
-    end
-    return (slot < 92) ? 1 : 2;
-  endfunction
-
-  function automatic int slot_row(int slot);
-    if (slot < 72) begin
-      return slot / 4;
-    end
-    return ((slot - 72) % 20) / 2;
-  endfunction
-
-  function automatic int slot_word(int slot);
-    if (slot < 72) begin
-      return slot % 4;
-    end
-    return (slot - 72) % 2;
-  endfunction
-
-  function automatic int tap_slot(int segment, int line, int tap);
-    if (segment < 4) begin
-      return slot_of(0, 2 + 8 * (segment % 2) + line, 2 * (segment / 2) + tap / 2);
-    end
-    if (segment < 6) begin
-      return slot_of(segment - 3, 2 + line, tap / 2);
-    end
-    if (segment < 10) begin
-      return slot_of(0, (segment < 8 ? 0 : 8) + tap, 2 * (segment % 2) + line / 4);
-    end
-    return slot_of(segment - 9, tap, line / 4);
-  endfunction
-
-  function automatic int tap_sample(int segment, int line, int tap);
-    if (segment < 6) begin
-      return (tap < 2) ? tap + 2 : tap - 2;
-    end
-    return line % 4;
-  endfunction
-
-  function automatic int vertical_segment(int component, int row, int word, int sample);
-    if (row < 2 || ((word % 2 == 0) ? sample < 2 : sample >= 2)) begin
-      return -1;
-    end
-    if (component == 0) begin
-      return 2 * (word / 2) + (row - 2) / 8;
-    end
-    return 3 + component;
-  endfunction
-
-  // a horizontal segment reads the lines that these vertical segments write
-  function automatic logic depends(logic [3:0] horizontal, logic [3:0] vertical);
-    case (horizontal)
-      4'd6:    return vertical == 4'd0;
-      4'd7:    return vertical == 4'd2;
-      4'd8:    return vertical == 4'd0 || vertical == 4'd1;
-      4'd9:    return vertical == 4'd2 || vertical == 4'd3;
-      4'd10:   return vertical == 4'd4;
-      4'd11:   return vertical == 4'd5;
-      default: return 1'b0;
-    endcase
-  endfunction
-
-  function automatic int horizontal_segment(int component, int row, int word);
-    if (component == 0) begin
-      if (row < 4) begin
-        return 6 + word / 2;
-      end
-      if (row >= 8 && row < 12) begin
-        return 8 + word / 2;
-      end
-      return -1;
-    end
-    return (row < 4) ? 9 + component : -1;
-  endfunction
-
-  logic [15:0] sample_value [SLOTS][4];
-
-  // picture size
   logic [6:0]  end_column;
   logic [6:0]  end_row;
+  logic        running;
 
-  // loader
-  logic        load_begin;
-  logic        load_pending;
-  logic        load_unclaimed;
-  logic        load_follows;
-  logic        load_active;
-  logic [6:0]  load_row;
-  logic [6:0]  load_column;
-  logic [6:0]  load_next_row;
-  logic [6:0]  load_next_column;
-  logic [1:0]  load_component;
-  logic [4:0]  load_line;
-  logic [1:0]  load_word;
-  logic        next_bank;
-  logic [1:0]  load_first_word;
-  logic [1:0]  load_last_word;
-  logic [6:0]  load_slot;
-  logic        load_held;
-  logic        load_bank;
-  logic [6:0]  load_stage_address;
-  logic        load_drained;
-  logic        load_staged;
-  logic        load_go;
-  logic        request_free;
-  logic        request_taken;
-  logic        request_clock;
-  logic [6:0]  request_slot;
-  logic        load_word_last;
-  logic        load_line_last;
-  logic        place_clock;
-  logic        line_clock;
-  logic        tag_valid [STAGE_DEPTH];
-  logic [6:0]  tag_slot [STAGE_DEPTH];
-  logic        above_active;
-  logic [1:0]  above_component;
-  logic        above_line;
-  logic [1:0]  above_word;
-  logic [1:0]  above_last_word;
-  logic [6:0]  above_slot;
-  logic        above_drained;
-  logic        above_go;
-  logic [8:0]  above_luma_column;
-  logic [7:0]  above_chroma_column;
-  logic        above_tag_valid [ABOVE_DEPTH];
-  logic [6:0]  above_tag_slot [ABOVE_DEPTH];
-  logic        above_request_clock;
-  logic        luma_in_flight;
-  logic        tags_empty;
-  logic        luma_landed;
-  logic        all_landed;
+  // walkers: reads, moves into the delay line, rows leaving it
+  logic [6:0]  read_row;
+  logic [6:0]  read_column;
+  logic [1:0]  read_component;
+  logic [4:0]  read_line;
+  logic [1:0]  read_word;
+  logic [1:0]  read_block;
+  logic [1:0]  read_window;
+  logic        read_done;
+  logic        read_first_row;
+  logic        read_has_held;
+  logic        read_has_block;
+  logic        read_word_first;
+  logic        read_word_last;
+  logic        read_allocates;
 
-  // edge-enable words
+  logic [6:0]  move_row;
+  logic [6:0]  move_column;
+  logic [1:0]  move_component;
+  logic [4:0]  move_line;
+  logic        move_first_row;
+  logic        move_has_held;
+  logic        move_has_block;
+
+  logic [6:0]  leave_row;
+  logic [6:0]  leave_column;
+  logic [1:0]  leave_component;
+  logic [4:0]  leave_line;
+  logic [1:0]  leave_word;
+  logic [1:0]  leave_window;
+  logic        leave_done;
+  logic        leave_first_row;
+  logic        leave_last_row;
+  logic        leave_has_held;
+  logic        leave_has_block;
+  logic        leave_word_last;
+  logic        leave_line_last;
+  logic        leave_window_last;
+
+  // edge enables
   logic [9:0]  fe_next;
   logic        fe_next_valid;
   logic        fe_take;
@@ -241,136 +131,130 @@ module olmv_edge_filter #(
   logic        fe_clock;
   logic [9:0]  current_enables;
   logic [9:0]  previous_enables;
-  logic        previous_clock;
-  logic        current_clock;
+  logic        enables_clock;
+  logic [9:0]  move_enables;
 
-  // edge work
-  logic        edge_start;
-  logic        edge_end;
-  logic        edge_busy;
-  logic        edge_clock;
-  logic [6:0]  edge_row;
-  logic [6:0]  edge_column;
-  logic        first_row;
-  logic        last_row;
-  logic        has_held;
-  logic        has_block;
-  logic        edge_last_window;
-  logic        chroma_ready;
-  logic        edge_luma_done;
-  logic        edge_filtered;
-  logic        edge_undrained;
+  // read requests
+  logic        read_go;
+  logic        read_room;
+  logic        request_free;
+  logic        request_clock;
+  logic [1:0]  read_source;
+  logic [1:0]  request_word;
+  logic        request_last;
+  logic        request_grant;
+  logic [1:0]  request_source;
+  logic        request_accepted;
+  logic [ROW_BITS-1:0] fill_row;
+  logic [ROW_BITS-1:0] read_target;
+  logic [ROW_BITS-1:0] request_row;
+  logic        read_staging;
+  logic [1:0]  read_staging_block;
+  logic [6:0]  read_staging_address;
+  logic [8:0]  read_luma_column;
+  logic [7:0]  read_chroma_column;
 
-  logic        issue_active;
-  logic [3:0]  issue_order;
-  logic [3:0]  issue_segment;
-  logic [STEP_BITS-1:0] issue_step;
-  logic        issue_hold;
-  logic        issue_go;
-  logic        issue_step_last;
-  logic        issue_clock;
-  logic        issue_select [SEGMENTS][STEPS];
+  logic [ROW_BITS-1:0] tag_row [LATENCY];
+  logic        tag_valid [LATENCY];
+  logic [1:0]  tag_word [LATENCY];
+  logic        tag_last [LATENCY];
+  logic [1:0]  tag_source [LATENCY];
+  logic        land;
+  logic        land_last;
+  logic [63:0] land_data;
+
+  // rows: the line under assembly and the delay line
+  logic        filled [ROWS];
+  logic [ROW_BITS-1:0] complete_row;
+  logic [15:0] sample [ROWS][16];
+  logic [ROW_BITS-1:0] head;
+  logic [ROW_BITS-1:0] tail;
+  logic [ROW_BITS:0] count;
+  logic [1:0]  vertical_busy [ROWS];
+  logic        horizontal_wait [ROWS];
+  logic        final_row;
+  logic        move;
+  logic        move_window_start;
+  logic        move_vertical;
+  logic        move_in_group;
+  logic        move_arms;
+  logic        leave_take;
+  logic        leave_frees;
+
+  // horizontal edges
+  logic        edge_armed;
+  logic [ROW_BITS-1:0] group_first;
+  logic [ROW_BITS-1:0] group_last;
+  logic        edge_chroma;
+  logic [2:0]  edge_span;
+  logic [2:0]  move_span;
+  logic [1:0]  move_halves;
+  logic        group_member [ROWS];
+  logic [1:0]  group_tap [ROWS];
+  logic        edge_active;
+  logic [STEP_BITS-1:0] edge_step;
+  logic        edge_step_last;
+  logic        edge_go;
+  logic [LINES-1:0] edge_enable;
+  logic [LINES-1:0] edge_parity;
+  logic [15:0] edge_operand [LINES][4];
+
+  // lanes
+  logic        issue_valid;
+  logic        issue_vertical;
   logic [LINES-1:0] issue_enable;
   logic [LINES-1:0] issue_parity;
-  logic        select_line [LINES][SEGMENTS][STEPS];
-  logic        select_valid;
-  logic [3:0]  select_segment;
-  logic [STEP_BITS-1:0] select_step;
-  logic [LINES-1:0] select_enable;
-  logic [LINES-1:0] select_parity;
-  logic [15:0] operand [LINES][4];
+  logic [15:0] issue_operand [LINES][4];
+
+  logic        operand_valid;
+  logic        operand_vertical;
+  logic [1:0]  operand_halves;
+  logic [ROW_BITS-1:0] operand_row;
+  logic [STEP_BITS-1:0] operand_step;
+  logic        operand_step_last;
+  logic [LINES-1:0] operand_enable;
+  logic [LINES-1:0] operand_parity;
   logic [15:0] operand_q [LINES][4];
   logic        operand_clock;
-  logic        stage_valid;
-  logic [3:0]  stage_segment;
-  logic [STEP_BITS-1:0] stage_step;
-  logic [LINES-1:0] stage_enable;
-  logic [LINES-1:0] stage_parity;
+
+  logic        partial_valid;
+  logic        partial_vertical;
+  logic [1:0]  partial_halves;
+  logic [ROW_BITS-1:0] partial_row;
+  logic [STEP_BITS-1:0] partial_step;
+  logic        partial_step_last;
+  logic [LINES-1:0] partial_enable;
   logic [18:0] partial [LINES][8];
   logic [18:0] partial_q [LINES][8];
   logic        partial_clock;
-  logic        sum_valid;
-  logic [3:0]  sum_segment;
-  logic [STEP_BITS-1:0] sum_step;
-  logic [LINES-1:0] sum_enable;
+
+  logic        result_valid;
+  logic        result_vertical;
+  logic [1:0]  result_halves;
+  logic [ROW_BITS-1:0] result_row;
+  logic [STEP_BITS-1:0] result_step;
+  logic        result_step_last;
+  logic [LINES-1:0] result_enable;
   logic [15:0] result [LINES][4];
   logic [15:0] result_q [LINES][4];
   logic        result_clock;
-  logic        result_valid;
-  logic [3:0]  result_segment;
-  logic [STEP_BITS-1:0] result_step;
-  logic        result_step_last;
-  logic        result_write [SEGMENTS][8];
 
-  // row-buffer stores
-  logic        luma_store_active;
-  logic [2:0]  luma_store_count;
-  logic        luma_store_done;
-  logic        luma_store_in;
-  logic [7:0]  luma_store_select [4];
-  logic [63:0] luma_store_data;
-  logic        luma_request_clock;
-  logic        chroma_store_active;
-  logic [2:0]  chroma_store_count;
-  logic        chroma_store_done;
-  logic        chroma_store_in;
-  logic [7:0]  chroma_store_select [4];
-  logic [63:0] chroma_store_data;
-  logic        chroma_request_clock;
-
-  // drain
-  logic        drain_start;
-  logic        drain_active;
-  logic        drain_chroma_ok;
-  logic [6:0]  drain_window_row;
-  logic [6:0]  drain_window_column;
-  logic        drain_window_clock;
-  logic        drain_first_row;
-  logic        drain_last_row;
-  logic        drain_has_held;
-  logic        drain_has_block;
-  logic        drain_last_window;
-  logic [1:0]  drain_component;
-  logic [4:0]  drain_line;
-  logic [1:0]  drain_word;
-  logic [4:0]  drain_first_line;
-  logic [4:0]  drain_last_line;
-  logic [1:0]  drain_first_word;
-  logic [1:0]  drain_last_word;
-  logic [6:0]  drain_slot;
-  logic [2:0]  drain_group;
-  logic        drain_final;
-  logic        drain_line_clock;
-  logic        drain_issue;
-  logic [10:0] drain_row;
-  logic [8:0]  drain_column;
-  logic        gather_valid;
-  logic        gather_clock;
-  logic [63:0] gather_data [GROUPS];
-  logic [GROUPS-1:0] gather_select [4];
-  logic [1:0]  gather_component;
-  logic [10:0] gather_row;
-  logic [8:0]  gather_column;
-  logic        gather_last;
-  logic [63:0] gathered;
-  logic        merge_valid;
-  logic        merge_free;
-  logic        merge_load;
-  logic        merge_clock;
-  logic [63:0] merge_data;
-  logic [1:0]  merge_component;
-  logic [10:0] merge_row;
-  logic [8:0]  merge_column;
-  logic        merge_last;
+  // leaving rows
+  logic [4:0]  leave_out_last;
+  logic        leave_store;
+  logic        store_allowed;
+  logic        drain_go;
+  logic        store_go;
+  logic [63:0] head_word;
+  logic [1:0]  leave_position;
   logic        output_free;
-  logic        output_load;
   logic        output_clock;
+  logic        luma_store_clock;
+  logic        chroma_store_clock;
+  logic [10:0] leave_sample_row;
+  logic [8:0]  leave_word_column;
 
-  // the loaders fill window n+1 behind the drain of window n, the edges of
-  // n+1 start once its luma has landed, and its drain once its luma is smoothed
-
-  // The picture size is registered beside its compares. It is stable through
-  // a picture, and no compare is used in the cycle of pic_start.
+  // picture size, registered beside its compares
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       end_column <= '0;
@@ -381,267 +265,214 @@ module olmv_edge_filter #(
     end
   end
 
-  // loader: staging rows 0 to 15, slot by slot behind the drain
-  assign load_next_row    = (drain_window_column == end_column) ? drain_window_row + 7'd1 : drain_window_row;
-  assign load_next_column = (drain_window_column == end_column) ? 7'd0 : drain_window_column + 7'd1;
-  assign load_begin       = pic_start || (load_pending && !load_active && !above_active && tags_empty);
+  assign running = pic_active && !pic_start;
 
-  assign load_first_word = (load_column == 7'd0) ? 2'd1 : 2'd0;
-  assign load_last_word  = (load_column == end_column) ? 2'd0 : (load_component == 2'd0) ? 2'd3 : 2'd1;
-  assign load_word_last  = load_word == load_last_word;
-  assign load_line_last  = load_line == ((load_component == 2'd0) ? 5'd17 : 5'd9);
+  // read walker
+  olmv_edge_walk u_read_walk (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .start       (pic_start),
+    .advance     (read_go),
+    .whole_line  (1'b0),
+    .end_column  (end_column),
+    .end_row     (end_row),
+    .row         (read_row),
+    .column      (read_column),
+    .component   (read_component),
+    .line        (read_line),
+    .word        (read_word),
+    .block       (read_block),
+    .window      (read_window),
+    .done        (read_done),
+    .first_row   (read_first_row),
+    .last_row    (),
+    .has_held    (read_has_held),
+    .has_block   (read_has_block),
+    .word_first  (read_word_first),
+    .word_last   (read_word_last),
+    .line_last   (),
+    .window_last ()
+  );
 
-  assign load_slot = (load_component == 2'd0) ? {load_line, load_word}
-                   : 7'd72 + ((load_component == 2'd2) ? 7'd20 : 7'd0) + {1'b0, load_line, 1'b0} + {6'd0, load_word[0]};
+  // a luma line takes the next free row, and a pair of chroma lines shares one
+  // (even line in words 0 and 1); a window's first line waits for its enables
+  assign read_allocates = read_word_first && (read_component == 2'd0 || !read_line[0]);
+  assign read_room      = !read_allocates || count != (ROW_BITS+1)'(ROWS);
+  assign read_target    = read_allocates ? tail : fill_row;
+  assign read_go   = running && !read_done && request_free && read_room
+                  && !(read_word_first && read_component == 2'd0 && read_line == (read_first_row ? 5'd2 : 5'd0)
+                       && read_has_block && !fe_next_valid);
 
-  assign load_held = load_word == 2'd0;
-  assign load_bank = load_held ? !next_bank : next_bank;
+  assign read_staging = read_line >= 5'd2;
+  assign read_source  = read_staging ? FROM_STAGING : (read_component == 2'd0) ? FROM_LUMA : FROM_CHROMA;
 
-  // staging address: word column 3 (luma) or 1 (chroma) of the held macroblock
+  // the held column is word column 3 (luma) or 1 (chroma) of the macroblock before
+  assign read_staging_block = (read_word == 2'd0) ? read_block - 2'd1 : read_block;
+
   always_comb begin
-    if (load_component == 2'd0) begin
-      load_stage_address = {1'b0, 4'(load_line - 5'd2), load_held ? 2'd3 : 2'(load_word - 2'd1)};
+    if (read_component == 2'd0) begin
+      read_staging_address = {1'b0, 4'(read_line - 5'd2), (read_word == 2'd0) ? 2'd3 : 2'(read_word - 2'd1)};
     end else begin
-      load_stage_address = {2'b10, load_component == 2'd2, 3'(load_line - 5'd2), load_held};
+      read_staging_address = {2'b10, read_component == 2'd2, 3'(read_line - 5'd2), read_word == 2'd0};
     end
   end
 
-  assign load_drained = !load_follows || load_slot < drain_slot;
-  assign load_staged  = load_stage_address < stage_available[load_bank];
-  assign load_go      = load_active && load_drained && load_staged && request_free;
+  assign read_luma_column   = {read_column, 2'b00} - 9'd1 + {7'd0, read_word};
+  assign read_chroma_column = {read_column, 1'b0} - 8'd1 + {6'd0, read_word};
 
-  // a staging read waits in the request register until staging takes it
-  assign request_free  = !stage_read_valid || stage_read_ready;
-  assign request_taken = stage_read_valid && stage_read_ready;
+  // one request register for every source; a staging read can wait in it
+  assign request_free     = !stage_read_valid || stage_read_ready;
+  assign request_accepted = luma_read_valid || chroma_read_valid || (stage_read_valid && stage_read_ready);
+  assign stage_grant      = stage_read_valid && stage_read_ready && request_grant;
 
   olmv_clock_gate u_request_gate (
     .clk         (clk),
-    .enable      (load_go),
+    .enable      (read_go),
     .test_enable (scan_en),
     .gated_clk   (request_clock)
   );
 
   always_ff @(posedge request_clock) begin
-    stage_read_bank    <= load_bank;
-    stage_read_address <= load_stage_address;
-    stage_read_held    <= load_held;
-    request_slot       <= load_slot;
+    stage_read_bank     <= read_staging_block[0];
+    stage_read_slot     <= read_staging_block[1];
+    stage_read_address  <= read_staging_address;
+    luma_read_row       <= read_line[0];
+    luma_read_address   <= read_luma_column;
+    chroma_read_row     <= read_line[0];
+    chroma_read_address <= {read_component == 2'd2, read_chroma_column};
+    request_word        <= (read_component == 2'd0) ? read_word : {read_line[0], read_word[0]};
+    request_row         <= read_target;
+    request_last        <= read_word_last;
+    request_source      <= read_source;
+    request_grant       <= read_component == 2'd0 && read_line == 5'd2 && read_word_first && read_has_block
+                        && !(read_row == 7'd0 && read_column == 7'd0);
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      stage_read_valid <= 1'b0;
-    end else begin
-      stage_read_valid <= load_go || (stage_read_valid && !stage_read_ready);
-    end
-  end
-
-  olmv_clock_gate u_place_gate (
-    .clk         (clk),
-    .enable      (load_begin),
-    .test_enable (scan_en),
-    .gated_clk   (place_clock)
-  );
-
-  always_ff @(posedge place_clock or negedge rst_n) begin
-    if (!rst_n) begin
-      load_row    <= '0;
-      load_column <= '0;
-    end else begin
-      load_row    <= pic_start ? 7'd0 : load_next_row;
-      load_column <= pic_start ? 7'd0 : load_next_column;
-    end
-  end
-
-  olmv_clock_gate u_line_gate (
-    .clk         (clk),
-    .enable      (load_begin || (load_go && load_word_last)),
-    .test_enable (scan_en),
-    .gated_clk   (line_clock)
-  );
-
-  always_ff @(posedge line_clock or negedge rst_n) begin
-    if (!rst_n) begin
-      load_line <= '0;
-    end else if (load_begin || load_line_last) begin
-      load_line <= 5'd2;
-    end else begin
-      load_line <= load_line + 5'd1;
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      load_active    <= 1'b0;
-      load_component <= '0;
-      load_word      <= '0;
-      next_bank      <= 1'b0;
-    end else if (load_begin) begin
-      load_active    <= 1'b1;
-      load_component <= '0;
-      load_word      <= (pic_start || load_next_column == 7'd0) ? 2'd1 : 2'd0;
-      if (pic_start) begin
-        next_bank <= 1'b0;
-      end
-    end else if (load_go) begin
-      if (!load_word_last) begin
-        load_word <= load_word + 2'd1;
-      end else begin
-        load_word <= load_first_word;
-        if (load_line_last) begin
-          load_component <= load_component + 2'd1;
-          if (load_component == 2'd2) begin
-            load_active <= 1'b0;
-            if (load_column != end_column) begin
-              next_bank <= !next_bank;
-            end
-          end
-        end
-      end
-    end
-  end
-
-  // loader bookkeeping: begin after the drain starts, follow that drain
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      load_pending   <= 1'b0;
-      load_unclaimed <= 1'b0;
-      load_follows   <= 1'b0;
-    end else if (pic_start) begin
-      load_pending   <= 1'b0;
-      load_unclaimed <= 1'b1;
-      load_follows   <= 1'b0;
-    end else begin
-      if (load_begin) begin
-        load_pending <= 1'b0;
-      end else if (drain_start) begin
-        load_pending <= !edge_last_window;
-      end
-      if (load_begin) begin
-        load_unclaimed <= 1'b1;
-      end else if (edge_start) begin
-        load_unclaimed <= 1'b0;
-      end
-      if (load_begin) begin
-        load_follows <= drain_active && !(drain_issue && drain_final);
-      end else if (drain_issue && drain_final) begin
-        load_follows <= 1'b0;
-      end
-    end
-  end
-
-  // rows -2 and -1 from the row buffers, after the first macroblock row
-  assign above_last_word = (load_column == end_column) ? 2'd0 : (above_component == 2'd0) ? 2'd3 : 2'd1;
-
-  assign above_slot = (above_component == 2'd0) ? {4'd0, above_line, above_word}
-                    : 7'd72 + ((above_component == 2'd2) ? 7'd20 : 7'd0) + {5'd0, above_line, above_word[0]};
-
-  // chroma reads wait for the chroma store of the window before, which shares
-  // the row-buffer port and ends with that window's edge work
-  assign above_drained = !load_follows || above_slot < drain_slot;
-  assign above_go      = above_active && above_drained && (above_component == 2'd0 || !edge_busy || !load_unclaimed);
-
-  assign above_luma_column   = {load_column, 2'b00} - 9'd1 + {7'd0, above_word};
-  assign above_chroma_column = {load_column, 1'b0} - 8'd1 + {6'd0, above_word};
-
-  // row-buffer read requests leave from registers
-  olmv_clock_gate u_above_request_gate (
-    .clk         (clk),
-    .enable      (above_go),
-    .test_enable (scan_en),
-    .gated_clk   (above_request_clock)
-  );
-
-  always_ff @(posedge above_request_clock) begin
-    luma_read_row       <= above_line;
-    luma_read_address   <= above_luma_column;
-    chroma_read_row     <= above_line;
-    chroma_read_address <= {above_component == 2'd2, above_chroma_column};
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+      stage_read_valid  <= 1'b0;
       luma_read_valid   <= 1'b0;
       chroma_read_valid <= 1'b0;
     end else begin
-      luma_read_valid   <= above_go && above_component == 2'd0;
-      chroma_read_valid <= above_go && above_component != 2'd0;
+      stage_read_valid  <= (read_go && read_source == FROM_STAGING) || (stage_read_valid && !stage_read_ready);
+      luma_read_valid   <= read_go && read_source == FROM_LUMA;
+      chroma_read_valid <= read_go && read_source == FROM_CHROMA;
     end
   end
 
+  // words in flight, four cycles from the accepted request
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      above_active    <= 1'b0;
-      above_component <= '0;
-      above_line      <= 1'b0;
-      above_word      <= '0;
-    end else if (load_begin) begin
-      above_active    <= !pic_start && load_next_row != 7'd0;
-      above_component <= '0;
-      above_line      <= 1'b0;
-      above_word      <= (load_next_column == 7'd0) ? 2'd1 : 2'd0;
-    end else if (above_go) begin
-      if (above_word != above_last_word) begin
-        above_word <= above_word + 2'd1;
-      end else begin
-        above_word <= load_first_word;
-        above_line <= !above_line;
-        if (above_line) begin
-          above_component <= above_component + 2'd1;
-          if (above_component == 2'd2) begin
-            above_active <= 1'b0;
-          end
-        end
-      end
-    end
-  end
-
-  // slots of the reads in flight
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int stage = 0; stage < STAGE_DEPTH; stage++) begin
-        tag_valid[stage] <= 1'b0;
-        tag_slot[stage]  <= '0;
-      end
-      for (int stage = 0; stage < ABOVE_DEPTH; stage++) begin
-        above_tag_valid[stage] <= 1'b0;
-        above_tag_slot[stage]  <= '0;
+      for (int stage = 0; stage < LATENCY; stage++) begin
+        tag_valid[stage]  <= 1'b0;
+        tag_row[stage]    <= '0;
+        tag_word[stage]   <= '0;
+        tag_last[stage]   <= 1'b0;
+        tag_source[stage] <= '0;
       end
     end else begin
-      tag_valid[0]       <= request_taken;
-      tag_slot[0]        <= request_slot;
-      above_tag_valid[0] <= above_go;
-      above_tag_slot[0]  <= above_slot;
-      for (int stage = 1; stage < STAGE_DEPTH; stage++) begin
-        tag_valid[stage] <= tag_valid[stage - 1];
-        tag_slot[stage]  <= tag_slot[stage - 1];
-      end
-      for (int stage = 1; stage < ABOVE_DEPTH; stage++) begin
-        above_tag_valid[stage] <= above_tag_valid[stage - 1];
-        above_tag_slot[stage]  <= above_tag_slot[stage - 1];
+      tag_valid[0]  <= request_accepted;
+      tag_row[0]    <= request_row;
+      tag_word[0]   <= request_word;
+      tag_last[0]   <= request_last;
+      tag_source[0] <= request_source;
+      for (int stage = 1; stage < LATENCY; stage++) begin
+        tag_valid[stage]  <= tag_valid[stage - 1];
+        tag_row[stage]    <= tag_row[stage - 1];
+        tag_word[stage]   <= tag_word[stage - 1];
+        tag_last[stage]   <= tag_last[stage - 1];
+        tag_source[stage] <= tag_source[stage - 1];
       end
     end
   end
 
   always_comb begin
-    luma_in_flight = stage_read_valid && request_slot < 7'd72;
-    tags_empty     = !stage_read_valid;
-    for (int stage = 0; stage < STAGE_DEPTH; stage++) begin
-      luma_in_flight = luma_in_flight || (tag_valid[stage] && tag_slot[stage] < 7'd72);
-      tags_empty     = tags_empty && !tag_valid[stage];
-    end
-    for (int stage = 0; stage < ABOVE_DEPTH; stage++) begin
-      luma_in_flight = luma_in_flight || (above_tag_valid[stage] && above_tag_slot[stage] < 7'd72);
-      tags_empty     = tags_empty && !above_tag_valid[stage];
+    case (tag_source[LATENCY - 1])
+      FROM_LUMA: begin
+        land      = tag_valid[LATENCY - 1] && luma_read_data_valid;
+        land_data = luma_read_data;
+      end
+      FROM_CHROMA: begin
+        land      = tag_valid[LATENCY - 1] && chroma_read_data_valid;
+        land_data = chroma_read_data;
+      end
+      default: begin
+        land      = tag_valid[LATENCY - 1];
+        land_data = stage_read_data;
+      end
+    endcase
+  end
+
+  assign land_last = land && tag_last[LATENCY - 1];
+
+  // a line is complete the cycle after its last word lands
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      move         <= 1'b0;
+      complete_row <= '0;
+      fill_row     <= '0;
+    end else begin
+      move         <= land_last && !pic_start;
+      complete_row <= tag_row[LATENCY - 1];
+      if (read_go && read_allocates) begin
+        fill_row <= tail;
+      end
     end
   end
 
-  assign luma_landed = load_unclaimed && (load_component != 2'd0 || !load_active) && (above_component != 2'd0 || !above_active) && !luma_in_flight;
-  assign all_landed  = !load_active && !above_active && tags_empty;
+  // move walker, a line at a time
+  olmv_edge_walk u_move_walk (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .start       (pic_start),
+    .advance     (move),
+    .whole_line  (1'b1),
+    .end_column  (end_column),
+    .end_row     (end_row),
+    .row         (move_row),
+    .column      (move_column),
+    .component   (move_component),
+    .line        (move_line),
+    .word        (),
+    .block       (),
+    .window      (),
+    .done        (),
+    .first_row   (move_first_row),
+    .last_row    (),
+    .has_held    (move_has_held),
+    .has_block   (move_has_block),
+    .word_first  (),
+    .word_last   (),
+    .line_last   (),
+    .window_last ()
+  );
 
-  // edge enables from the queue head
+  assign move_window_start = move_component == 2'd0 && move_line == (move_first_row ? 5'd2 : 5'd0);
+  assign move_vertical     = move_line >= 5'd2;
+  assign move_halves       = (move_component == 2'd0) ? 2'b11 : move_line[0] ? 2'b10 : 2'b01;
+
+  // horizontal enables of window columns 0-3, 4-11 and 12-15, kept with the edge,
+  // since the move walker can reach the next window before the edge is done
+  always_comb begin
+    if (move_component == 2'd0) begin
+      move_span[0] = previous_enables[move_line == 5'd11 ? H_INNER1 : H_TOP1] && move_has_held;
+      move_span[1] = current_enables[move_line == 5'd11 ? H_INNER0 : H_TOP0] && move_has_block;
+      move_span[2] = current_enables[move_line == 5'd11 ? H_INNER1 : H_TOP1] && move_has_block;
+    end else begin
+      move_span[0] = previous_enables[H_TOP_C] && move_has_held;
+      move_span[1] = current_enables[H_TOP_C] && move_has_block;
+      move_span[2] = 1'b0;
+    end
+  end
+  assign move_in_group     = (move_line <= 5'd3 && !move_first_row)
+                          || (move_component == 2'd0 && move_line >= 5'd8 && move_line <= 5'd11);
+  assign move_arms         = (move_line == 5'd3 && !move_first_row) || (move_component == 2'd0 && move_line == 5'd11);
+
+  // edge enables: window c takes the word of macroblock c and keeps that of c-1
   assign fe_take = fe_valid && fe_ready;
-  assign fe_use  = edge_start && load_column != end_column;
+  assign fe_use  = move && move_window_start && move_has_block;
 
   olmv_clock_gate u_fe_gate (
     .clk         (clk),
@@ -667,220 +498,184 @@ module olmv_edge_filter #(
     end
   end
 
-  // window c takes the word of macroblock c and keeps that of c-1
-  olmv_clock_gate u_previous_gate (
+  olmv_clock_gate u_enables_gate (
     .clk         (clk),
-    .enable      (edge_start),
+    .enable      (move && move_window_start),
     .test_enable (scan_en),
-    .gated_clk   (previous_clock)
+    .gated_clk   (enables_clock)
   );
 
-  always_ff @(posedge previous_clock) begin
+  always_ff @(posedge enables_clock) begin
     previous_enables <= current_enables;
+    current_enables  <= fe_next;
   end
 
-  olmv_clock_gate u_current_gate (
-    .clk         (clk),
-    .enable      (fe_use),
-    .test_enable (scan_en),
-    .gated_clk   (current_clock)
-  );
+  assign move_enables = move_window_start ? fe_next : current_enables;
 
-  always_ff @(posedge current_clock) begin
-    current_enables <= fe_next;
-  end
-
-  // edge window
-  assign edge_start = !edge_busy && luma_landed && (fe_next_valid || load_column == end_column);
-  assign edge_end   = edge_busy && edge_filtered && luma_store_done && chroma_store_done;
-
-  assign first_row        = edge_row == 7'd0;
-  assign last_row         = edge_row == end_row;
-  assign has_held         = edge_column != 7'd0;
-  assign has_block        = edge_column != end_column;
-  assign edge_last_window = last_row && !has_block;
-
-  olmv_clock_gate u_edge_gate (
-    .clk         (clk),
-    .enable      (edge_start),
-    .test_enable (scan_en),
-    .gated_clk   (edge_clock)
-  );
-
-  always_ff @(posedge edge_clock or negedge rst_n) begin
-    if (!rst_n) begin
-      edge_row    <= '0;
-      edge_column <= '0;
-    end else begin
-      edge_row    <= load_row;
-      edge_column <= load_column;
-    end
-  end
+  // delay line bookkeeping
+  assign final_row   = filled[head] && vertical_busy[head] == 2'b00 && !horizontal_wait[head];
+  assign leave_frees = leave_take && leave_word_last && (leave_component == 2'd0 || leave_line[0]);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      edge_busy      <= 1'b0;
-      chroma_ready   <= 1'b0;
-      edge_luma_done <= 1'b0;
-      edge_filtered  <= 1'b0;
-      edge_undrained <= 1'b0;
+      head  <= '0;
+      tail  <= '0;
+      count <= '0;
+      for (int index = 0; index < ROWS; index++) begin
+        vertical_busy[index]   <= 2'b00;
+        horizontal_wait[index] <= 1'b0;
+        filled[index]          <= 1'b0;
+      end
     end else if (pic_start) begin
-      edge_busy      <= 1'b0;
-      chroma_ready   <= 1'b0;
-      edge_luma_done <= 1'b0;
-      edge_filtered  <= 1'b0;
-      edge_undrained <= 1'b0;
-    end else if (edge_start) begin
-      edge_busy      <= 1'b1;
-      chroma_ready   <= all_landed;
-      edge_luma_done <= 1'b0;
-      edge_filtered  <= 1'b0;
-      edge_undrained <= 1'b1;
+      head  <= '0;
+      tail  <= '0;
+      count <= '0;
+      for (int index = 0; index < ROWS; index++) begin
+        vertical_busy[index]   <= 2'b00;
+        horizontal_wait[index] <= 1'b0;
+        filled[index]          <= 1'b0;
+      end
     end else begin
-      if (edge_end) begin
-        edge_busy <= 1'b0;
+      if (read_go && read_allocates) begin
+        tail <= row_after(tail, 1);
       end
-      if (all_landed) begin
-        chroma_ready <= 1'b1;
+      if (leave_frees) begin
+        head <= row_after(head, 1);
       end
-      if (result_valid && result_step_last && result_segment == ORDER[4 * (FIRST_CHROMA - 1) +: 4]) begin
-        edge_luma_done <= 1'b1;
-      end
-      if (result_valid && result_step_last && result_segment == ORDER[4 * (SEGMENTS - 1) +: 4]) begin
-        edge_filtered <= 1'b1;
-      end
-      if (drain_start) begin
-        edge_undrained <= 1'b0;
-      end
-    end
-  end
-
-  // edge steps; a horizontal segment waits until the vertical lines it reads are written
-  assign issue_segment   = ORDER[4 * issue_order +: 4];
-  assign issue_step_last = issue_step == STEP_BITS'(STEPS - 1);
-  assign issue_hold      = (issue_order == 4'(FIRST_CHROMA) && !chroma_ready)
-                        || (select_valid && depends(issue_segment, select_segment))
-                        || (stage_valid && depends(issue_segment, stage_segment))
-                        || (sum_valid && depends(issue_segment, sum_segment));
-  assign issue_go        = issue_active && !issue_hold;
-
-  olmv_clock_gate u_issue_gate (
-    .clk         (clk),
-    .enable      (edge_start || (issue_go && issue_step_last)),
-    .test_enable (scan_en),
-    .gated_clk   (issue_clock)
-  );
-
-  always_ff @(posedge issue_clock or negedge rst_n) begin
-    if (!rst_n) begin
-      issue_order <= '0;
-    end else if (edge_start) begin
-      issue_order <= '0;
-    end else begin
-      issue_order <= issue_order + 4'd1;
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      issue_active <= 1'b0;
-      issue_step   <= '0;
-    end else if (pic_start) begin
-      issue_active <= 1'b0;
-      issue_step   <= '0;
-    end else if (edge_start) begin
-      issue_active <= 1'b1;
-      issue_step   <= '0;
-    end else if (issue_go) begin
-      if (issue_step_last) begin
-        issue_step <= '0;
-        if (issue_order == 4'(SEGMENTS - 1)) begin
-          issue_active <= 1'b0;
+      count <= count + (ROW_BITS+1)'(read_go && read_allocates) - (ROW_BITS+1)'(leave_frees);
+      for (int index = 0; index < ROWS; index++) begin
+        if (read_go && read_allocates && tail == ROW_BITS'(index)) begin
+          filled[index] <= 1'b0;
         end
-      end else begin
-        issue_step <= issue_step + 1'b1;
+        vertical_busy[index] <= (vertical_busy[index]
+                                 & ~((result_valid && result_vertical && result_row == ROW_BITS'(index)) ? result_halves : 2'b00))
+                              | ((move && move_vertical && complete_row == ROW_BITS'(index)) ? move_halves : 2'b00);
+        if (move && complete_row == ROW_BITS'(index)) begin
+          filled[index]          <= move_component == 2'd0 || move_line[0];
+          horizontal_wait[index] <= move_in_group;
+        end else begin
+          if (result_valid && !result_vertical && result_step_last && group_member[index]) begin
+            horizontal_wait[index] <= 1'b0;
+          end
+        end
       end
     end
   end
+
+  // a horizontal edge starts once its last row's vertical results are written;
+  // a vertical issue takes the lanes first
+  assign edge_step_last = edge_step == STEP_BITS'(edge_chroma ? (STEPS + 1) / 2 - 1 : STEPS - 1);
+  assign edge_go        = (edge_active || (edge_armed && vertical_busy[group_last] == 2'b00)) && !(move && move_vertical);
 
   always_comb begin
-    for (int segment = 0; segment < SEGMENTS; segment++) begin
-      for (int step = 0; step < STEPS; step++) begin
-        issue_select[segment][step] = issue_go && issue_segment == 4'(segment) && issue_step == STEP_BITS'(step);
+    for (int index = 0; index < ROWS; index++) begin
+      int distance;
+
+      distance             = (index - int'(group_first) + ROWS) % ROWS;
+      group_member[index]  = distance < (edge_chroma ? 2 : 4);
+      group_tap[index]     = 2'(distance);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      edge_armed  <= 1'b0;
+      edge_active <= 1'b0;
+      edge_step   <= '0;
+      group_first <= '0;
+      group_last  <= '0;
+      edge_chroma <= 1'b0;
+      edge_span   <= '0;
+    end else if (pic_start) begin
+      edge_armed  <= 1'b0;
+      edge_active <= 1'b0;
+      edge_step   <= '0;
+    end else begin
+      if (move && move_arms) begin
+        edge_armed  <= 1'b1;
+        edge_chroma <= move_component != 2'd0;
+        edge_span   <= move_span;
+        group_first <= row_after(complete_row, (move_component == 2'd0) ? -3 : -1);
+        group_last  <= complete_row;
+      end else if (edge_go) begin
+        edge_armed <= 1'b0;
+      end
+      if (edge_go) begin
+        edge_active <= !edge_step_last;
+        edge_step   <= edge_step_last ? '0 : edge_step + 1'b1;
       end
     end
   end
 
-  // line enables; a block edge at the picture boundary is never smoothed
+  // edge lines of a step: window column j on lane j mod LINES
   always_comb begin
     for (int lane = 0; lane < LINES; lane++) begin
-      int  line;
-      logic left_half;
+      int column;
       logic enable;
 
-      line      = int'(issue_step) * LINES + lane;
-      left_half = line < 4;
-      case (issue_segment)
-        4'd0:    enable = current_enables[V_LEFT0] && has_held && has_block;
-        4'd1:    enable = current_enables[V_LEFT1] && has_held && has_block;
-        4'd2:    enable = current_enables[V_INNER0] && has_block;
-        4'd3:    enable = current_enables[V_INNER1] && has_block;
-        4'd4,
-        4'd5:    enable = current_enables[V_LEFT_C] && has_held && has_block;
-        4'd6:    enable = !first_row && (left_half ? previous_enables[H_TOP1] && has_held : current_enables[H_TOP0] && has_block);
-        4'd7:    enable = !first_row && has_block && (left_half ? current_enables[H_TOP0] : current_enables[H_TOP1]);
-        4'd8:    enable = left_half ? previous_enables[H_INNER1] && has_held : current_enables[H_INNER0] && has_block;
-        4'd9:    enable = has_block && (left_half ? current_enables[H_INNER0] : current_enables[H_INNER1]);
-        default: enable = !first_row && (left_half ? previous_enables[H_TOP_C] && has_held : current_enables[H_TOP_C] && has_block);
-      endcase
-      issue_enable[lane] = line < 8 && enable;
-      issue_parity[lane] = line[0];
-    end
-  end
-
-  // Operand selects are registered, one copy for each lane. The copies are
-  // equal by design and kept apart, so that each drives only its own lane.
-  (* keep *)
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int lane = 0; lane < LINES; lane++) begin
-        for (int segment = 0; segment < SEGMENTS; segment++) begin
-          for (int step = 0; step < STEPS; step++) begin
-            select_line[lane][segment][step] <= 1'b0;
-          end
-        end
+      column = int'(edge_step) * LINES + lane;
+      if (column < 4) begin
+        enable = edge_span[0];
+      end else if (column < 12) begin
+        enable = edge_span[1] && (!edge_chroma || column < 8);
+      end else begin
+        enable = edge_span[2];
       end
-    end else begin
-      for (int lane = 0; lane < LINES; lane++) begin
-        for (int segment = 0; segment < SEGMENTS; segment++) begin
-          for (int step = 0; step < STEPS; step++) begin
-            select_line[lane][segment][step] <= issue_select[segment][step];
-          end
-        end
-      end
-    end
-  end
+      edge_enable[lane] = column < 16 && enable;
+      edge_parity[lane] = column[0];
 
-  always_comb begin
-    for (int lane = 0; lane < LINES; lane++) begin
       for (int tap = 0; tap < 4; tap++) begin
-        operand[lane][tap] = '0;
-        for (int segment = 0; segment < SEGMENTS; segment++) begin
-          for (int step = 0; step < STEPS; step++) begin
-            if (step * LINES + lane < 8) begin
-              operand[lane][tap] = operand[lane][tap]
-                                 | (sample_value[tap_slot(segment, step * LINES + lane, tap)][tap_sample(segment, step * LINES + lane, tap)]
-                                    & {16{select_line[lane][segment][step]}});
-            end
+        edge_operand[lane][tap] = '0;
+        for (int step = 0; step < STEPS; step++) begin
+          if (step * LINES + lane < 16 && edge_step == STEP_BITS'(step)) begin
+            edge_operand[lane][tap] = !edge_chroma ? sample[row_after(group_first, tap)][step * LINES + lane]
+                                                    : sample[row_after(group_first, tap / 2)][(8 * (tap % 2) + step * LINES + lane) % 16];
           end
         end
       end
     end
   end
 
+  // lane issue: the vertical edges of a moving row, else a horizontal step
+  always_comb begin
+    issue_valid    = move_vertical && move;
+    issue_vertical = 1'b1;
+    for (int lane = 0; lane < LINES; lane++) begin
+      issue_enable[lane] = 1'b0;
+      issue_parity[lane] = move_line[0];
+      for (int tap = 0; tap < 4; tap++) begin
+        issue_operand[lane][tap] = '0;
+      end
+    end
+    if (move_vertical && move) begin
+      for (int tap = 0; tap < 4; tap++) begin
+        issue_operand[0][tap] = sample[complete_row][2 + tap];
+        issue_operand[1][tap] = sample[complete_row][10 + tap];
+      end
+      if (move_component == 2'd0) begin
+        issue_enable[0] = move_enables[move_line >= 5'd10 ? V_LEFT1 : V_LEFT0] && move_has_held && move_has_block;
+        issue_enable[1] = move_enables[move_line >= 5'd10 ? V_INNER1 : V_INNER0] && move_has_block;
+      end else begin
+        issue_enable[0] = !move_line[0] && move_enables[V_LEFT_C] && move_has_held && move_has_block;
+        issue_enable[1] = move_line[0] && move_enables[V_LEFT_C] && move_has_held && move_has_block;
+      end
+    end else if (edge_go) begin
+      issue_valid    = 1'b1;
+      issue_vertical = 1'b0;
+      for (int lane = 0; lane < LINES; lane++) begin
+        issue_enable[lane] = edge_enable[lane];
+        issue_parity[lane] = edge_parity[lane];
+        for (int tap = 0; tap < 4; tap++) begin
+          issue_operand[lane][tap] = edge_operand[lane][tap];
+        end
+      end
+    end
+  end
+
+  // operand stage
   olmv_clock_gate u_operand_gate (
     .clk         (clk),
-    .enable      (select_valid),
+    .enable      (issue_valid),
     .test_enable (scan_en),
     .gated_clk   (operand_clock)
   );
@@ -888,7 +683,7 @@ module olmv_edge_filter #(
   always_ff @(posedge operand_clock) begin
     for (int lane = 0; lane < LINES; lane++) begin
       for (int tap = 0; tap < 4; tap++) begin
-        operand_q[lane][tap] <= operand[lane][tap];
+        operand_q[lane][tap] <= issue_operand[lane][tap];
       end
     end
   end
@@ -907,8 +702,8 @@ module olmv_edge_filter #(
       x1 = 19'(signed'(operand_q[lane][1]));
       x2 = 19'(signed'(operand_q[lane][2]));
       x3 = 19'(signed'(operand_q[lane][3]));
-      round_even = stage_parity[lane] ? 19'd3 : 19'd4;
-      round_odd  = stage_parity[lane] ? 19'd4 : 19'd3;
+      round_even = operand_parity[lane] ? 19'd3 : 19'd4;
+      round_odd  = operand_parity[lane] ? 19'd4 : 19'd3;
       partial[lane][0] = (x0 << 3) - x0;
       partial[lane][1] = x3 + round_even;
       partial[lane][2] = (x1 << 3) - x1 - x0;
@@ -922,7 +717,7 @@ module olmv_edge_filter #(
 
   olmv_clock_gate u_partial_gate (
     .clk         (clk),
-    .enable      (stage_valid),
+    .enable      (operand_valid),
     .test_enable (scan_en),
     .gated_clk   (partial_clock)
   );
@@ -944,10 +739,9 @@ module olmv_edge_filter #(
     end
   end
 
-  // results are registered before they fan out to the window
   olmv_clock_gate u_result_gate (
     .clk         (clk),
-    .enable      (sum_valid),
+    .enable      (partial_valid),
     .test_enable (scan_en),
     .gated_clk   (result_clock)
   );
@@ -960,526 +754,179 @@ module olmv_edge_filter #(
     end
   end
 
+  // lane control
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      select_valid   <= 1'b0;
-      select_segment <= '0;
-      select_step    <= '0;
-      select_enable  <= '0;
-      select_parity  <= '0;
-      stage_valid    <= 1'b0;
-      stage_segment  <= '0;
-      stage_step     <= '0;
-      stage_enable   <= '0;
-      stage_parity   <= '0;
-      sum_valid      <= 1'b0;
-      sum_segment    <= '0;
-      sum_step       <= '0;
-      sum_enable     <= '0;
-      result_valid   <= 1'b0;
-      result_segment <= '0;
-      result_step    <= '0;
+      operand_valid     <= 1'b0;
+      operand_vertical  <= 1'b0;
+      operand_halves    <= '0;
+      partial_halves    <= '0;
+      result_halves     <= '0;
+      operand_row       <= '0;
+      operand_step      <= '0;
+      operand_step_last <= 1'b0;
+      operand_enable    <= '0;
+      operand_parity    <= '0;
+      partial_valid     <= 1'b0;
+      partial_vertical  <= 1'b0;
+      partial_row       <= '0;
+      partial_step      <= '0;
+      partial_step_last <= 1'b0;
+      partial_enable    <= '0;
+      result_valid      <= 1'b0;
+      result_vertical   <= 1'b0;
+      result_row        <= '0;
+      result_step       <= '0;
+      result_step_last  <= 1'b0;
+      result_enable     <= '0;
     end else begin
-      select_valid   <= issue_go;
-      select_segment <= issue_segment;
-      select_step    <= issue_step;
-      select_enable  <= issue_enable;
-      select_parity  <= issue_parity;
-      stage_valid    <= select_valid;
-      stage_segment  <= select_segment;
-      stage_step     <= select_step;
-      stage_enable   <= select_enable;
-      stage_parity   <= select_parity;
-      sum_valid      <= stage_valid;
-      sum_segment    <= stage_segment;
-      sum_step       <= stage_step;
-      sum_enable     <= stage_enable;
-      result_valid   <= sum_valid;
-      result_segment <= sum_segment;
-      result_step    <= sum_step;
+      operand_valid     <= issue_valid;
+      operand_vertical  <= issue_vertical;
+      operand_halves    <= move_halves;
+      partial_halves    <= operand_halves;
+      result_halves     <= partial_halves;
+      operand_row       <= complete_row;
+      operand_step      <= edge_step;
+      operand_step_last <= edge_step_last;
+      operand_enable    <= issue_enable;
+      operand_parity    <= issue_parity;
+      partial_valid     <= operand_valid;
+      partial_vertical  <= operand_vertical;
+      partial_row       <= operand_row;
+      partial_step      <= operand_step;
+      partial_step_last <= operand_step_last;
+      partial_enable    <= operand_enable;
+      result_valid      <= partial_valid;
+      result_vertical   <= partial_vertical;
+      result_row        <= partial_row;
+      result_step       <= partial_step;
+      result_step_last  <= partial_step_last;
+      result_enable     <= partial_enable;
     end
   end
 
-  // One write strobe for each line of each segment. Lines of one step often
-  // have equal strobes, which are kept apart so that each drives one line.
-  (* keep *)
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int segment = 0; segment < SEGMENTS; segment++) begin
-        for (int line = 0; line < 8; line++) begin
-          result_write[segment][line] <= 1'b0;
-        end
-      end
-    end else begin
-      for (int segment = 0; segment < SEGMENTS; segment++) begin
-        for (int line = 0; line < 8; line++) begin
-          result_write[segment][line] <= sum_valid && sum_segment == 4'(segment)
-                                      && sum_step == STEP_BITS'(line / LINES) && sum_enable[line % LINES];
-        end
-      end
-    end
-  end
+  // delay line rows, a clock gate for each sample
+  for (genvar index = 0; index < ROWS; index++) begin : g_row
+    for (genvar column = 0; column < 16; column++) begin : g_sample
+      localparam int V_LANE = (column >= 2 && column <= 5) ? 0 : (column >= 10 && column <= 13) ? 1 : -1;
+      localparam int V_TAP  = (column >= 10) ? column - 10 : column - 2;
+      localparam int H_LANE   = column % LINES;
+      localparam int H_STEP   = column / LINES;
+      localparam int H_STEP_C = (column % 8) / LINES;
 
-  assign result_step_last = result_step == STEP_BITS'(STEPS - 1);
+      logic        load;
+      logic        vertical_write;
+      logic        horizontal_write;
+      logic        sample_clock;
+      logic [15:0] value;
 
-  // bottom two rows to the row buffers once their vertical edges are written
-  assign luma_store_in   = (has_held || luma_store_count[1:0] != 2'd0) && (has_block || luma_store_count[1:0] == 2'd0);
-  assign chroma_store_in = (has_held || chroma_store_count[0]) && (has_block || !chroma_store_count[0]);
+      assign load = land && tag_row[LATENCY - 1] == ROW_BITS'(index) && tag_word[LATENCY - 1] == 2'(column / 4);
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      luma_store_active   <= 1'b0;
-      luma_store_count    <= '0;
-      luma_store_done     <= 1'b1;
-      chroma_store_active <= 1'b0;
-      chroma_store_count  <= '0;
-      chroma_store_done   <= 1'b1;
-    end else if (edge_start) begin
-      luma_store_done   <= load_row == end_row;
-      chroma_store_done <= load_row == end_row;
-    end else begin
-      if (luma_store_active) begin
-        luma_store_count <= luma_store_count + 3'd1;
-        if (luma_store_count == 3'd7) begin
-          luma_store_active <= 1'b0;
-          luma_store_done   <= 1'b1;
-        end
-      end else if (result_valid && result_step_last && result_segment == 4'd3 && !luma_store_done) begin
-        luma_store_active <= 1'b1;
-      end
-      if (chroma_store_active) begin
-        chroma_store_count <= chroma_store_count + 3'd1;
-        if (chroma_store_count == 3'd7) begin
-          chroma_store_active <= 1'b0;
-          chroma_store_done   <= 1'b1;
-        end
-      end else if (result_valid && result_step_last && result_segment == 4'd5 && !chroma_store_done) begin
-        chroma_store_active <= 1'b1;
-      end
-    end
-  end
-
-  // The word selects of the stores follow their counts as one-hot copies,
-  // one for each sample, kept apart so that each drives 16 bits.
-  (* keep *)
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int sample = 0; sample < 4; sample++) begin
-        luma_store_select[sample]   <= 8'd1;
-        chroma_store_select[sample] <= 8'd1;
-      end
-    end else begin
-      for (int sample = 0; sample < 4; sample++) begin
-        if (luma_store_active && !edge_start) begin
-          luma_store_select[sample] <= {luma_store_select[sample][6:0], luma_store_select[sample][7]};
-        end
-        if (chroma_store_active && !edge_start) begin
-          chroma_store_select[sample] <= {chroma_store_select[sample][6:0], chroma_store_select[sample][7]};
-        end
-      end
-    end
-  end
-
-  always_comb begin
-    luma_store_data   = '0;
-    chroma_store_data = '0;
-    for (int index = 0; index < 8; index++) begin
-      logic [63:0] luma_word;
-      logic [63:0] chroma_word;
-
-      for (int sample = 0; sample < 4; sample++) begin
-        luma_word[16 * sample +: 16]   = sample_value[slot_of(0, 16 + index / 4, index % 4)][sample];
-        chroma_word[16 * sample +: 16] = sample_value[slot_of(1 + index / 4, 8 + (index / 2) % 2, index % 2)][sample];
-      end
-      for (int sample = 0; sample < 4; sample++) begin
-        luma_store_data[16 * sample +: 16]   = luma_store_data[16 * sample +: 16]
-                                             | (luma_word[16 * sample +: 16] & {16{luma_store_select[sample][index]}});
-        chroma_store_data[16 * sample +: 16] = chroma_store_data[16 * sample +: 16]
-                                             | (chroma_word[16 * sample +: 16] & {16{chroma_store_select[sample][index]}});
-      end
-    end
-  end
-
-  // row-buffer write requests leave from registers
-  olmv_clock_gate u_luma_request_gate (
-    .clk         (clk),
-    .enable      (luma_store_active),
-    .test_enable (scan_en),
-    .gated_clk   (luma_request_clock)
-  );
-
-  always_ff @(posedge luma_request_clock) begin
-    luma_write_row     <= luma_store_count[2];
-    luma_write_address <= {edge_column, 2'b00} - 9'd1 + {7'd0, luma_store_count[1:0]};
-    luma_write_data    <= luma_store_data;
-  end
-
-  olmv_clock_gate u_chroma_request_gate (
-    .clk         (clk),
-    .enable      (chroma_store_active),
-    .test_enable (scan_en),
-    .gated_clk   (chroma_request_clock)
-  );
-
-  always_ff @(posedge chroma_request_clock) begin
-    chroma_write_row     <= chroma_store_count[1];
-    chroma_write_address <= {chroma_store_count[2], {edge_column, 1'b0} - 8'd1 + {7'd0, chroma_store_count[0]}};
-    chroma_write_data    <= chroma_store_data;
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      luma_write_valid   <= 1'b0;
-      chroma_write_valid <= 1'b0;
-    end else begin
-      luma_write_valid   <= luma_store_active && luma_store_in;
-      chroma_write_valid <= chroma_store_active && chroma_store_in;
-    end
-  end
-
-  // window storage, one clock gate for each sample that the filter writes
-  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
-    localparam int COMPONENT = slot_component(slot);
-    localparam int ROW       = slot_row(slot);
-    localparam int WORD      = slot_word(slot);
-    localparam int H_SEGMENT = horizontal_segment(COMPONENT, ROW, WORD);
-
-    logic        load;
-    logic        load_strobe;
-    logic [63:0] load_data;
-
-    // the slot is decoded a cycle before its word lands
-    if (ROW >= 2) begin : g_staged
-      always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-          load_strobe <= 1'b0;
-        end else begin
-          load_strobe <= tag_valid[STAGE_DEPTH - 2] && tag_slot[STAGE_DEPTH - 2] == 7'(slot);
-        end
+      if (V_LANE >= 0) begin : g_vertical
+        assign vertical_write = result_valid && result_vertical && result_row == ROW_BITS'(index) && result_enable[V_LANE];
+      end else begin : g_no_vertical
+        assign vertical_write = 1'b0;
       end
 
-      assign load      = load_strobe;
-      assign load_data = stage_read_data;
-    end else begin : g_above
-      always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-          load_strobe <= 1'b0;
-        end else begin
-          load_strobe <= above_tag_valid[ABOVE_DEPTH - 2] && above_tag_slot[ABOVE_DEPTH - 2] == 7'(slot);
-        end
-      end
-
-      if (COMPONENT == 0) begin : g_luma
-        assign load      = load_strobe && luma_read_data_valid;
-        assign load_data = luma_read_data;
-      end else begin : g_chroma
-        assign load      = load_strobe && chroma_read_data_valid;
-        assign load_data = chroma_read_data;
-      end
-    end
-
-    if (H_SEGMENT < 0) begin : g_load_only
-      logic slot_clock;
+      assign horizontal_write = result_valid && !result_vertical && result_enable[H_LANE] && group_member[index]
+                             && result_step == STEP_BITS'(edge_chroma ? H_STEP_C : H_STEP);
 
       olmv_clock_gate u_gate (
         .clk         (clk),
-        .enable      (load),
+        .enable      (load || vertical_write || horizontal_write),
         .test_enable (scan_en),
-        .gated_clk   (slot_clock)
+        .gated_clk   (sample_clock)
       );
-    end
 
-    for (genvar sample = 0; sample < 4; sample++) begin : g_sample
-      localparam int V_SEGMENT = vertical_segment(COMPONENT, ROW, WORD, sample);
-      localparam int V_LINE    = (ROW + 6) % 8;
-      localparam int V_TAP     = (WORD % 2 == 0) ? sample - 2 : sample + 2;
-      localparam int H_LINE    = 4 * (WORD % 2) + sample;
-      localparam int H_TAP     = ROW % 4;
-
-      logic [15:0] value;
-
-      if (V_SEGMENT < 0 && H_SEGMENT < 0) begin : g_load
-        always_ff @(posedge g_load_only.slot_clock) begin
-          value <= load_data[16 * sample +: 16];
-        end
-      end else begin : g_filtered
-        logic vertical_write;
-        logic horizontal_write;
-        logic sample_clock;
-
-        if (V_SEGMENT >= 0) begin : g_vertical
-          assign vertical_write = result_write[V_SEGMENT][V_LINE];
-        end else begin : g_no_vertical
-          assign vertical_write = 1'b0;
-        end
-
-        if (H_SEGMENT >= 0) begin : g_horizontal
-          assign horizontal_write = result_write[H_SEGMENT][H_LINE];
-        end else begin : g_no_horizontal
-          assign horizontal_write = 1'b0;
-        end
-
-        olmv_clock_gate u_gate (
-          .clk         (clk),
-          .enable      (load || vertical_write || horizontal_write),
-          .test_enable (scan_en),
-          .gated_clk   (sample_clock)
-        );
-
-        if (V_SEGMENT >= 0 && H_SEGMENT >= 0) begin : g_both
-          always_ff @(posedge sample_clock) begin
-            value <= vertical_write ? result_q[V_LINE % LINES][V_TAP]
-                   : horizontal_write ? result_q[H_LINE % LINES][H_TAP]
-                   : load_data[16 * sample +: 16];
-          end
-        end else if (V_SEGMENT >= 0) begin : g_vertical_only
-          always_ff @(posedge sample_clock) begin
-            value <= vertical_write ? result_q[V_LINE % LINES][V_TAP] : load_data[16 * sample +: 16];
-          end
-        end else begin : g_horizontal_only
-          always_ff @(posedge sample_clock) begin
-            value <= horizontal_write ? result_q[H_LINE % LINES][H_TAP] : load_data[16 * sample +: 16];
-          end
-        end
-      end
-
-      assign sample_value[slot][sample] = value;
-    end
-  end
-
-  // drain in output order; chroma waits for its edges and stores
-  assign drain_start = !drain_active && edge_undrained && edge_luma_done && luma_store_done;
-
-  assign drain_first_row   = drain_window_row == 7'd0;
-  assign drain_last_row    = drain_window_row == end_row;
-  assign drain_has_held    = drain_window_column != 7'd0;
-  assign drain_has_block   = drain_window_column != end_column;
-  assign drain_last_window = drain_last_row && !drain_has_block;
-
-  assign drain_first_line = drain_first_row ? 5'd2 : 5'd0;
-  assign drain_last_line  = (drain_component == 2'd0) ? (drain_last_row ? 5'd17 : 5'd15) : (drain_last_row ? 5'd9 : 5'd7);
-  assign drain_first_word = drain_has_held ? 2'd0 : 2'd1;
-  assign drain_last_word  = !drain_has_block ? 2'd0 : (drain_component == 2'd0) ? 2'd3 : 2'd1;
-  assign drain_final      = drain_component == 2'd2 && drain_line == drain_last_line && drain_word == drain_last_word;
-
-  assign drain_slot = (drain_component == 2'd0) ? {drain_line, drain_word}
-                    : 7'd72 + ((drain_component == 2'd2) ? 7'd20 : 7'd0) + {1'b0, drain_line, 1'b0} + {6'd0, drain_word[0]};
-
-  assign drain_row    = (drain_component == 2'd0) ? {drain_window_row, 4'b0000} + {6'd0, drain_line} - 11'd2
-                                                  : {1'b0, drain_window_row, 3'b000} + {6'd0, drain_line} - 11'd2;
-  assign drain_column = (drain_component == 2'd0) ? {drain_window_column, 2'b00} + {7'd0, drain_word} - 9'd1
-                                                  : {1'b0, drain_window_column, 1'b0} + {7'd0, drain_word} - 9'd1;
-
-  assign drain_group = (drain_component == 2'd0) ? {1'b0, drain_word} : {1'b1, drain_component == 2'd2, drain_word[0]};
-
-  // a word is taken when the gather stage is empty or moves on
-  assign output_free = !rc_valid || rc_ready;
-  assign drain_issue = drain_active && (drain_component == 2'd0 || drain_chroma_ok) && (!gather_valid || merge_free);
-
-  olmv_clock_gate u_drain_window_gate (
-    .clk         (clk),
-    .enable      (drain_start),
-    .test_enable (scan_en),
-    .gated_clk   (drain_window_clock)
-  );
-
-  always_ff @(posedge drain_window_clock or negedge rst_n) begin
-    if (!rst_n) begin
-      drain_window_row    <= '0;
-      drain_window_column <= '0;
-    end else begin
-      drain_window_row    <= edge_row;
-      drain_window_column <= edge_column;
-    end
-  end
-
-  olmv_clock_gate u_drain_line_gate (
-    .clk         (clk),
-    .enable      (drain_start || (drain_issue && drain_word == drain_last_word)),
-    .test_enable (scan_en),
-    .gated_clk   (drain_line_clock)
-  );
-
-  always_ff @(posedge drain_line_clock or negedge rst_n) begin
-    if (!rst_n) begin
-      drain_line <= '0;
-    end else if (drain_start) begin
-      drain_line <= first_row ? 5'd2 : 5'd0;
-    end else if (drain_line == drain_last_line) begin
-      drain_line <= drain_first_line;
-    end else begin
-      drain_line <= drain_line + 5'd1;
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      drain_active    <= 1'b0;
-      drain_chroma_ok <= 1'b0;
-      drain_component <= '0;
-      drain_word      <= '0;
-    end else if (pic_start) begin
-      drain_active    <= 1'b0;
-      drain_chroma_ok <= 1'b0;
-    end else if (drain_start) begin
-      drain_active    <= 1'b1;
-      drain_chroma_ok <= !edge_busy || edge_end;
-      drain_component <= '0;
-      drain_word      <= has_held ? 2'd0 : 2'd1;
-    end else begin
-      if (edge_end) begin
-        drain_chroma_ok <= 1'b1;
-      end
-      if (drain_issue) begin
-        if (drain_word != drain_last_word) begin
-          drain_word <= drain_word + 2'd1;
+      always_ff @(posedge sample_clock) begin
+        if (load) begin
+          value <= land_data[16 * (column % 4) +: 16];
+        end else if (vertical_write) begin
+          value <= result_q[(V_LANE < 0) ? 0 : V_LANE][(V_LANE < 0) ? 0 : V_TAP];
         end else begin
-          drain_word <= drain_first_word;
-          if (drain_line == drain_last_line) begin
-            drain_component <= drain_component + 2'd1;
-            if (drain_component == 2'd2) begin
-              drain_active <= 1'b0;
-            end
-          end
+          value <= result_q[H_LANE][edge_chroma ? 2'(2 * group_tap[index] + column / 8) : group_tap[index]];
         end
       end
+
+      assign sample[index][column] = value;
     end
   end
 
-  // Gather stage: a register for each word column, each with its own copy
-  // of the line select. The copies are kept apart, so that no decoded line
-  // is spread over the window.
-  for (genvar group = 0; group < GROUPS; group++) begin : g_gather
-    localparam int COMPONENT = (group < 4) ? 0 : 1 + (group - 4) / 2;
-    localparam int WORD      = (group < 4) ? group : group % 2;
-    localparam int ROWS      = (group < 4) ? 18 : 10;
-
-    logic [ROWS-1:0] line_select;
-    logic [63:0]     group_next;
-    logic [63:0]     group_q;
-    logic            group_clock;
-
-    (* keep *)
-    always_ff @(posedge drain_line_clock or negedge rst_n) begin
-      if (!rst_n) begin
-        line_select <= ROWS'(1);
-      end else if (drain_start) begin
-        line_select <= first_row ? ROWS'(4) : ROWS'(1);
-      end else if (drain_line == drain_last_line) begin
-        line_select <= drain_first_row ? ROWS'(4) : ROWS'(1);
-      end else begin
-        line_select <= line_select << 1;
-      end
-    end
-
-    always_comb begin
-      group_next = '0;
-      for (int line = 0; line < ROWS; line++) begin
-        group_next = group_next
-                   | ({sample_value[slot_of(COMPONENT, line, WORD)][3], sample_value[slot_of(COMPONENT, line, WORD)][2],
-                       sample_value[slot_of(COMPONENT, line, WORD)][1], sample_value[slot_of(COMPONENT, line, WORD)][0]}
-                      & {64{line_select[line]}});
-      end
-    end
-
-    olmv_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (drain_issue && drain_group == 3'(group)),
-      .test_enable (scan_en),
-      .gated_clk   (group_clock)
-    );
-
-    always_ff @(posedge group_clock) begin
-      group_q <= group_next;
-    end
-
-    assign gather_data[group] = group_q;
-  end
-
-  olmv_clock_gate u_gather_gate (
+  // leave walker
+  olmv_edge_walk u_leave_walk (
     .clk         (clk),
-    .enable      (drain_issue),
-    .test_enable (scan_en),
-    .gated_clk   (gather_clock)
+    .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .start       (pic_start),
+    .advance     (leave_take),
+    .whole_line  (1'b0),
+    .end_column  (end_column),
+    .end_row     (end_row),
+    .row         (leave_row),
+    .column      (leave_column),
+    .component   (leave_component),
+    .line        (leave_line),
+    .word        (leave_word),
+    .block       (),
+    .window      (leave_window),
+    .done        (leave_done),
+    .first_row   (leave_first_row),
+    .last_row    (leave_last_row),
+    .has_held    (leave_has_held),
+    .has_block   (leave_has_block),
+    .word_first  (),
+    .word_last   (leave_word_last),
+    .line_last   (leave_line_last),
+    .window_last (leave_window_last)
   );
 
-  // the group select has a kept copy for each sample of the word
-  (* keep *)
-  always_ff @(posedge gather_clock) begin
-    for (int sample = 0; sample < 4; sample++) begin
-      for (int group = 0; group < GROUPS; group++) begin
-        gather_select[sample][group] <= drain_group == 3'(group);
-      end
-    end
-  end
+  // rows 14 and 15 (chroma 6 and 7) go to the row buffer except in the last row;
+  // a Cb store waits for the window's Cr reads of rows -2 and -1, so that no
+  // store of a window comes ahead of its reads on the chroma buffer
+  assign leave_out_last = (leave_component == 2'd0) ? (leave_last_row ? 5'd17 : 5'd15) : (leave_last_row ? 5'd9 : 5'd7);
+  assign leave_store    = leave_line > leave_out_last;
+  assign store_allowed  = leave_component != 2'd1 || read_done || read_window != leave_window
+                       || (read_component == 2'd2 && read_line >= 5'd2);
 
-  always_ff @(posedge gather_clock) begin
-    gather_component <= drain_component;
-    gather_row       <= drain_row;
-    gather_column    <= drain_column;
-    gather_last      <= drain_final && drain_last_window;
-  end
+  assign output_free = !rc_valid || rc_ready;
+  assign drain_go    = running && count != '0 && final_row && !leave_store && output_free;
+  assign store_go    = running && count != '0 && final_row && leave_store && store_allowed;
+  assign leave_take  = drain_go || store_go;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      gather_valid <= 1'b0;
-    end else begin
-      gather_valid <= drain_issue || (gather_valid && !merge_free);
-    end
-  end
+  assign leave_position = (leave_component == 2'd0) ? leave_word : {leave_line[0], leave_word[0]};
 
   always_comb begin
-    gathered = '0;
-    for (int sample = 0; sample < 4; sample++) begin
-      for (int group = 0; group < GROUPS; group++) begin
-        gathered[16 * sample +: 16] = gathered[16 * sample +: 16] | (gather_data[group][16 * sample +: 16] & {16{gather_select[sample][group]}});
+    head_word = '0;
+    for (int index = 0; index < ROWS; index++) begin
+      for (int position = 0; position < 4; position++) begin
+        if (head == ROW_BITS'(index) && leave_position == 2'(position)) begin
+          for (int column = 0; column < 4; column++) begin
+            head_word[16 * column +: 16] = sample[index][4 * position + column];
+          end
+        end
       end
     end
   end
 
-  // merge stage, between the window and the output pins
-  assign merge_free = !merge_valid || output_free;
-  assign merge_load = gather_valid && merge_free;
-
-  olmv_clock_gate u_merge_gate (
-    .clk         (clk),
-    .enable      (merge_load),
-    .test_enable (scan_en),
-    .gated_clk   (merge_clock)
-  );
-
-  always_ff @(posedge merge_clock) begin
-    merge_data      <= gathered;
-    merge_component <= gather_component;
-    merge_row       <= gather_row;
-    merge_column    <= gather_column;
-    merge_last      <= gather_last;
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      merge_valid <= 1'b0;
-    end else begin
-      merge_valid <= merge_load || (merge_valid && !output_free);
-    end
-  end
+  assign leave_sample_row  = (leave_component == 2'd0) ? {leave_row, 4'b0000} + {6'd0, leave_line} - 11'd2
+                                                       : {1'b0, leave_row, 3'b000} + {6'd0, leave_line} - 11'd2;
+  assign leave_word_column = (leave_component == 2'd0) ? {leave_column, 2'b00} + {7'd0, leave_word} - 9'd1
+                                                       : {1'b0, leave_column, 1'b0} + {7'd0, leave_word} - 9'd1;
 
   // output register
-  assign output_load = merge_valid && output_free;
-
   olmv_clock_gate u_output_gate (
     .clk         (clk),
-    .enable      (output_load),
+    .enable      (drain_go),
     .test_enable (scan_en),
     .gated_clk   (output_clock)
   );
 
   always_ff @(posedge output_clock) begin
-    rc_data <= merge_data;
-    rc_comp <= merge_component;
-    rc_row  <= merge_row;
-    rc_word <= merge_column;
-    rc_last <= merge_last;
+    rc_data <= head_word;
+    rc_comp <= leave_component;
+    rc_row  <= leave_sample_row;
+    rc_word <= leave_word_column;
+    rc_last <= leave_window_last && leave_last_row && !leave_has_block;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -1487,8 +934,45 @@ module olmv_edge_filter #(
       rc_valid <= 1'b0;
       smp_done <= 1'b0;
     end else begin
-      rc_valid <= output_load || (rc_valid && !rc_ready);
+      rc_valid <= drain_go || (rc_valid && !rc_ready);
       smp_done <= rc_valid && rc_ready && rc_last;
+    end
+  end
+
+  // row-buffer store registers
+  olmv_clock_gate u_luma_store_gate (
+    .clk         (clk),
+    .enable      (store_go && leave_component == 2'd0),
+    .test_enable (scan_en),
+    .gated_clk   (luma_store_clock)
+  );
+
+  always_ff @(posedge luma_store_clock) begin
+    luma_write_row     <= leave_line[0];
+    luma_write_address <= leave_word_column;
+    luma_write_data    <= head_word;
+  end
+
+  olmv_clock_gate u_chroma_store_gate (
+    .clk         (clk),
+    .enable      (store_go && leave_component != 2'd0),
+    .test_enable (scan_en),
+    .gated_clk   (chroma_store_clock)
+  );
+
+  always_ff @(posedge chroma_store_clock) begin
+    chroma_write_row     <= leave_line[0];
+    chroma_write_address <= {leave_component == 2'd2, leave_word_column[7:0]};
+    chroma_write_data    <= head_word;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      luma_write_valid   <= 1'b0;
+      chroma_write_valid <= 1'b0;
+    end else begin
+      luma_write_valid   <= store_go && leave_component == 2'd0;
+      chroma_write_valid <= store_go && leave_component != 2'd0;
     end
   end
 

@@ -14,15 +14,14 @@ module olmv_staging (
 
   input  logic        read_valid,
   input  logic        read_bank,
+  input  logic        read_slot,
   input  logic [6:0]  read_address,
-  input  logic        read_held,
   output logic        read_ready,
-  output logic [6:0]  available [2],
+  input  logic        grant,
   output logic [63:0] read_data
 );
 
-  localparam int DEPTH        = 3;
-  localparam int ADDRESS_BITS = 7;
+  localparam int DEPTH = 3;
 
   logic [63:0] it_data_q;
   logic        it_valid_q;
@@ -48,12 +47,15 @@ module olmv_staging (
   logic        more_words;
   logic        room;
 
-  logic        write_bank;
+  logic [1:0]  write_block;
   logic [6:0]  write_pointer;
   logic        write_clock;
-  logic [6:0]  released [2];
-  logic        complete [2];
+  logic [1:0]  credit;
+  logic [1:0]  grant_block;
+  logic [3:0]  full;
+  logic        status_clock;
   logic        write_allowed;
+  logic        word_written;
   logic        read_taken;
 
   logic [1:0]  bank_read;
@@ -61,7 +63,7 @@ module olmv_staging (
   logic [1:0]  bank_access;
   logic [1:0]  bank_enable;
   logic [1:0]  bank_write_enable;
-  logic [6:0]  bank_address [2];
+  logic [7:0]  bank_address [2];
   logic [63:0] bank_write_data [2];
   logic [63:0] bank_read_data [2];
   logic [63:0] capture [2];
@@ -87,8 +89,7 @@ module olmv_staging (
     end
   end
 
-  // The picture size is registered beside its compares. It is stable through
-  // a picture, and no compare is used in the cycle of pic_start.
+  // picture size, registered beside its compares
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       last_column <= '0;
@@ -185,13 +186,15 @@ module olmv_staging (
     end
   end
 
-  // a word is written once the macroblock it replaces is read past its address
-  assign write_allowed = write_pointer < released[write_bank];
-  // a held-column read frees the bank for the writer, so it goes first; other
-  // reads wait for the writer, which is then filling their own macroblock
-  assign fifo_pop      = fifo_count != 2'd0 && write_allowed && !(read_valid && read_held && read_bank == write_bank);
-  assign read_ready    = !(fifo_pop && read_bank == write_bank);
-  assign read_taken    = read_valid && read_ready;
+  // macroblock n fills slot n[1] of macro n[0]; a read of an arrived word goes
+  // ahead of a write to its macro, and the write waits a cycle
+  assign word_written = full[{read_slot, read_bank}]
+                     || (write_block == {read_slot, read_bank} && read_address < write_pointer);
+  assign read_ready   = word_written;
+  assign read_taken   = read_valid && read_ready;
+
+  assign write_allowed = credit != 2'd0;
+  assign fifo_pop      = fifo_count != 2'd0 && write_allowed && !(read_taken && read_bank == write_block[0]);
 
   olmv_clock_gate u_write_gate (
     .clk         (clk),
@@ -202,73 +205,64 @@ module olmv_staging (
 
   always_ff @(posedge write_clock or negedge rst_n) begin
     if (!rst_n) begin
-      write_bank    <= 1'b0;
+      write_block   <= '0;
       write_pointer <= '0;
     end else if (pic_start) begin
-      write_bank    <= 1'b0;
+      write_block   <= '0;
       write_pointer <= '0;
     end else if (write_pointer == 7'd95) begin
-      write_bank    <= !write_bank;
+      write_block   <= write_block + 2'd1;
       write_pointer <= '0;
     end else begin
       write_pointer <= write_pointer + 7'd1;
     end
   end
 
-  // bank hand-over between writer and reader
-  for (genvar bank = 0; bank < 2; bank++) begin : g_status
-    logic       status_clock;
-    logic       fill_end;
-    logic       held_read;
-    logic [6:0] released_q;
-    logic       complete_q;
+  // macroblocks 0 and 1 are granted at the picture start, each later one when
+  // the filter starts the window before it; the granted slot is emptied then,
+  // since every read of its old macroblock has been taken
+  olmv_clock_gate u_status_gate (
+    .clk         (clk),
+    .enable      (pic_start || grant || (fifo_pop && write_pointer == 7'd95)),
+    .test_enable (scan_en),
+    .gated_clk   (status_clock)
+  );
 
-    // With gaps on it_, the held-column reads of a window can reach a bank before the last
-    // word of its macroblock is written. Such a read must not hand the bank to the writer,
-    // so only the held reads of a complete bank move its release point.
-    assign fill_end  = fifo_pop && write_bank == bank && write_pointer == 7'd95;
-    assign held_read = read_taken && read_held && read_bank == bank && complete_q;
-
-    olmv_clock_gate u_status_gate (
-      .clk         (clk),
-      .enable      (fill_end || held_read || pic_start),
-      .test_enable (scan_en),
-      .gated_clk   (status_clock)
-    );
-
-    always_ff @(posedge status_clock or negedge rst_n) begin
-      if (!rst_n) begin
-        released_q <= 7'd96;
-        complete_q <= 1'b0;
-      end else if (pic_start) begin
-        released_q <= 7'd96;
-        complete_q <= 1'b0;
-      end else if (fill_end) begin
-        released_q <= '0;
-        complete_q <= 1'b1;
-      end else begin
-        released_q <= read_address + 7'd1;
-        complete_q <= read_address != 7'd95;
+  always_ff @(posedge status_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      credit      <= '0;
+      grant_block <= '0;
+      full        <= '0;
+    end else if (pic_start) begin
+      credit      <= 2'd2;
+      grant_block <= 2'd2;
+      full        <= '0;
+    end else begin
+      credit <= credit + {1'b0, grant} - {1'b0, fifo_pop && write_pointer == 7'd95};
+      if (grant) begin
+        grant_block <= grant_block + 2'd1;
+      end
+      for (int block = 0; block < 4; block++) begin
+        if (grant && grant_block == 2'(block)) begin
+          full[block] <= 1'b0;
+        end else if (fifo_pop && write_pointer == 7'd95 && write_block == 2'(block)) begin
+          full[block] <= 1'b1;
+        end
       end
     end
-
-    assign released[bank] = released_q;
-    assign complete[bank] = complete_q;
-
-    assign available[bank] = complete[bank] ? 7'd96 : (write_bank == bank) ? write_pointer : 7'd0;
   end
 
   // bank requests
   assign bank_read[0]  = read_taken && !read_bank;
   assign bank_read[1]  = read_taken && read_bank;
-  assign bank_write[0] = fifo_pop && !write_bank;
-  assign bank_write[1] = fifo_pop && write_bank;
+  assign bank_write[0] = fifo_pop && !write_block[0];
+  assign bank_write[1] = fifo_pop && write_block[0];
 
   for (genvar bank = 0; bank < 2; bank++) begin : g_bank
     logic        address_clock;
     logic        data_clock;
     logic        capture_clock;
-    logic [ADDRESS_BITS-1:0] address_q;
+    logic [7:0]  address_q;
     logic [63:0] write_data_q;
     logic [63:0] capture_q;
 
@@ -294,7 +288,7 @@ module olmv_staging (
     );
 
     always_ff @(posedge address_clock) begin
-      address_q <= bank_read[bank] ? read_address : write_pointer;
+      address_q <= bank_read[bank] ? {read_slot, read_address} : {write_block[1], write_pointer};
     end
 
     // write data register
@@ -330,7 +324,7 @@ module olmv_staging (
     .clk        (clk),
     .enable     (bank_enable[0]),
     .write      (bank_write_enable[0]),
-    .address    ({1'b0, bank_address[0]}),
+    .address    (bank_address[0]),
     .write_data (bank_write_data[0]),
     .read_data  (bank_read_data[0])
   );
@@ -339,7 +333,7 @@ module olmv_staging (
     .clk        (clk),
     .enable     (bank_enable[1]),
     .write      (bank_write_enable[1]),
-    .address    ({1'b0, bank_address[1]}),
+    .address    (bank_address[1]),
     .write_data (bank_write_data[1]),
     .read_data  (bank_read_data[1])
   );
@@ -363,7 +357,7 @@ module olmv_staging (
     end
   end
 
-  // bank mux and output register
+  // macro mux and output register
   olmv_clock_gate u_output_gate (
     .clk         (clk),
     .enable      (capture_valid),
