@@ -268,3 +268,64 @@ Two mutants of the sign-off's draw survive the testbench. Neither is visible at 
    * - ``u_param_cdc.start_armed`` never reset
      - Within the four ``hclk`` cycles of a core reset the fabric sees ``CORE_RESET``, drops its start request, and the core sees the request low. The only difference is that ``CORE_RESET`` can clear one ``hclk`` cycle earlier, which the interface document allows, and a ``START`` in that cycle may get OKAY or ERROR.
      - a core reset shorter than about three ``hclk`` cycles with a ``START`` in flight, after which the mutant would capture the same start again (finding R8)
+
+Release 1.1
+-----------
+
+Release 1.1 replaces the edge filter's window with a streaming filter and splits each staging macro into two slots (plan, section Sample pipeline). Its plan was reviewed from the requirements and the plan's release section, with the released plan and interface as background, by working middle, first and closing windows, first and last macroblock rows, and pictures one macroblock high or wide through it. The edge order and the output order held. The plan was fixed for the findings below, and the last column gives the state of the test or run that covers each one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 25 18 8
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - result
+   * - V1
+     - Sustained run from the start of a picture. With four free slots ``it_`` takes macroblocks 0 to 3 at once, and from then on the refill of macroblock ``c+2`` lands on the macro that serves the 64 reads of window ``c``, 160 accesses a window. A rough cycle model gives 200 to 220 cycles a macroblock, and one stall of 150 cycles on ``rc_`` moves a run at 123 cycles into that state for good.
+     - serious
+     - macroblock ``c+1`` is written only once window ``c`` has taken its first staging read (``stage_grant``), so ``it_`` runs at most one macroblock ahead and no staging macro has more than 128 accesses a window
+     - runs ``workload`` (``FIGURE cycles_per_mb`` at most 200) and ``stalls``, and a run record of the interval before and after a long stall on ``rc_``
+     - open
+   * - V2
+     - The row under assembly (256 bits) and the delay line (1,024) alone hold 1,280 flip-flops. With the port, store and lane registers the filter holds about 2,100 at ``LINES`` = 2 and 280 more a lane, not the 1,500 that the plan gave.
+     - moderate
+     - the plan derives the count by register group, about 2,230 at ``LINES`` = 2 and 280 a further lane, so the block keeps about 6,600 to 8,300 flip-flops (plan, section Size)
+     - the first synthesis of the streaming filter, counted by unit in a run record
+     - open
+   * - V3
+     - Under the notch the east leg of a 2600 x 1730 um box has 918 um of core height, and the four row banks with two channels and one back-to-back gap need 950.4 um. At the width that fits them, AVB beside CO leaves 9 um, and the south edge leaves 300 um for the pins and the gap from S1 to L0.
+     - moderate
+     - the height is at least 1792 um and the width at least 2688 um, and the outline is derived from the macros first with every channel checked. If the box of 52% cannot hold them, the outline is the smallest L that does, and its utilization is listed as a miss.
+     - the floorplan check in CI on the new outline, and global routing with zero overflow
+     - open
+   * - V4
+     - Tie sharing already runs in the flow (about 2,300 shared cells for 13,234 reset pins since run r07), and ties are not in the size count, so sharing them again gains nothing.
+     - moderate
+     - the tie change is dropped, and the gain is the filter's alone
+     - none needed
+     - the change is dropped
+   * - V5
+     - Cb rows 6 and 7 are stored to C0 and C1 in the cycle in which the read of Cr row -2 is issued on the same bank (address ``2c-1`` against ``256 + 2c-1``). The row buffer does not arbitrate, so the read returns a wrong word and the row-buffer assertion fails.
+     - moderate
+     - each row buffer takes every read of rows -2 and -1 of a window before the window's first store into it, and a Cb store waits until the Cr rows -2 and -1 of its window have been read (plan, section Row-buffer order). The interface's row-buffer rows are rewritten.
+     - runs ``overlap`` and ``workload`` with the row-buffer assertion in ``olmv_rowbuf``
+     - open
+
+Review of the release 1.1 plan
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The plan of release 1.1 as now written gets a review of its own, from the requirements and the plan alone, in the same way as the plans before it. Its findings go into the table below.
+
+.. list-table::
+   :widths: 6 34 9 25 18 8
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - result

@@ -12,25 +12,25 @@ Outline and pins
    * - item
      - value
    * - bounding box
-     - 2988 x 1992 um
+     - 2697 x 1798 um
    * - notch (northeast corner, removed)
-     - x from 1793 um, y from 1096 um
+     - x from 1618 um, y from 989 um
    * - core margin
      - 17.5 um
-   * - west edge, from y = 151 to 951 um, above the staging bank S0
+   * - west edge, from y = 150 to 836 um, above the staging bank S0
      - ``it_data[0]`` to ``[63]``, ``it_ready``, ``it_valid``, ``clk``, ``rst_n``, ``ed_data[0]`` to ``[63]``, ``ed_hybrid_needed``, ``ed_hybrid_ready``, ``ed_hybrid_valid``, ``ed_ready``, ``ed_valid``, from the south
-   * - west edge, from y = 1042 to 1560 um, below the vector stores in the northwest corner
+   * - west edge, from y = 925 to 1369 um, below the vector stores in the northwest corner
      - ``hclk``, ``hresetn``, ``ahb_haddr``, ``ahb_hrdata``, ``ahb_hready``, ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hsel``, ``ahb_hsize``, ``ahb_htrans``, ``ahb_hwdata``, ``ahb_hwrite``, ``ahb_irq``, from the south, each bus from bit 0
    * - notch edges
      - ``rc_`` data low half and control on the north-facing edge, high half with ``rc_word`` and ``rc_row`` on the east-facing edge, from 10 um off the inner corner
-   * - south edge, from x = 822 to 1060 um, between the staging banks
+   * - south edge, from x = 823 to 1060 um, between the staging banks
      - ``scan_en``, ``scan_in``, ``scan_out``, ``test_mode``, ``mc_data``, ``mc_ready``, ``mc_valid``, ``dma_col_data``, ``dma_col_ready``, ``dma_col_valid``, ``dma_anc_data``, ``dma_anc_ready``, ``dma_anc_valid``, from the west, each bus from bit 0
    * - signal layers
      - Metal1 to TopMetal1
    * - supply pins
      - ``VDD`` and ``VSS`` on TopMetal1 straps
 
-The outline is fixed since RTL freeze, at 52% utilization of the frozen netlist over the core of the L (plan, section Floorplan).
+The outline is the smallest 3:2 L whose core holds the ten macros with their channels (plan, section Floorplan), and it is fixed at RTL freeze.
 
 Hand-off views
 --------------
@@ -77,7 +77,7 @@ Hand-off views
      - all (numbers read at the slow corner)
      - each mode file read on ``6_final.odb`` and written back with ``write_sdc`` as plain commands (``flow/handoff_sdc.tcl``)
 
-The abstract's ``SIZE`` is the bounding box, 2988 x 1992 um. OpenROAD's writer obstructs every layer over that whole box, so the obstructions are drawn again as the L. An ``OVERLAP`` polygon gives the outline, and the same polygon obstructs Metal1 to TopMetal1. The notch and TopMetal2 are left free for the reconstruction and deblocking block and the chip grid. A placer that ignores the overlap layer sees a rectangle. Each pin carries its layer and position, on the edge that Outline and pins gives for it.
+The abstract's ``SIZE`` is the bounding box, 2697 x 1798 um. OpenROAD's writer obstructs every layer over that whole box, so the obstructions are drawn again as the L. An ``OVERLAP`` polygon gives the outline, and the same polygon obstructs Metal1 to TopMetal1. The notch and TopMetal2 are left free for the reconstruction and deblocking block and the chip grid. A placer that ignores the overlap layer sees a rectangle. Each pin carries its layer and position, on the edge that Outline and pins gives for it.
 
 The timing models cover the functional mode, with ``scan_en`` and ``test_mode`` held low. The chip drives and loads the ports itself, so the constraints' driving cells are left out when the models are written, and the models hold no port delays, loads or derates. The insertion delays of ``clk`` and ``hclk`` at each corner stand in the models as clock tree paths, and the chip's tree is balanced to them. Scan shift is not modelled, and the chip times it from ``shift.sdc`` on the netlist with parasitics.
 

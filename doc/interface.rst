@@ -387,23 +387,23 @@ Every macro is single-port and serves one read or one write a cycle. Each unit p
      - read of one macro and write of the other in one cycle
      - Both are served.
    * - staging S0, S1
-     - held-column read and write of one macro in one cycle
-     - The read goes first, and the write waits a cycle.
+     - read and write of one macro in one cycle
+     - The read goes first, whatever the slots, and the write waits a cycle. Every read, the held-column read included, goes ahead of a write of its macro. The ``it_`` words behind the write wait in the skid FIFO, and ``it_ready`` falls when the FIFO is full.
    * - staging S0, S1
-     - any other read and a write of one macro in one cycle
-     - The write goes first. The read waits in the edge filter's request register, with its address held, until a cycle in which the macro is not written.
+     - read of a word not yet written
+     - The read waits in the edge filter's request register, with its macro, slot and word held, until the word has been written, and then returns the new word. A word counts as written when its slot is full, or when the slot is being filled and the write pointer has passed the word. A waiting read is not taken, so it never holds back the write that it waits for.
    * - staging S0, S1
-     - held-column read of a word and the refill of that word
-     - The refill writes a word only after the held-column read of that word, or of a later word, has been taken, so the read returns the word of the macroblock being replaced.
+     - write of a slot and a read of the macroblock that the slot held
+     - Never requested. Macroblock ``m`` takes the slot of macroblock ``m - 4``, and it is written only after its grant, which comes when the window of macroblock ``m - 1`` takes its first staging read. The last read of macroblock ``m - 4`` belongs to the window of macroblock ``m - 3`` or to the closing window of its row, both before the window of macroblock ``m - 1``, and reads are taken in order. A refill therefore never writes a slot that can still be read.
    * - staging S0, S1
-     - read of a macroblock still arriving on ``it_``
-     - A word is read only after its write has been taken, and the read returns the new word. Held-column reads of an incomplete macroblock go ahead for the words already written, but only held-column reads of a complete macroblock free the macro for its refill.
+     - ``it_`` words of a macroblock that has no grant
+     - Macroblocks 0 and 1 are granted at the start of the picture. A later macroblock ``n + 1`` is granted when the window of macroblock ``n`` takes its first staging read, so ``it_`` runs at most one macroblock ahead of the filter's window. Until the grant the words wait in the skid FIFO, and ``it_ready`` falls when it is full.
    * - row buffers L0, L1, C0, C1
      - read and write of one buffer in one cycle
-     - Never requested. The edge filter stores the bottom luma rows of a window before its drain starts, and reads the luma rows of the next window after that. It reads the chroma rows of the next window only after the edge work of the current one, chroma stores included, has ended. A row buffer has no arbiter, so a read and a write of one bank in one cycle would write the data at the read's address and return a stale word. An assertion in ``olmv_rowbuf`` fails any simulation in which they meet.
+     - Never requested. The luma and chroma row buffers are separate macro pairs with ports of their own. Within a window, all reads of rows -2 and -1 from a buffer are taken before the window's first store into it. A window reads luma rows -2 and -1 first and stores luma rows 14 and 15 when they leave the delay line. It reads Cb rows -2 and -1 and then Cr rows -2 and -1 later in the stream, and a Cb store of rows 6 and 7 waits until the Cr rows -2 and -1 of the same window have been read. The stores of a window end before the next window reads the same buffer, because the delay line holds four rows and they leave it in order, so the stored rows have left it long before the next window's reads of that buffer. A row buffer has no arbiter, so a read and a write of one bank in one cycle would write the data at the read's address and return a stale word. An assertion in ``olmv_rowbuf`` fails any simulation in which they meet.
    * - row buffers L0, L1, C0, C1
      - read and rewrite of one word
-     - A window reads the bottom rows of the macroblock row above before its edge work starts, and writes its own bottom rows over the same words after its vertical edges. The read returns the samples of the row above.
+     - A window reads rows -2 and -1 of its word columns, which the macroblock row above stored, before it stores its own rows 14 and 15 (chroma rows 6 and 7) over the same words. The read returns the samples of the row above.
    * - above stores AVF, AVB, FL
      - write of column ``c`` and read of column ``c+1``
      - Never in one cycle. The store serves one request at a time, and the vector pipeline asks for the next only when the store is idle. Each macroblock reads column ``c+1`` before it writes column ``c``, so the read returns the words of the row above.
@@ -420,7 +420,7 @@ Every macro is single-port and serves one read or one write a cycle. Each unit p
      - write of the next row while the current row is read
      - The row parity selects the half. ``dma_col_ready`` takes a word only for the current row or the next one, so a write goes either to a word of the current row that has not been read, or to the other half, whose words from two rows back were all read before the vector pipeline entered the current row. A read never meets a write of its own word.
 
-Nothing that an earlier picture left in a macro is used. At the start of a picture both staging macros are free for writing and hold no readable word, the first macroblock row reads neither the row buffers nor the above stores, and a direct read waits for a colocated word of the new picture.
+Nothing that an earlier picture left in a macro is used. At the start of a picture every staging slot is empty and holds no readable word, macroblocks 0 and 1 may be written, the first macroblock row reads neither the row buffers nor the above stores, and a direct read waits for a colocated word of the new picture.
 
 The pending slot is filled only when it is empty and emptied only by the move to the active set, so a capture and a move never meet. The edge-enable queue between the vector pipeline and the edge filter holds four entries. A new entry waits while the queue is full, even in a cycle in which the filter takes the head.
 

@@ -232,13 +232,13 @@ Units
      - reference field, intensity compensation, ``mc_`` words
    * - ``olmv_staging``
      - ``clk``
-     - ``it_`` intake into the ping-pong staging macros S0 and S1
+     - ``it_`` intake into the staging macros S0 and S1, two 128-word slots a macro, write grant, reads ahead of writes
    * - ``olmv_rowbuf``
      - ``clk``
      - row buffer of one component pair, two 512x64 banks behind one registered read (luma and chroma instances)
    * - ``olmv_edge_filter``
      - ``clk``
-     - window, ``LINES`` filter lanes, ``rc_`` output
+     - streaming filter: row under assembly, four-row delay line, ``LINES`` filter lanes, row-buffer stores, ``rc_`` output, staging grant
    * - ``olmv_sram_512x64``, ``olmv_sram_256x64``, ``olmv_sram_256x32``
      - ``clk``
      - macro wrappers
@@ -296,7 +296,23 @@ The sequencer drives the active parameter set to every core unit as registered s
    * - ``fe_valid``, ``fe_ready``, ``fe_data``
      - 1, 1, 10
      - sequencer, edge filter
-     - the queue's head
+     - the queue's head, taken when the first line of window ``c`` (``c`` < ``W``) moves into the delay line
+   * - ``stage_read_valid``, ``stage_read_ready``
+     - 1, 1
+     - edge filter, staging
+     - staging read request, taken on an edge where both are high
+   * - ``stage_read_bank``, ``stage_read_slot``, ``stage_read_address``
+     - 1, 1, 7
+     - edge filter
+     - macro (0 for S0), slot and word within the macroblock (0 to 95) of the request, held while it waits
+   * - ``stage_read_data``
+     - 64
+     - staging
+     - the word read, written into the row under assembly four cycles after its request was taken
+   * - ``stage_grant``
+     - 1
+     - edge filter
+     - pulse: the first staging read of a window that holds a macroblock (``c`` < ``W``) has been taken
    * - ``vec_done``
      - 1
      - vector pipeline
@@ -308,12 +324,105 @@ The sequencer drives the active parameter set to every core unit as registered s
 
 The edge-enable word is, from bit 0: ``v_left[0]``, ``v_left[1]``, ``v_left_c``, ``v_int[0]``, ``v_int[1]``, ``h_int[0]``, ``h_int[1]``, ``h_top[0]``, ``h_top[1]``, ``h_top_c``.
 
+Sample pipeline
+---------------
+
+The ``it_`` words of a macroblock arrive in the order in which its rows leave: luma rows 0 to 15 with four words a row, then Cb and Cr rows 0 to 7 with two words a row. The staging macros keep each macroblock until its last word column has been read. The edge filter reads every window row by row in the output order and holds only the rows that an edge still needs, so no register holds a whole window.
+
+Staging
+~~~~~~~
+
+Each staging macro holds two macroblocks, one in each 128-word slot. Macroblock ``n`` of the picture, counted in raster order (``n = rW + c``), is written to S0 when ``n`` is even and to S1 when it is odd, in slot ``(n div 2) mod 2``, at address ``slot * 128 + word``. The words keep the ``it_`` order, so luma takes words 0 to 63, Cb words 64 to 79 and Cr words 80 to 95.
+
+Macroblocks 0 and 1 may be written from ``pic_start``. A later macroblock ``n + 1`` may be written only once the edge filter has taken the first staging read of the window of macroblock ``n``, which the filter signals with ``stage_grant``. ``it_`` therefore runs at most one macroblock ahead of the filter's window. The grant of macroblock ``m`` frees the slot of macroblock ``m - 4``, and every read of that macroblock has been taken by then. Reads are taken in order, and macroblock ``m - 4`` is last read as the held column of the window of macroblock ``m - 3``, or of the closing window of its row, which both come before the window of macroblock ``m - 1``. A refill therefore never writes a slot that can still be read.
+
+A read names the macro, the slot and the word. It is taken only once its word has been written, which is when the slot is full, or is being filled and its write pointer has passed the word. Until then the read waits in the filter's request register. A read always takes the macro ahead of a write in the same cycle, the held-column read included. The write then waits a cycle, the three-word skid FIFO behind the ``it_`` input register takes the next words, and the registered ``it_ready`` falls when the FIFO is full. ``it_ready`` also stops after the last word of the picture.
+
+A staging read is taken into the address register at edge 0. The macro reads at edge 1, the capture register of that macro takes the word at edge 2, and the macro mux and the output register take it at edge 3. The filter writes the word into the row under assembly at edge 4, four cycles after the take.
+
+Streaming filter
+~~~~~~~~~~~~~~~~
+
+The filter works through the windows of the output order, ``c = 0`` to ``W`` in each macroblock row, and in each window through luma, Cb and Cr. A component is read line by line, where line ``k`` is row ``k - 2``. Luma has lines 0 to 17 (rows -2 to 15) and chroma lines 0 to 9 (rows -2 to 7), and the first macroblock row has no lines 0 and 1. A line holds the window's word columns. Word 0 is the held column, which is word column ``4c-1`` (luma) or ``2c-1`` (chroma) and belongs to macroblock ``c-1``. Words 1 to 3 (luma) or word 1 (chroma) are word columns ``4c`` to ``4c+2`` or ``2c`` of macroblock ``c``. Window 0 has no word 0, and the closing window has word 0 only.
+
+Lines 0 and 1 are read from the row buffer and the other lines from staging, at these words of the macroblock:
+
+.. list-table::
+   :header-rows: 1
+
+   * - word of the line
+     - macroblock
+     - luma staging word
+     - chroma staging word
+   * - 0, held column
+     - ``c-1``
+     - ``row * 4 + 3``
+     - ``64 + 16 * cr + row * 2 + 1``
+   * - 1 to 3 (luma), 1 (chroma)
+     - ``c``
+     - ``row * 4 + word - 1``
+     - ``64 + 16 * cr + row * 2``
+
+``cr`` is 1 for Cr and 0 for Cb. The filter keeps ``n mod 4`` of the window's macroblock in a counter that advances from window ``c`` to ``c+1`` and stays from the closing window ``(r, W)`` to ``(r+1, 0)``. Its bit 0 selects the macro and its bit 1 the slot, and the held column takes the values of macroblock ``c-1``.
+
+A line is assembled in the row under assembly, four words wide, where each read lands at its word position. A complete line moves into the next free row of the delay line. The delay line holds four rows of four words and is used as a queue of rows in stream order, across components and windows, and a chroma row uses words 0 and 1 of its row. The move issues the vertical edges of the line with operands from the row under assembly, and their results are written into the line's row of the delay line three cycles later. Rows -2 and -1 carry no vertical edges, because the macroblock row above smoothed them before it stored them.
+
+The luma left edge takes samples 2 to 5 of the line (samples 2 and 3 of the held column, 0 and 1 of the first column) on lane 0, and the inner luma edge takes samples 10 to 13 on lane 1. The chroma left edge takes samples 2 to 5 on lane 0.
+
+A horizontal edge is filtered when the second row below it (row 1 for a top edge, row 9 for the inner luma edge) has moved into the delay line and its vertical results are written. The delay line then holds exactly the four rows of the edge, with row -2 or row 6 at its head. Each sample column ``j`` of the window (0 to 15 for luma, 0 to 7 for chroma) is one line of the edge. In step ``s`` lane ``l`` takes column ``s * LINES + l``, and its tap ``t`` is row ``t`` of the delay line counted from the head. A luma edge takes ``ceil(16 / LINES)`` steps and a chroma edge ``ceil(8 / LINES)``. Top edges are filtered only when ``r`` > 0.
+
+The enables of macroblock ``c`` are taken from the edge-enable queue when the first line of window ``c`` (``c`` < ``W``) moves into the delay line, and those of macroblock ``c-1`` are kept for the held column. An edge of the window is filtered where its enable holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - part of the window
+     - enable
+   * - luma top or inner
+     - columns 0 to 3
+     - ``h_top[1]`` or ``h_int[1]`` of macroblock ``c-1``, and ``c`` > 0
+   * - luma top or inner
+     - columns 4 to 11
+     - ``h_top[0]`` or ``h_int[0]`` of macroblock ``c``, and ``c`` < ``W``
+   * - luma top or inner
+     - columns 12 to 15
+     - ``h_top[1]`` or ``h_int[1]`` of macroblock ``c``, and ``c`` < ``W``
+   * - chroma top
+     - columns 0 to 3
+     - ``h_top_c`` of macroblock ``c-1``, and ``c`` > 0
+   * - chroma top
+     - columns 4 to 7
+     - ``h_top_c`` of macroblock ``c``, and ``c`` < ``W``
+   * - luma left
+     - rows 0 to 7, rows 8 to 15
+     - ``v_left[0]``, ``v_left[1]`` of macroblock ``c``, and 0 < ``c`` < ``W``
+   * - luma inner vertical
+     - rows 0 to 7, rows 8 to 15
+     - ``v_int[0]``, ``v_int[1]`` of macroblock ``c``, and ``c`` < ``W``
+   * - chroma left
+     - rows 0 to 7
+     - ``v_left_c`` of macroblock ``c``, and 0 < ``c`` < ``W``
+
+The head row of the delay line leaves once it is final, which is when its vertical results are written and, if it is one of the four rows of an edge, the edge's last result is written. It leaves word by word, and its row of the delay line is then free. Luma rows 14 and 15 and chroma rows 6 and 7 go into the row buffer in every macroblock row but the last. All other rows go out on ``rc_``.
+
+A line's reads are issued in order, one a cycle, from one request register, in which a staging read can wait. The first read of a new line is issued only when the row under assembly is empty or the delay line has a free row for the line in it, so that this line moves before the new line's first word lands.
+
+Row-buffer order
+~~~~~~~~~~~~~~~~
+
+Every read of rows -2 and -1 of a window from a row buffer is taken before the window's first store into that buffer. The luma and chroma row buffers are separate macro pairs, each with its own port. A window reads luma rows -2 and -1 first, and it stores luma rows 14 and 15 as they leave the delay line. Its chroma reads come later in the stream, Cb rows -2 and -1 first, then Cr rows -2 and -1 after the Cb rows. A Cb store waits until Cr rows -2 and -1 of the same window have been read. Each read therefore returns the samples that the macroblock row above stored, and a read and a write never meet on one buffer in one cycle. An assertion in ``olmv_rowbuf`` fails any simulation in which they meet.
+
 Throughput
-----------
+~~~~~~~~~~
 
-A macroblock is 96 words on ``it_`` and, in a middle row, 96 words on ``rc_``. Both ports therefore need 96 cycles a macroblock at one word a cycle. The edge filter processes 96 lines a macroblock (32 luma lines of vertical edges, 32 of horizontal edges, 16 chroma lines of each), ``LINES`` of them a cycle, in 12 groups of 8 lines. A group takes ``ceil(8 / LINES)`` cycles, so the edge work is 24 cycles at four lines.
+A macroblock is 96 words on ``it_`` and, in a middle row, 96 words on ``rc_``, so both ports need 96 cycles a macroblock at one word a cycle. The filter issues at most one read a cycle, 112 in a middle window, of which 16 go to the row buffers and 96 to staging.
 
-The staging macros are ping-pong. Window ``c`` reads the held column of macroblock ``c-1`` from its staging macro first, and that macro then refills from ``it_`` with macroblock ``c+1`` while the window is filtered and drained. The next window loads as the current one drains. The drain gathers each word through a register per word column and a merge register ahead of ``rc_data``, and the lane operand selects and window write strobes are registered one-hot copies, one set a lane, so that no selection spans the whole 112-word window in one cycle. These registers carry the ``keep`` attribute, because synthesis would otherwise merge the copies into one register. With gaps on ``it_``, a window can read the held column of a macroblock whose last words are still arriving. Such a read goes ahead, since the words it reads are written, but only held reads of a complete macroblock hand its staging macro back for the refill. The interval is therefore bounded by the refill after the held column (32 + 96 cycles) and by the drain plus the edge work (96 + 96 / ``LINES``), about 130 cycles at four lines, against the required 200. Two 1080i streams at 30 frames a second need one macroblock every 240 cycles.
+In window ``c`` of a middle row, the macro of macroblock ``c-1`` serves its 32 held-column reads (16 luma, 8 Cb, 8 Cr) and the 96 writes of macroblock ``c+1``. The other macro serves the 64 reads of macroblock ``c`` (48 luma, 8 Cb, 8 Cr). No macro therefore has more than 128 accesses in a window. With ``it_`` two macroblocks ahead, the refill of macroblock ``c+2`` would land on the macro that serves the 64 reads of macroblock ``c``, 160 accesses a window (design review, row V1), which is why a macroblock waits for its grant. Because ``it_`` can never get further ahead, the same schedule returns after a stall on ``rc_``.
+
+The edge work of a middle window is 96 lines, 32 luma and 16 chroma lines of vertical edges and as many of horizontal edges. The vertical lines of a row are issued on lanes 0 and 1 in the cycle in which the row moves, so only the horizontal edges take cycles of their own, ``2 * ceil(16 / LINES) + 2 * ceil(8 / LINES)`` a window (24 at ``LINES`` = 2).
+
+The ``rc_`` port carries the words of a window one a cycle. It idles while the four rows of an edge wait for the reads of their last row and for its vertical and horizontal work, which is a few cycles at each of the four horizontal edges of a window (luma top and inner, Cb top, Cr top). The interval is therefore expected at about 130 to 145 cycles a macroblock at ``LINES`` = 2, against the required 200, and the workload run measures it. Two 1080i streams at 30 frames a second need one macroblock every 240 cycles.
 
 Vector pipeline
 ---------------
@@ -371,9 +480,9 @@ Every macro is single-port. A read goes from ``A_DOUT`` straight into a capture 
    * - S0, S1
      - ``u_staging.u_bank0``, ``u_bank1``
      - 256x64
-     - one macroblock of inverse-transform samples each
-     - word within the macroblock (0 to 95)
-     - ping-pong by macro
+     - two macroblocks of inverse-transform samples each, one a 128-word slot
+     - slot * 128 + word within the macroblock (0 to 95, 128 to 223)
+     - macroblock index, even to S0
 
 A row-buffer read is registered over three edges: the address register at edge 0, the macro at edge 1, a capture register for each bank at edge 2, then the bank mux and the output register on the filter side of the pocket at edge 3. A row-buffer word therefore reaches the edge filter three cycles after its address, and the bank mux never sits in the macro's own cycle. An assertion in ``olmv_rowbuf`` checks the latency in every simulation.
 
@@ -426,7 +535,39 @@ Register skew on ``clk`` is 0.641 ns at the slow corner and 0.305 ns at the fast
 Size
 ----
 
-The block was estimated at about 30,000 placed cells. The frozen design at ``LINES`` = 2, the lowest setting, places about 89,000 (88,916 in the final database of run r11, without fill), of which 13,656 are flip-flops, 21,770 buffers of every kind and 535 clock gates. The synthesis of run r21 gives 65,396 logic cells, buffers and ties aside. The count is held mostly by the edge filter's 112-word window, which is kept in flip-flops (7,168 bits, all scan flops), with its registered one-hot lane selects and write strobes, one copy a lane. The edge filter holds 9,315 of the 13,656 flip-flops. ``LINES`` cannot go lower, and every lane reads the window in the same cycle, so it stays in flip-flops. The planned size of the synthesized logic is 60,000 cells, which the ``size`` check holds to 1.5 times. The estimate is therefore missed by about three times, and neither padding nor a cut in function is used to move the count.
+The block was estimated at about 30,000 placed cells. Release 1.0 at ``LINES`` = 2, the lowest setting, places about 89,000 (88,916 in the final database of run r11, without fill), of which 13,656 are flip-flops, 21,770 buffers of every kind and 535 clock gates. Its synthesis in run r21 gives 65,396 logic cells, buffers and ties aside. Its edge filter holds 9,315 of the 13,656 flip-flops, 7,168 of them in a window of 112 words that the streaming filter replaces. The planned size of the synthesized logic is 60,000 cells, which the ``size`` check holds to 1.5 times. Release 1.0 misses the estimate by about three times, and neither padding nor a cut in function is used to move the count.
+
+The streaming filter's flip-flops are derived by register group:
+
+.. list-table::
+   :header-rows: 1
+
+   * - register group
+     - contents
+     - flip-flops at ``LINES`` = 2
+   * - row under assembly
+     - four words
+     - 256
+   * - delay line
+     - four rows of four words
+     - 1,024
+   * - lanes
+     - a lane's operands (4 x 16), partial sums (8 x 19) and results (4 x 16), 280 a lane
+     - 560
+   * - ``rc_`` port register
+     - data (64), component (2), row (11), word (9), last and valid
+     - 88
+   * - row-buffer store registers
+     - luma and chroma, each 64 data bits and 10 bits of bank and address
+     - 148
+   * - walkers and control
+     - line and word walkers, request register, edge enables, macroblock counter
+     - about 150
+   * - edge filter
+     -
+     - about 2,230
+
+Each further lane adds 280. Outside the edge filter release 1.0 holds 4,341 flip-flops (13,656 less 9,315, run r11). With the streaming filter the block therefore keeps about 6,600 flip-flops at ``LINES`` = 2 and about 8,300 at ``LINES`` = 8, figures derived from the register groups and not measured. ``LINES`` = 2 remains the setting nearest the estimate.
 
 Floorplan
 ---------

@@ -1,4 +1,4 @@
-# Hooks are sourced inside a procedure, so the procedures below share globals.
+# hooks run inside a procedure, so the procs share globals
 set ::check_block [ord::get_db_block]
 set ::check_dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set ::check_misses 0
@@ -22,7 +22,7 @@ proc polygon_points { polygon } {
   return $points
 }
 
-# even-odd rule, with points on an edge counted inside
+# point in polygon, edges count inside
 proc inside_polygon { points x y } {
   set inside 0
   set count [expr {[llength $points] / 2}]
@@ -67,7 +67,7 @@ proc overlap { first second } {
   return [expr {$x1 < $u2 && $u1 < $x2 && $y1 < $v2 && $v1 < $y2}]
 }
 
-# the edge that holds a macro's signal pins
+# signal pin edge of a macro
 proc pin_side { inst } {
   set box [$inst getBBox]
   set low 0
@@ -115,7 +115,7 @@ proc check_macros { } {
       check_miss "macro $name at ([um [$box xMin]], [um [$box yMin]]) leaves the die"
     }
 
-    # logic must lie beyond the pin edge
+    # room beyond the pin edge
     set side [pin_side $inst]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     if { $side == "south" } {
@@ -131,7 +131,7 @@ proc check_macros { } {
     }
   }
 
-  # spacing between macros, by the edges that face each other
+  # macro spacing
   foreach first $macros {
     foreach second $macros {
       if { [$first getId] >= [$second getId] } {
@@ -147,7 +147,7 @@ proc check_macros { } {
         continue
       }
       if { $gap_x < 0 } {
-        # one above the other
+        # stacked pair
         if { [$a yMin] < [$b yMin] } {
           set facing [list [pin_side $first] [pin_side $second]]
         } else {
@@ -168,7 +168,7 @@ proc check_macros { } {
   utl::info FLW 921 "checked [llength $macros] macros"
 }
 
-# every supply pin on a net, every net on the grid, and the grid on every macro pin
+# supply connections
 proc check_supplies { } {
   set unconnected 0
   foreach inst [$::check_block getInsts] {
@@ -186,8 +186,8 @@ proc check_supplies { } {
     check_miss "$unconnected supply pins are unconnected"
   }
 
-  # Before placement every cell waits at the corner of the core, on whatever
-  # lies there, so only rails, straps and fixed instances are judged then.
+  # before placement every cell sits at the core corner, so only rails, straps
+  # and fixed instances are judged then
   set stage {}
   foreach inst [$::check_block getInsts] {
     if { [$inst getPlacementStatus] in {NONE UNPLACED} } {
@@ -201,8 +201,8 @@ proc check_supplies { } {
     }
   }
 
-  # Each macro supply pin must meet a via from its Metal5 grid. VDD! covers only
-  # the band at the pin edge, so a grid that misses the band leaves it open.
+  # VDD! covers only the band at the pin edge, so each macro supply pin needs
+  # its own via from the Metal5 grid
   foreach net {VDD VSS} {
     set vias($net) {}
     foreach swire [[$::check_block findNet $net] getSWires] {
@@ -229,7 +229,7 @@ proc check_supplies { } {
       if { ($type != "POWER" && $type != "GROUND") || [$iterm getNet] == "NULL" } {
         continue
       }
-      # shapes of the pin that stop short of the far edge must be reached themselves
+      # short pin shapes need their own via
       set height [[$inst getBBox] getDY]
       set shapes {}
       set short {}
@@ -264,7 +264,7 @@ proc check_supplies { } {
   utl::info FLW 922 "checked the supplies"
 }
 
-# constraints that match nothing, and endpoints without a constraint
+# unmatched constraints and unconstrained endpoints
 proc check_constraints { } {
   set log ""
   tee -quiet -variable log [list read_sdc $::env(CHECK_SDC_FILE)]
@@ -274,7 +274,7 @@ proc check_constraints { } {
     }
   }
 
-  # A scan data pin without a net is left for the chain stitching, so it doesn't count.
+  # open scan data pins wait for the chains and don't count
   tee -quiet -variable log { check_setup -verbose -unconstrained_endpoints }
   set unconstrained 0
   set open_scan 0
@@ -285,7 +285,7 @@ proc check_constraints { } {
     set name [string trim $line]
     set slash [string last "/" $name]
     if { $slash > 0 } {
-      # the database keeps bus brackets in instance names escaped
+      # instance names keep bus brackets escaped
       set inst_name [string map {[ \\[ ] \\]} [string range $name 0 [expr {$slash - 1}]]]
       set inst [$::check_block findInst $inst_name]
       set pin [string range $name [expr {$slash + 1}] end]
@@ -305,7 +305,7 @@ proc check_constraints { } {
   utl::info FLW 923 "checked the constraints ($open_scan scan data pins wait for the chains)"
 }
 
-# cells added since the power grid, such as repair buffers, join the supplies here
+# supplies of cells added since the grid
 global_connect
 
 check_macros

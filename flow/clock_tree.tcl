@@ -1,8 +1,6 @@
 # macro clocks above the register leaves
-# The macros' inputs need up to 1.38 ns of hold at the slow corner, and their
-# reads take most of the cycle, so each macro is clocked about 0.9 ns ahead of
-# the registers. Its clock pin is moved from its leaf to a buffer of its own,
-# driven from the tree level whose arrival gives that lead.
+# macro inputs need up to 1.38 ns of hold at the slow corner, so each macro
+# clock gets its own buffer on the tree level that leads the registers by about 0.9 ns
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -26,9 +24,8 @@ proc driver_of { net } {
 }
 
 # clock nets over the fanout limit
-# The tree builder can leave a short branch that drives more than eight
-# buffers. Its loads are split by location into groups of eight, each behind
-# a buffer of the kind that drives the branch.
+# the tree builder can leave a short branch with more than eight buffers, so
+# its loads are split by location into groups of eight
 set split 0
 foreach net [$block getNets] {
   if { [$net getSigType] != "CLOCK" } {
@@ -105,7 +102,7 @@ foreach inst [$block getInsts] {
   set clock_pin [$inst findITerm A_CLK]
   set leaf [$clock_pin getNet]
 
-  # up the tree to the first net early enough, with room for one more load
+  # first net up the tree early enough and with room
   set net $leaf
   set chosen "NULL"
   while { $net != "NULL" } {
@@ -144,7 +141,7 @@ foreach inst [$block getInsts] {
   $clock_pin disconnect
   $clock_pin connect $output
 
-  # the leaf branch that served only the macro goes
+  # old leaf branch of the macro
   set net $leaf
   while { $net != "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0 } {
     set driver [driver_of $net]
@@ -162,9 +159,8 @@ foreach inst [$block getInsts] {
 global_connect
 
 # the lead as placed
-# A macro's own buffer and its wire can take more than the allowance, so a
-# macro that still falls short is moved one tree level up, for at most two
-# more rounds.
+# a macro's own buffer and wire can eat the lead, so a macro still short moves
+# one tree level up, for at most two more rounds
 for { set round 0 } { $round < 3 } { incr round } {
   estimate_parasitics -placement
   set register_arrival [mean_register_arrival clk]
@@ -205,8 +201,8 @@ for { set round 0 } { $round < 3 } { incr round } {
 report_wns
 
 # repair on the built tree
-# Port budgets follow the tree, so the constraints are read again now that it
-# exists. The flow has dropped its own SDC variable by this stage.
+# port budgets follow the tree, so the constraints are read again from the
+# source, which the flow's own SDC variable no longer names
 set ::clock_tree_built 1
 source $::env(CHECK_SDC_FILE)
 set_propagated_clock [all_clocks]

@@ -9,10 +9,10 @@ export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
 export SDC_FILE ?= $(PROJECT_DIR)/constraints/flow.sdc
 export CONSTRAINTS_DIR = $(PROJECT_DIR)/constraints
 
-# the flow drops SDC_FILE after synthesis, and the checks read the source again
+# the checks read the source, since the flow drops SDC_FILE after synthesis
 export CHECK_SDC_FILE = $(SDC_FILE)
 
-# macros from the list that setup builds from the kit
+# macros from setup's list
 MACRO_LIST ?= $(WORK_HOME)/macros.mk
 include $(MACRO_LIST)
 
@@ -40,8 +40,7 @@ export ABC_AREA = 1
 export REMOVE_ABC_BUFFERS = 1
 export SYNTH_SCRIPT = $(PROJECT_DIR)/flow/synth.tcl
 
-# Stage settings live in a file for each stage, so that a change reruns the
-# flow from that stage only.
+# settings by stage, so a change reruns only from its stage
 include $(PROJECT_DIR)/flow/floorplan.mk
 include $(PROJECT_DIR)/flow/place.mk
 include $(PROJECT_DIR)/flow/clock.mk

@@ -8,7 +8,7 @@ if { [info exists ::env(DETAILED_ROUTE_END_ITERATION)] } {
 }
 
 # in-session extraction drops the router's patches, so each corner is
-# extracted in a session of its own (flow/handoff.tcl)
+# extracted in a session of its own
 proc read_corners { db tag } {
   foreach corner {slow fast} {
     set spef $::env(RESULTS_DIR)/${tag}_$corner.spef
@@ -33,7 +33,7 @@ proc report_slack { label } {
   report_tns -digits 3
 }
 
-# the drivers of capacitance and slew misses
+# drivers of capacitance and slew misses
 proc electrical_drivers { } {
   sta::redirect_string_begin
   report_check_types -max_capacitance -max_slew -violators
@@ -71,7 +71,7 @@ proc driver_of { net } {
   return "NULL"
 }
 
-# register and macro input pins that miss hold
+# hold misses at register and macro inputs
 proc hold_endpoints { } {
   sta::redirect_string_begin
   report_checks -path_delay min -group_path_count 1000 -format end -slack_max 0
@@ -102,7 +102,7 @@ proc size_up { inst } {
   return 0
 }
 
-# legalize the cells added or resized since the snapshot, reroute their nets
+# legalize and reroute changed cells
 proc snapshot { } {
   set cells [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
@@ -151,8 +151,7 @@ proc reroute_changes { before extra_nets } {
   global_route -end_incremental
   detailed_route {*}$::route_args
 
-  # rerouted nets can break the antenna rule again (r21: 6 nets after one
-  # round), so repair up to three times
+  # rerouted nets can break the antenna rule again, so repair up to three times
   if { !$::env(SKIP_ANTENNA_REPAIR_POST_DRT) } {
     set round 0
     while { $round < 3 && [check_antennas] } {
@@ -168,9 +167,8 @@ report_slack "routed"
 
 # clock pins over the slew limit
 # the tree builder can hang a gated clock's few registers on one leaf across
-# the core (r24: 7 registers over 900 um, 201.8 ps typical). a pin over
-# 0.17 ns slow (typical is at most 0.82 of slow there) gets a buffer of its
-# own, shared with its leaf's pins within 100 um
+# the core, so a pin over 0.17 ns (slow) gets a buffer of its own, shared with
+# its leaf's pins within 100 um
 set clock_slew_limit 0.17
 set clock_group_radius 100.0
 set dbu [$block getDbUnitsPerMicron]
@@ -189,11 +187,9 @@ foreach pin [get_pins -hierarchical */CLK] {
 }
 
 # register skew
-# leaves whose registers all clock more than 0.58 ns before the latest one
-# get one or two buffers ahead of their leaf buffer, each about 0.13 ns at
-# the slow corner (r24: 0.82 ns of skew, 111 leaves of 582 registers below
-# the window). leaves with clock gates or macros are left, since their
-# subtrees are late
+# leaves whose registers all clock over 0.58 ns early get one or two buffers
+# of about 0.13 ns (slow) ahead of the leaf buffer. leaves with clock gates or
+# macros are late already and stay
 set skew_window 0.58e-9
 set leaf_arrivals [dict create]
 set mixed [dict create]
@@ -252,9 +248,8 @@ if { [dict size $over] > 0 || [llength $early_leaves] > 0 } {
         lappend sinks [list $iterm $x $y]
       }
     }
-    # fed from the leaf buffer's input where that net has room, so that the
-    # new buffer takes the leaf buffer's place in the path, unless the leaf
-    # is early and the extra stage helps the skew
+    # fed beside the leaf buffer where its input net has room, unless the
+    # leaf is early and the extra stage helps
     set feed $net
     set leaf_driver [driver_of $net]
     set early 0
@@ -364,14 +359,9 @@ if { [dict size $over] > 0 || [llength $early_leaves] > 0 } {
   }
 }
 
-# repair rounds
-# repair_design counts the antenna diodes as fanout, which the sign-off does
-# not, and in r24 it buffered 134 nets for them blind to their new wires (12
-# capacitance and 12 slew misses, -0.72 ns of setup once routed). drivers of
-# capacitance and slew misses are sized up instead, and setup is repaired
-# without new buffers, so that every net keeps its extracted parasitics.
-# each round is routed and extracted, and a second round repairs what the
-# first left
+# repair rounds, each routed and extracted
+# repair_design counts antenna diodes as fanout and buffers blind to the new
+# wires, so drivers are sized up and setup is repaired without new buffers
 for { set round 1 } { $round <= 2 } { incr round } {
   set before [snapshot]
   global_route -start_incremental
@@ -391,10 +381,8 @@ for { set round 1 } { $round <= 2 } { incr round } {
   set left [llength [electrical_drivers]]
   utl::info FLW 998 "round $round: $sized drivers sized up, $left drivers still over a limit"
 
-  # the first round repairs hold with repair_timing. in r26 its second round
-  # read a routed miss as met and added nothing (-0.032 ns at
-  # chroma_store_count[1]/SCD), so later rounds give each endpoint that
-  # misses on the extracted parasitics a delay cell ahead of its pin
+  # repair_timing can read a routed hold miss as met, so after the first
+  # round each extracted miss gets a delay cell ahead of its pin
   if { $round == 1 } {
     repair_timing -setup -setup_margin 0.02 -repair_tns 100 -skip_buffering -skip_gate_cloning -verbose
     repair_timing -hold -hold_margin 0.03 -verbose

@@ -1,7 +1,7 @@
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
-# Metal1 carries the rails and the cells' pins, so it keeps little room for routes.
-# Placement sees these margins, which global routing then relaxes.
+# layer margins for placement, relaxed at global routing
+# Metal1 carries the rails and cell pins, so it keeps little room for routes
 set_global_routing_layer_adjustment Metal1 0.80
 set_global_routing_layer_adjustment Metal2 0.50
 set_global_routing_layer_adjustment Metal3 0.35

@@ -1,6 +1,6 @@
-# obstructions of the notch
-# the L carries a system obstruction a layer over the notch, which the final
-# report would try to delete and cannot, so those stay in place
+# notch obstructions
+# the final report tries and fails to delete the L's system obstructions over
+# the notch, so they are kept
 if { [info commands ::olmv_obstruction_destroy] == "" } {
   rename ::odb::dbObstruction_destroy ::olmv_obstruction_destroy
   proc ::odb::dbObstruction_destroy { obstruction } {

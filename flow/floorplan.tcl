@@ -1,8 +1,8 @@
 # outline of the L
-# The box is sized from the synthesis at RTL freeze: 1,329,800 um2 of cells
-# with their scan flops and 1,115,800 um2 of macros fill the core of the L to
-# 52% at a width of 2988 um.
-set box_width 2988
+# the macros set the box, not 52% utilization. it is the narrowest 3:2 box
+# whose snapped core under the notch holds the four row banks with their
+# pockets and gap (950.36 um), where 2696 um leaves 948.78 um
+set box_width 2697
 set box_height [expr {round($box_width * 2.0 / 3.0)}]
 set notch_x [expr {$box_width - round(0.40 * $box_width)}]
 set notch_y [expr {$box_height - round(0.45 * $box_height)}]
@@ -16,8 +16,8 @@ set ::env(DIE_AREA) [list \
   $notch_x $box_height \
   0 $box_height]
 
-# The core is snapped inward to the site grid here, since rows built on an
-# unsnapped polygon would cross the margin at the notch.
+# core snapped inward to the grid, since rows on an unsnapped polygon cross
+# the margin at the notch
 foreach lib [[ord::get_db] getLibs] {
   set site [$lib findSite $::env(PLACE_SITE)]
   if { $site != "NULL" } {
@@ -45,8 +45,8 @@ set ::env(CORE_AREA) [list \
   $margin_x $core_top]
 
 # utilization over the core of the L
-# Buffers from synthesis are removed after this, so they are left out. Flops
-# count at the size of their scan equivalents, which replace them next.
+# synthesis buffers are left out, since they are removed next, and flops
+# count at scan size
 set core_area [expr {($core_right - $margin_x) * ($core_top - $margin_y) \
   - ($core_right - $core_notch_x) * ($core_top - $core_notch_y)}]
 set cell_area 0.0
@@ -68,7 +68,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 
-# the box width at which the same netlist fills the core to 52%
+# box width for 52%
 set core_needed [expr {($cell_area + $macro_area) / 0.52}]
 set a [expr {2.0 / 3.0 - 0.40 * 0.45 * 2.0 / 3.0}]
 set b [expr {-10.0 * $margin / 3.0}]
@@ -82,7 +82,7 @@ utl::info FLW 902 [format "cells %.0f um2 and %.0f um2 of buffers, macros %.0f u
 utl::info FLW 903 [format "utilization %.1f%% without the buffers" $utilization]
 utl::info FLW 904 [format "box width for 52%% utilization: %.0f um" $width_needed]
 
-# A netlist far above the planned utilization can't be placed, so the flow stops here with the figure.
+# stop on a netlist too large to place
 if { $utilization > 60.0 } {
   utl::error FLW 905 [format "utilization %.1f%% over the core exceeds 60%%, the box width for 52%% is %.0f um" \
     $utilization $width_needed]

@@ -1,7 +1,7 @@
 # cells left in the notch
-# Global placement stops at 10% overflow and counts the notch's blocked bins
-# like any others, so it can leave a few cells in the notch, too far from any
-# row for the legalizer. Each is moved to the nearest edge of the core.
+# global placement counts the notch's blocked bins like any others and can
+# leave cells there, out of the legalizer's reach, so each moves to the
+# nearest core edge
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set notch_x [$core xMax]

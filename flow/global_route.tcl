@@ -1,6 +1,6 @@
 # net names
-# A net that shares its name with an instance makes the written netlist
-# illegal Verilog, since both share one name space, so such a net takes a suffix.
+# a net named like an instance makes the written netlist illegal Verilog, so
+# it takes a suffix
 set block [ord::get_db_block]
 set renamed 0
 foreach net [$block getNets] {
@@ -12,10 +12,8 @@ foreach net [$block getNets] {
 utl::info FLW 970 "$renamed nets renamed apart from instances"
 
 # clock wires
-# The tree builder gives its upper nets a double-spacing rule. On the 1,266
-# nets that carry it here, global routing ran 30 rounds without clearing its
-# overflow and then kept dropping the rule one net at a time, so the clock
-# nets route at the default width and spacing.
+# the tree builder's double-spacing rule kept global routing from clearing
+# its overflow, so clock nets route at the default width and spacing
 set cleared 0
 foreach net [$block getNets] {
   if { [$net getNonDefaultRule] != "NULL" } {
@@ -25,20 +23,16 @@ foreach net [$block getNets] {
 }
 utl::info FLW 971 "$cleared nets routed without a non-default rule"
 
-# layer margins
-# The margins that placement sees hold here too, which leaves the detailed
-# router room on Metal2 and Metal3 beside the cells' pins.
+# placement's layer margins
+# kept, so the detailed router has room beside the cell pins on Metal2 and Metal3
 set_global_routing_layer_adjustment Metal1 0.80
 set_global_routing_layer_adjustment Metal2 0.50
 set_global_routing_layer_adjustment Metal3 0.35
 set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) 0.15
 
 # macro areas
-# Metal1 and Metal3 are closed over the macros, and Metal2 and Metal4 keep only
-# narrow gaps between obstructions and supply pins, which the global router
-# counts as free tracks. Those two layers are closed to it there as well, so
-# routes over a macro use Metal5 and TopMetal1 only. The band at the pin edge
-# stays open for the pins.
+# the global router counts the narrow gaps on Metal2 and Metal4 over a macro
+# as free tracks, so both are closed there except at the pin edge
 set pin_band 15.0
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 foreach inst [$block getInsts] {
@@ -61,9 +55,8 @@ foreach inst [$block getInsts] {
 }
 
 # overflow on the first full pass
-# The flow's incremental routes after repair run without the allowance for
-# overflow and with fifty rounds, so every global route of this stage gets
-# the allowance and ten rounds.
+# the flow's incremental routes run with fifty rounds and no overflow
+# allowance, so every route of this stage gets the allowance and ten rounds
 if { [info commands ::olmv_global_route_command] == "" } {
   rename ::global_route ::olmv_global_route_command
   proc ::global_route { args } {

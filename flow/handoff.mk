@@ -33,12 +33,12 @@ $(HANDOFF)/olmv_%.spef: $(STAMPS)/final.done flow/handoff.tcl
 	@mkdir -p $(HANDOFF)
 	HANDOFF_VIEW=spef HANDOFF_CORNER=$* $(HANDOFF_SESSION)
 
-# functional mode, from the constraints as delivered
+# functional mode
 $(HANDOFF)/olmv_%.lib: $(HANDOFF)/olmv_%.spef $(HANDOFF)/func.sdc flow/handoff.tcl
 	HANDOFF_VIEW=liberty HANDOFF_CORNER=$* HANDOFF_SPEF=$(abspath $<) HANDOFF_SDC=$(abspath $(HANDOFF)/func.sdc) \
 	  $(HANDOFF_SESSION)
 
-# each mode's constraints as plain commands, with the port budgets as numbers
+# mode constraints as plain commands
 $(HANDOFF)/%.sdc: constraints/%.sdc constraints/olmv.sdc $(STAMPS)/final.done flow/handoff_sdc.tcl
 	@mkdir -p $(HANDOFF)
 	HANDOFF_DB=$(abspath $(HANDOFF_DB)) HANDOFF_OUT=$(abspath $@) HANDOFF_SDC=$(abspath $<) \

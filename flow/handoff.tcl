@@ -1,13 +1,12 @@
 set view $::env(HANDOFF_VIEW)
 set out $::env(HANDOFF_OUT)
 
-# written under a temporary name, so that make never takes a broken view
+# temporary name, so make never takes a broken view
 set part $out.part
 
 # corners
 # one corner a session, since with several the fast view gets slow delays.
-# the extraction rules are nominal, so slow and fast scale capacitance by 12%,
-# about the spread of the kit's maximum and minimum rule sets
+# the extraction rules are nominal, so slow and fast scale capacitance by 12%
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set corners {
   slow {cells slow_1p08V_125C macros slow_1p08V_125C capacitance 1.12}
@@ -23,9 +22,8 @@ file delete -force $out $part $part.raw
 
 switch $view {
   lef {
-    # the writer obstructs the whole bounding box on every layer, so the
-    # obstructions are redrawn on the L and only up to the grid's top layer,
-    # which leaves the notch and TopMetal2 to the chip
+    # the writer obstructs the whole box on every layer, so the obstructions
+    # are redrawn on the L up to the grid's top layer
     set outline {}
     set vector [[$block getDieAreaPolygon] getPoints]
     for { set i 0 } { $i < [$vector size] } { incr i } {
@@ -95,7 +93,7 @@ switch $view {
   }
 
   netlist {
-    # cells without function, such as fill, decap and antenna diodes
+    # physical-only cells
     set physical {}
     foreach lib [[ord::get_db] getLibs] {
       foreach master [$lib getMasters] {
@@ -153,7 +151,7 @@ switch $view {
       read_liberty $sram/${macro}_[dict get $corner macros].lib
     }
 
-    # read without driving cells, which the model would count into its arcs
+    # no driving cells, which the model would count into its arcs
     rename set_driving_cell set_driving_cell_of_sdc
     proc set_driving_cell { args } {}
     set ::clock_tree_built 1
@@ -162,8 +160,7 @@ switch $view {
     rename set_driving_cell_of_sdc set_driving_cell
     set_propagated_clock [all_clocks]
 
-    # parasitics after the constraints, so that no net is reduced with the
-    # port loads that the model leaves out
+    # parasitics after the constraints, so no net is reduced with port loads
     read_spef $::env(HANDOFF_SPEF)
     report_parasitic_annotation
 

@@ -1,7 +1,6 @@
-# hand-off constraints
-# the mode file is written back as plain commands, so that the port budgets,
-# which a sign-off helper measures from the built tree, reach the chip's tools
-# without that helper
+# hand-off constraints as plain commands
+# the port budgets come from a sign-off helper on the built tree, so they are
+# written out as numbers for the chip's tools
 set out $::env(HANDOFF_OUT)
 set part $out.part
 file delete -force $out $part
@@ -26,7 +25,7 @@ source $::env(HANDOFF_SDC)
 set_propagated_clock [all_clocks]
 write_sdc -no_timestamp $part
 
-# nothing left that an integrator's tools would have to find
+# no sourced file or tool path
 set file [open $part]
 set text [read $file]
 close $file

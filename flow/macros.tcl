@@ -1,26 +1,17 @@
 # macro positions
-# Lower left corners in um, orientations, and the edge that the pins must face.
-# Every macro stands against an edge of the core with its pins toward the
-# logic that it serves, so that no net has to cross a macro. The staging banks
-# face the edge filter from the south edge, with the south pins between them.
-# The luma banks and the chroma banks stack on the east edge, each pair facing
-# across a pocket that opens west onto the edge filter. The four vector stores stand
-# in two rows in the northwest corner, all facing one channel: the direct
-# unit's products run from the colocated store to the above stores, and with
-# the stores in one stack, facing two channels, those nets went round the
-# stack (run r21). A coordinate of west, south, north or east puts the macro flush with
-# that edge of the core (the notch counts for the chroma bank below it).
+# lower left (um), orientation and pin edge. west, south, north and east put a
+# macro flush with that core edge, and notch flush with the north leg's notch edge
 set macro_plan {
-  AVB *u_above_store*u_bwd*u_macro*         20 north  R0 south
-  CO  *u_direct*u_colocated*u_macro*    844.32 north  R0 south
-  AVF *u_above_store*u_fwd*u_macro*         20  1596  MX north
-  FL  *u_above_store*u_flags*u_macro*   1358.4  1596  MX north
-  S0  *u_staging*u_bank0*u_macro*         west south  MX north
-  S1  *u_staging*u_bank1*u_macro*      1162.08 south  MX north
-  L0  *u_rowbuf_luma*u_bank0*u_macro*     east south  MX north
-  L1  *u_rowbuf_luma*u_bank1*u_macro*     east 360.24  R0 south
-  C0  *u_rowbuf_chroma*u_bank0*u_macro*   east 556.78  MX north
-  C1  *u_rowbuf_chroma*u_bank1*u_macro*   east north  R0 south
+  AVB *u_above_store*u_bwd*u_macro*             west    north  R0  south
+  CO  *u_direct*u_colocated*u_macro*           notch    north  R0  south
+  AVF *u_above_store*u_fwd*u_macro*             west  1403.22  MX  north
+  FL  *u_above_store*u_flags*u_macro*          notch  1403.22  MX  north
+  S0  *u_staging*u_bank0*u_macro*               west    south  MX  north
+  S1  *u_staging*u_bank1*u_macro*            1104.96    south  MX  north
+  L0  *u_rowbuf_luma*u_bank0*u_macro*           east    south  MX  north
+  L1  *u_rowbuf_luma*u_bank1*u_macro*           east   301.34  R0  south
+  C0  *u_rowbuf_chroma*u_bank0*u_macro*         east   497.68  MX  north
+  C1  *u_rowbuf_chroma*u_bank1*u_macro*         east    north  R0  south
 }
 
 set block [ord::get_db_block]
@@ -33,7 +24,13 @@ foreach inst [$block getInsts] {
   }
 }
 
-# top of the core over an x range, from its rows
+# notch edge of the core
+set notch_edge [expr {double([[$block getCoreArea] xMax]) / $dbu}]
+foreach row [$block getRows] {
+  set notch_edge [expr {min($notch_edge, double([[$row getBBox] xMax]) / $dbu)}]
+}
+
+# core top over an x range
 proc core_top { left right } {
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set top 0
@@ -67,6 +64,9 @@ foreach {label pattern x y orientation facing} $macro_plan {
   if { $y == "south" } {
     set y [expr {double([[$block getCoreArea] yMin]) / $dbu}]
   }
+  if { $x == "notch" } {
+    set x [expr {$notch_edge - double([$master getWidth]) / $dbu}]
+  }
   if { $x == "east" } {
     set x [expr {double([[$block getCoreArea] xMax] - [$master getWidth]) / $dbu}]
   }
@@ -76,7 +76,7 @@ foreach {label pattern x y orientation facing} $macro_plan {
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
   $inst setPlacementStatus LOCKED
 
-  # the pin edge as the kit's LEF draws it
+  # pin edge from the LEF
   set box [$inst getBBox]
   set middle [expr {([$box yMin] + [$box yMax]) / 2}]
   set side ""
@@ -92,7 +92,7 @@ foreach {label pattern x y orientation facing} $macro_plan {
     utl::error FLW 913 "macro $label faces its pins $side in $orientation, the plan wants $facing"
   }
   dict set pin_side [$inst getName] $facing
-  utl::info FLW 911 "$label [$inst getName] at ($x, $y) $orientation, pins $facing"
+  utl::info FLW 911 [format "%s %s at (%.2f, %.2f) %s, pins %s" $label [$inst getName] $x $y $orientation $facing]
 }
 
 foreach inst $macros {
@@ -101,8 +101,7 @@ foreach inst $macros {
   }
 }
 
-# halos
-# Pin edges keep a narrow halo, so that the capture registers sit beside the pins.
+# halos, narrow at the pin edge for the capture registers
 set pin_halo 4
 set halo 10
 set core [$block getCoreArea]
@@ -125,9 +124,8 @@ foreach inst $macros {
 }
 
 # channel mouths
-# Soft blockages keep global placement out of the open ends of the channels
-# between facing pin edges, where the routes into each channel converge. A gap
-# over 200 um, such as the luma pocket, is open enough without them.
+# soft blockages keep global placement out of the ends of channels under
+# 200 um, where the routes into the channel converge
 proc in_rows { x y } {
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set x [expr {round($x * $dbu)}]

@@ -1,5 +1,6 @@
-# Pins are placed here by side and order, after the macros. The pin placer's
-# region constraints stop with a range error on a polygon die in this OpenROAD.
+# pins by side and order, after the macros
+# the pin placer's region constraints stop with a range error on a polygon
+# die, so each pin is placed here
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$tech getDbUnitsPerMicron]
@@ -37,9 +38,7 @@ proc ports { args } {
   return $names
 }
 
-# Pins of one group are spread evenly from start to end along one edge, on
-# tracks and at least two tracks apart. Edges run along x (south, notch_north)
-# or along y (west, notch_east).
+# one group spread along one edge, on tracks at least two apart
 proc place_group { names edge start end } {
   set tech [ord::get_db_tech]
   set dbu [$tech getDbUnitsPerMicron]
@@ -86,15 +85,14 @@ proc place_group { names edge start end } {
   }
 }
 
-# The procedures read the outline through globals, since hooks are sourced inside a procedure.
+# hooks run inside a procedure, so the procs read the outline from globals
 set ::die_left $die_left
 set ::die_bottom $die_bottom
 set ::corner_x $corner_x
 set ::corner_y $corner_y
 
-# west edge, clear of the macros there
-# Macros less than 150 um apart, such as the two rows of vector stores and the
-# channel between them, count as one span.
+# west edge, clear of its macros
+# macros under 150 um apart, such as the two vector rows, count as one span
 set spans {}
 foreach inst [$block getInsts] {
   set box [$inst getBBox]
@@ -127,9 +125,7 @@ if { $free == {} } {
   utl::error FLW 932 "the west edge has no free span"
 }
 
-# The inverse transform, the core clock and the entropy decoder enter low on
-# the west edge, and the fabric clock and the AHB-Lite slave above them, in
-# the two lowest free spans or, with one span, in its two parts.
+# core ports low on the west edge, fabric ports above them
 set lower [concat [ports it_*] [ports clk rst_n] [ports ed_*]]
 set upper [concat [ports hclk hresetn] [ports ahb_*]]
 if { [llength $free] >= 2 } {
@@ -144,7 +140,7 @@ if { [llength $free] >= 2 } {
   place_group $upper west [expr {$split + 20}] $high
 }
 
-# south edge, in its widest span clear of the macros there
+# south edge, widest free span
 set edges {}
 foreach inst [$block getInsts] {
   set box [$inst getBBox]
@@ -164,8 +160,7 @@ foreach span [concat [lsort -real -index 0 $edges] [list [list [expr {double([$d
 lassign $widest low high
 place_group [ports scan_* test_mode mc_* dma_col_* dma_anc_*] south $low $high
 
-# reconstruction pins on both notch edges, starting 10 um from the inner corner
-# The word's low half leaves on the north-facing edge and the high half on the east-facing edge.
+# rc_ pins on both notch edges, 10 um off the inner corner
 set north [concat [ports rc_valid rc_ready rc_last rc_comp*] [lrange [ports rc_data*] 0 31]]
 set east [concat [lrange [ports rc_data*] 32 63] [ports rc_word* rc_row*]]
 place_group $north notch_north [expr {$corner_x + 10}] [expr {$corner_x + 10 + 2.4 * [llength $north]}]

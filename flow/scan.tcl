@@ -1,5 +1,5 @@
 # scan flops
-# scan_replace must run before the power grid is built, since it crashes on IHP once the grid exists
+# scan_replace crashes on IHP once the power grid exists, so it runs first
 set_dft_config -max_chains 8 -clock_mixing no_mix \
   -scan_enable_name_pattern scan_en \
   -scan_in_name_pattern "scan_in\[{}\]" \

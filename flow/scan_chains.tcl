@@ -1,7 +1,6 @@
-# scan chains and tie cells by location
-# The pins are placed with the floorplan, so the flow skips its placement
-# without pins. A rough placement here gives the locations that the chains
-# and the shared tie cells are ordered by; global placement then starts afresh.
+# rough placement for the chain and tie cell order
+# the flow skips its placement without pins, and global placement starts
+# afresh after this one
 log_cmd global_placement -skip_io -density [place_density_with_lb_addon] -overflow 0.3
 
 set block [ord::get_db_block]
@@ -16,7 +15,7 @@ proc driver_of { net } {
   return "NULL"
 }
 
-# The clock root of a register: up through clock gates and buffers to a port.
+# clock port of a register, through gates and buffers
 proc clock_root { iterm } {
   set net [$iterm getNet]
   while { $net != "NULL" } {
@@ -66,9 +65,8 @@ foreach inst [$block getInsts] {
   lappend registers($root) [list $inst $x $y]
 }
 
-# Each clock's registers are cut into strips of equal count from west to east.
-# A chain runs north up the west half of its strip and back south down the
-# east half, so that it starts and ends near the scan pins on the south edge.
+# one strip a chain, north up its west half and south down its east half,
+# so both ends lie near the south scan pins
 proc order_strip { members row_height } {
   set members [lsort -integer -index 1 $members]
   set half [expr {[llength $members] / 2}]
@@ -111,8 +109,7 @@ foreach clock {clk hclk} {
   }
 }
 
-# A synchronizer's first stage never ends a chain, since the scan output
-# would then fan out from a register that can go metastable.
+# a chain never ends on a synchronizer's first stage, which can go metastable
 proc first_stage { inst } {
   return [string match {*_sync.stage1*} [$inst getName]]
 }
@@ -159,7 +156,7 @@ foreach chain $chains {
     set net [net_of_output $inst Q]
   }
 
-  # The scan output is tied low in the RTL until the chain reaches it.
+  # scan_out is tied low in the RTL
   set scan_out [$block findBTerm "scan_out\[$index\]"]
   set old [$scan_out getNet]
   $scan_out disconnect
@@ -176,9 +173,8 @@ foreach chain $chains {
 }
 
 # shared tie cells
-# The flow gives every tied pin its own cell, and each register without a
-# reset ties its reset pin high. Loads within one tile share a cell instead,
-# up to the fanout limit of 8.
+# loads within one tile share a cell, up to a fanout of 8, in place of the
+# flow's cell a pin
 set tile [expr {50 * $dbu}]
 set fanout 8
 foreach master_name {sg13g2_tiehi sg13g2_tielo} {

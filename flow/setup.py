@@ -25,7 +25,7 @@ def kit_macros(kit):
         views = {"LEF": lef, "GDS": kit / "gds" / f"{name}.gds"}
         for corner, suffix in CORNERS.items():
             views[corner] = kit / "lib" / f"{name}_{suffix}.lib"
-        # a macro without all its views can't be timed or streamed
+        # only macros with every view
         if all(path.is_file() for path in views.values()):
             macros[name] = views
     return macros

@@ -1,12 +1,10 @@
-# Optimizations run with -keepdc. No flip-flop is then merged with an
-# equal one, and none without a reset, which powers up unknown, is replaced by
-# a constant. Each RTL register keeps a flip-flop of its own name, and the kept
-# copies of the gather select, which the frontend reads as a memory, stay apart.
+# optimizations run with -keepdc, so no flop is merged with an equal one and
+# no flop without a reset is made a constant. kept register copies stay apart
 source $::env(SCRIPTS_DIR)/synth_preamble.tcl
 read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 
-# coarse, with no fsm pass, so that state registers keep their encoding
+# coarse, without fsm, to keep state encodings
 yosys proc
 flatten
 opt_expr -keepdc
@@ -16,8 +14,7 @@ opt -keepdc -nodffe -nosdff
 opt -keepdc
 wreduce -keepdc
 
-# A register that loads its own reset value holds it in every state after
-# reset, so it is still tied off.
+# registers that only reload their reset value are tied off
 opt_dff {t:$adff*} {t:$sdff*} {t:$dffsr*}
 
 peepopt
@@ -41,7 +38,7 @@ opt -keepdc -fast
 chformal -remove
 delete {t:$print}
 
-# flip-flops take the names of the registers they hold
+# flops named after their registers
 splitnets
 yosys rename -wire {t:$_*DFF*}
 opt -keepdc -purge

@@ -1,4 +1,3 @@
 # rows
-# Row pieces under 20 um wide, such as a sliver between a macro and the edge of
-# the core, hold no useful logic and leave rails that no strap can reach.
+# row pieces under 20 um go, since no strap reaches their rails
 cut_rows -row_min_width 20

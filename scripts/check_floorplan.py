@@ -5,6 +5,8 @@ from pathlib import Path
 import odb
 
 # floorplan and scan targets
+OUTLINE = (2697, 1798)
+NOTCH_CORNER = (1618, 989)
 ASPECT = 1.5
 NOTCH_WIDTH = 0.40
 NOTCH_HEIGHT = 0.45
@@ -13,6 +15,9 @@ UTILIZATION_START = 52.0
 UTILIZATION_TOLERANCE = 1.0
 NOTCH_PINS_REACH = 300.0
 MACRO_ORIENTATIONS = ("R0", "MX")
+FACING_CHANNEL = 90.0
+MACRO_GAP = 5.0
+PIN_TRACKS = 2
 LAYERS_ALLOWED = ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1")
 SCAN_CHAINS = {"clk": 7, "hclk": 1}
 STAGES = ("floorplan", "placed", "final")
@@ -81,6 +86,9 @@ def check_outline(block, dbu, report):
         return None
     notch_x, notch_y = inner[0]
     notch = (notch_x, notch_y, die.xMax(), die.yMax())
+    report.figure("outline (um)", f"{width:.0f} x {height:.0f}, notch ({notch_x / dbu:.0f}, {notch_y / dbu:.0f})",
+                  (die.dx(), die.dy(), notch_x, notch_y) == tuple(round(value * dbu) for value in OUTLINE + NOTCH_CORNER),
+                  f"{OUTLINE[0]} x {OUTLINE[1]}, notch {NOTCH_CORNER}")
     report.figure("notch width (% of width)", f"{100 * (die.xMax() - notch_x) / die.dx():.1f}",
                   abs((die.xMax() - notch_x) / dbu - NOTCH_WIDTH * width) <= 1, f"{100 * NOTCH_WIDTH:.0f}")
     report.figure("notch height (% of height)", f"{100 * (die.yMax() - notch_y) / die.dy():.1f}",
@@ -204,6 +212,7 @@ def check_pins(block, dbu, notch, report):
             south_spans.append((box.xMin(), box.xMax()))
 
     wrong = []
+    along = {}
     for bterm in block.getBTerms():
         name = bterm.getName()
         if bterm.getSigType() in ("POWER", "GROUND"):
@@ -221,6 +230,10 @@ def check_pins(block, dbu, notch, report):
             continue
         box = boxes[0]
         side = pin_side(box, die, notch)
+        layer = box.getTechLayer()
+        vertical = side == "west" or side == "notch" and box.xMax() == notch[0]
+        position = (box.yMin() + box.yMax()) / 2 if vertical else (box.xMin() + box.xMax()) / 2
+        along.setdefault((side, vertical, layer.getName(), layer.getPitch()), []).append((position, name))
         if side != sides[0]:
             wrong.append(f"{name} on the {side} edge, not {sides[0]}")
         elif side == "west" and any(low <= box.yMax() and box.yMin() <= high for low, high in spans):
@@ -235,8 +248,30 @@ def check_pins(block, dbu, notch, report):
         print(f"      {line}")
     report.figure("pins off their side", len(wrong), not wrong, "none")
 
+    close = []
+    for (side, vertical, layer, pitch), pins in sorted(along.items()):
+        pins.sort()
+        for (low, low_name), (high, high_name) in zip(pins, pins[1:]):
+            if high - low < PIN_TRACKS * pitch:
+                close.append(f"{low_name} and {high_name} {(high - low) / dbu:.2f} um apart on {layer}")
+    for line in close[:10]:
+        print(f"      {line}")
+    report.figure("pins closer than two tracks", len(close), not close, "none")
 
-def check_macros(block, dbu, report):
+
+def pin_edge(inst):
+    box = inst.getBBox()
+    middle = (box.yMin() + box.yMax()) / 2
+    sides = {"south" if iterm.getBBox().yMax() < middle else "north" for iterm in inst.getITerms()
+             if iterm.getSigType() not in ("POWER", "GROUND")}
+    return sides.pop() if len(sides) == 1 else "both"
+
+
+def macro_label(inst):
+    return inst.getName().split("/u_macro")[0].split(".u_macro")[0]
+
+
+def check_macros(block, dbu, notch, report):
     macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
     report.figure("macros", len(macros), len(macros) == 10, "10")
     wrong = [f"{inst.getName()} {inst.getOrient()}" for inst in macros
@@ -244,6 +279,56 @@ def check_macros(block, dbu, report):
     for line in wrong:
         print(f"      {line}")
     report.figure("macros not R0 or MX", len(wrong), not wrong, "none")
+
+    # inside the core of the L, pins toward the logic
+    core = block.getCoreArea()
+    margin = round(CORE_MARGIN * dbu)
+    core_notch = (notch[0] - margin, notch[1] - margin, core.xMax(), core.yMax()) if notch else None
+    outside = []
+    for inst in macros:
+        box = inst.getBBox()
+        if (box.xMin() < core.xMin() or box.yMin() < core.yMin() or box.xMax() > core.xMax()
+                or box.yMax() > core.yMax() or core_notch and overlaps(box, core_notch)):
+            outside.append(f"{macro_label(inst)} outside the core")
+        edge = pin_edge(inst)
+        if edge == "north":
+            top = core_notch[1] if core_notch and box.xMax() > core_notch[0] else core.yMax()
+            room = top - box.yMax()
+        else:
+            room = box.yMin() - core.yMin()
+        if edge == "both" or room < FACING_CHANNEL * dbu:
+            outside.append(f"{macro_label(inst)} pins {edge} with {room / dbu:.2f} um to the core edge")
+    for line in outside:
+        print(f"      {line}")
+    report.figure("macros off the core or facing it", len(outside), not outside, "none")
+
+    # nearest neighbour above and to the east of each macro
+    narrow = []
+    for inst in macros:
+        box = inst.getBBox()
+        above = [(other.getBBox().yMin() - box.yMax(), other) for other in macros
+                 if other.getBBox().yMin() >= box.yMax()
+                 and other.getBBox().xMin() < box.xMax() and box.xMin() < other.getBBox().xMax()]
+        beside = [(other.getBBox().xMin() - box.xMax(), other) for other in macros
+                  if other.getBBox().xMin() >= box.xMax()
+                  and other.getBBox().yMin() < box.yMax() and box.yMin() < other.getBBox().yMax()]
+        pairs = []
+        if above:
+            gap, other = min(above, key=lambda pair: pair[0])
+            edges = (pin_edge(inst), pin_edge(other))
+            kind = {("north", "south"): "facing", ("south", "north"): "back to back"}.get(edges, "apart")
+            pairs.append((gap, other, kind, MACRO_GAP if kind == "back to back" else FACING_CHANNEL))
+        if beside:
+            gap, other = min(beside, key=lambda pair: pair[0])
+            pairs.append((gap, other, "side by side", MACRO_GAP))
+        for gap, other, kind, least in pairs:
+            passed = gap >= least * dbu
+            print(f"      {macro_label(inst)} to {macro_label(other)}: {gap / dbu:.2f} um {kind}"
+                  f"{'' if passed else f', under {least} um'}")
+            if not passed:
+                narrow.append(inst)
+    report.figure("macro gaps too narrow", len(narrow), not narrow,
+                  f"{FACING_CHANNEL:.0f} um facing, {MACRO_GAP:.0f} um otherwise")
 
 
 def check_layers(block, tech, report):
@@ -399,7 +484,7 @@ def main():
     if notch:
         check_notch(block, notch, report)
     check_pins(block, dbu, notch, report)
-    check_macros(block, dbu, report)
+    check_macros(block, dbu, notch, report)
     check_layers(block, tech, report)
     check_scan(block, stage, report)
 

@@ -1,5 +1,4 @@
-# worst slack at the pins of every macro, one corner a session, on a routed database and its extraction
-# run from the project root with CORNER (slow or fast), DB and SPEFDIR (the sign-off run's parasitics folder)
+# worst slack at every macro pin, one corner a session
 set corner $::env(CORNER)
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib

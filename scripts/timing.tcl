@@ -14,7 +14,7 @@ foreach macro {512x64 256x64 256x32} {
   read_liberty $sram/RM_IHPSG13_1P_${macro}_c2_bm_bist_${macro_corner}.lib
 }
 read_db $::env(TIMING_DB)
-# the wire parasitics that the flow reads from placement on
+# the flow's fitted wire parasitics
 source flow/rc.tcl
 
 set ::clock_tree_built 1
