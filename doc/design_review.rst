@@ -287,13 +287,13 @@ Release 1.1 replaces the edge filter's window with a streaming filter and splits
    * - V1
      - Sustained run from the start of a picture. With four free slots ``it_`` takes macroblocks 0 to 3 at once, and from then on the refill of macroblock ``c+2`` lands on the macro that serves the 64 reads of window ``c``, 160 accesses a window. A rough cycle model gives 200 to 220 cycles a macroblock, and one stall of 150 cycles on ``rc_`` moves a run at 123 cycles into that state for good.
      - serious
-     - macroblock ``c+1`` is written only once window ``c`` has taken its first staging read (``stage_grant``), so ``it_`` runs at most one macroblock ahead and no staging macro has more than 128 accesses a window
+     - macroblocks 0 and 1 are granted at the start of the picture, and a later macroblock ``c+1`` is written only once window ``c`` has taken its first staging read (``stage_grant``), so ``it_`` runs at most one macroblock ahead and no staging macro has more than 128 accesses a window
      - runs ``workload`` (``FIGURE cycles_per_mb`` at most 200) and ``stalls``, and a run record of the interval before and after a long stall on ``rc_``
      - open
    * - V2
      - The row under assembly (256 bits) and the delay line (1,024) alone hold 1,280 flip-flops. With the port, store and lane registers the filter holds about 2,100 at ``LINES`` = 2 and 280 more a lane, not the 1,500 that the plan gave.
      - moderate
-     - the plan derives the count by register group, about 2,230 at ``LINES`` = 2 and 280 a further lane, so the block keeps about 6,600 to 8,300 flip-flops (plan, section Size)
+     - the plan derives the count of the filter as built by register group, with its five row registers in place of the row under assembly and the delay line, about 2,370 at ``LINES`` = 2 and 280 a further lane, so the block keeps about 6,700 to 8,400 flip-flops (plan, section Size)
      - the first synthesis of the streaming filter, counted by unit in a run record
      - open
    * - V3
@@ -311,7 +311,7 @@ Release 1.1 replaces the edge filter's window with a streaming filter and splits
    * - V5
      - Cb rows 6 and 7 are stored to C0 and C1 in the cycle in which the read of Cr row -2 is issued on the same bank (address ``2c-1`` against ``256 + 2c-1``). The row buffer does not arbitrate, so the read returns a wrong word and the row-buffer assertion fails.
      - moderate
-     - each row buffer takes every read of rows -2 and -1 of a window before the window's first store into it, and a Cb store waits until the Cr rows -2 and -1 of its window have been read (plan, section Row-buffer order). The interface's row-buffer rows are rewritten.
+     - each row buffer takes every read of rows -2 and -1 of a window before the window's first store into it, and a Cb store waits until the reads of Cr rows -2 and -1 of its window have been issued (plan, section Row-buffer order). The interface's row-buffer rows are rewritten.
      - runs ``overlap`` and ``workload`` with the row-buffer assertion in ``olmv_rowbuf``
      - open
 

@@ -238,7 +238,10 @@ Units
      - row buffer of one component pair, two 512x64 banks behind one registered read (luma and chroma instances)
    * - ``olmv_edge_filter``
      - ``clk``
-     - streaming filter: row under assembly, four-row delay line, ``LINES`` filter lanes, row-buffer stores, ``rc_`` output, staging grant
+     - streaming filter: pool of five row registers, ``LINES`` filter lanes, row-buffer stores, ``rc_`` output, staging grant
+   * - ``olmv_edge_walk``
+     - ``clk``
+     - walk through the windows, components, lines and words of a picture (three instances in the edge filter)
    * - ``olmv_sram_512x64``, ``olmv_sram_256x64``, ``olmv_sram_256x32``
      - ``clk``
      - macro wrappers
@@ -296,7 +299,7 @@ The sequencer drives the active parameter set to every core unit as registered s
    * - ``fe_valid``, ``fe_ready``, ``fe_data``
      - 1, 1, 10
      - sequencer, edge filter
-     - the queue's head, taken when the first line of window ``c`` (``c`` < ``W``) moves into the delay line
+     - the queue's head, taken when the first line of window ``c`` (``c`` < ``W``) is complete
    * - ``stage_read_valid``, ``stage_read_ready``
      - 1, 1
      - edge filter, staging
@@ -308,11 +311,11 @@ The sequencer drives the active parameter set to every core unit as registered s
    * - ``stage_read_data``
      - 64
      - staging
-     - the word read, written into the row under assembly four cycles after its request was taken
+     - the word read, written into its row of the pool four cycles after its request was taken
    * - ``stage_grant``
      - 1
      - edge filter
-     - pulse: the first staging read of a window that holds a macroblock (``c`` < ``W``) has been taken
+     - pulse: the first staging read of a window that holds a macroblock (``c`` < ``W``), other than the picture's first window, has been taken
    * - ``vec_done``
      - 1
      - vector pipeline
@@ -338,7 +341,7 @@ Macroblocks 0 and 1 may be written from ``pic_start``. A later macroblock ``n + 
 
 A read names the macro, the slot and the word. It is taken only once its word has been written, which is when the slot is full, or is being filled and its write pointer has passed the word. Until then the read waits in the filter's request register. A read always takes the macro ahead of a write in the same cycle, the held-column read included. The write then waits a cycle, the three-word skid FIFO behind the ``it_`` input register takes the next words, and the registered ``it_ready`` falls when the FIFO is full. ``it_ready`` also stops after the last word of the picture.
 
-A staging read is taken into the address register at edge 0. The macro reads at edge 1, the capture register of that macro takes the word at edge 2, and the macro mux and the output register take it at edge 3. The filter writes the word into the row under assembly at edge 4, four cycles after the take.
+A staging read is taken into the address register at edge 0. The macro reads at edge 1, the capture register of that macro takes the word at edge 2, and the macro mux and the output register take it at edge 3. The filter writes the word into its row of the pool at edge 4, four cycles after the take.
 
 Streaming filter
 ~~~~~~~~~~~~~~~~
@@ -363,15 +366,19 @@ Lines 0 and 1 are read from the row buffer and the other lines from staging, at 
      - ``row * 4 + word - 1``
      - ``64 + 16 * cr + row * 2``
 
-``cr`` is 1 for Cr and 0 for Cb. The filter keeps ``n mod 4`` of the window's macroblock in a counter that advances from window ``c`` to ``c+1`` and stays from the closing window ``(r, W)`` to ``(r+1, 0)``. Its bit 0 selects the macro and its bit 1 the slot, and the held column takes the values of macroblock ``c-1``.
+``cr`` is 1 for Cr and 0 for Cb. The read walker keeps ``n mod 4`` of the window's macroblock in a counter that advances from window ``c`` to ``c+1`` and stays from the closing window ``(r, W)`` to ``(r+1, 0)``. Its bit 0 selects the macro and its bit 1 the slot, and the held column takes the values of macroblock ``c-1``.
 
-A line is assembled in the row under assembly, four words wide, where each read lands at its word position. A complete line moves into the next free row of the delay line. The delay line holds four rows of four words and is used as a queue of rows in stream order, across components and windows, and a chroma row uses words 0 and 1 of its row. The move issues the vertical edges of the line with operands from the row under assembly, and their results are written into the line's row of the delay line three cycles later. Rows -2 and -1 carry no vertical edges, because the macroblock row above smoothed them before it stored them.
+The filter holds five row registers of four words, which form one pool used in stream order, across components and windows. A line is assembled in the next free row of the pool, the row under assembly, which is taken when the line's first read is issued. Each read lands straight in that row at its word position, so several lines can be under assembly at once. Once the line is complete, the same row serves as a row of the four-row delay line until it leaves. The pool therefore holds as many registers as a row under assembly and a delay line of four rows. It was chosen from RTL simulations of the workload run during the design (not kept in the run table). With a separate row under assembly ahead of the four-row delay line the interval was 198 cycles a macroblock, because the reads of a line could not run ahead of the move of the line before. A pool of four rows gave 192 cycles and a pool of five gave 180, before chroma lines were paired.
 
-The luma left edge takes samples 2 to 5 of the line (samples 2 and 3 of the held column, 0 and 1 of the first column) on lane 0, and the inner luma edge takes samples 10 to 13 on lane 1. The chroma left edge takes samples 2 to 5 on lane 0.
+A chroma line has only two words, and a row of its own would be held for the whole latency of the line and then drain in two cycles. A pair of chroma lines therefore shares one row, the even line in words 0 and 1 and the odd line in words 2 and 3. A luma row and a chroma pair each leave in four cycles.
 
-A horizontal edge is filtered when the second row below it (row 1 for a top edge, row 9 for the inner luma edge) has moved into the delay line and its vertical results are written. The delay line then holds exactly the four rows of the edge, with row -2 or row 6 at its head. Each sample column ``j`` of the window (0 to 15 for luma, 0 to 7 for chroma) is one line of the edge. In step ``s`` lane ``l`` takes column ``s * LINES + l``, and its tap ``t`` is row ``t`` of the delay line counted from the head. A luma edge takes ``ceil(16 / LINES)`` steps and a chroma edge ``ceil(8 / LINES)``. Top edges are filtered only when ``r`` > 0.
+A line is complete in the cycle after its last word lands. Its vertical edges are issued in that cycle with operands from its row, pass through the operand, partial-sum and result registers of the lanes, and are written back into the row from the result registers. Rows -2 and -1 carry no vertical edges, because the macroblock row above smoothed them before it stored them.
 
-The enables of macroblock ``c`` are taken from the edge-enable queue when the first line of window ``c`` (``c`` < ``W``) moves into the delay line, and those of macroblock ``c-1`` are kept for the held column. An edge of the window is filtered where its enable holds:
+The luma left edge takes samples 2 to 5 of the line (samples 2 and 3 of the held column, 0 and 1 of the first column) on lane 0, and the inner luma edge takes samples 10 to 13 on lane 1. The chroma left edge takes samples 2 to 5 of the row on lane 0 for an even line and samples 10 to 13 on lane 1 for an odd line.
+
+A horizontal edge is armed when the second row below it (row 1 for a top edge, row 9 for the inner luma edge) is complete, and it starts once that row's vertical results are written. Its rows are then the last four rows of the pool for luma, ending at that row, and for chroma the last two, each a pair of chroma lines. Each sample column ``j`` of the window (0 to 15 for luma, 0 to 7 for chroma) is one line of the edge. In step ``s`` lane ``l`` takes column ``s * LINES + l``, and its tap ``t`` is row ``t`` of the edge counted from the top. A luma edge takes ``ceil(16 / LINES)`` steps and a chroma edge ``ceil(8 / LINES)``, so 8 and 4 at ``LINES`` = 2. The vertical edges of a complete line take the lanes ahead of a step, which then waits a cycle. Top edges are filtered only when ``r`` > 0. The column enables of an edge are latched with it when it is armed, because the line walker can reach the next window before the edge is done.
+
+The enables of macroblock ``c`` are taken from the edge-enable queue when the first line of window ``c`` (``c`` < ``W``) is complete, and those of macroblock ``c-1`` are kept for the held column. An edge of the window is filtered where its enable holds:
 
 .. list-table::
    :header-rows: 1
@@ -404,14 +411,16 @@ The enables of macroblock ``c`` are taken from the edge-enable queue when the fi
      - rows 0 to 7
      - ``v_left_c`` of macroblock ``c``, and 0 < ``c`` < ``W``
 
-The head row of the delay line leaves once it is final, which is when its vertical results are written and, if it is one of the four rows of an edge, the edge's last result is written. It leaves word by word, and its row of the delay line is then free. Luma rows 14 and 15 and chroma rows 6 and 7 go into the row buffer in every macroblock row but the last. All other rows go out on ``rc_``.
+The head row of the pool leaves once it is final, which is when it is filled, its vertical results are written and, if it is one of the rows of an edge, the edge's last result is written. It leaves a word a cycle, and each word goes from the head row straight into the ``rc_`` output register or a row-buffer store register, with no stage between. Luma rows 14 and 15 and chroma rows 6 and 7 go into the row buffer in every macroblock row but the last. All other rows go out on ``rc_``. The row is free once its last word has left.
 
-A line's reads are issued in order, one a cycle, from one request register, in which a staging read can wait. The first read of a new line is issued only when the row under assembly is empty or the delay line has a free row for the line in it, so that this line moves before the new line's first word lands.
+A line's reads are issued in order, one a cycle, from one request register, in which a staging read can wait. The first read of a luma line or of an even chroma line takes the next free row of the pool and waits while all five rows are taken. The first read of window ``c`` (``c`` < ``W``) also waits until the enables of macroblock ``c`` have reached the filter.
+
+Three instances of one walker (``olmv_edge_walk``) follow the stream. The read walker issues the reads, the line walker follows the lines as they complete, and the leave walker follows the words that leave the head row. Each steps through the windows (``r``, and ``c`` = 0 to ``W``), the components, the lines and the words in the same order.
 
 Row-buffer order
 ~~~~~~~~~~~~~~~~
 
-Every read of rows -2 and -1 of a window from a row buffer is taken before the window's first store into that buffer. The luma and chroma row buffers are separate macro pairs, each with its own port. A window reads luma rows -2 and -1 first, and it stores luma rows 14 and 15 as they leave the delay line. Its chroma reads come later in the stream, Cb rows -2 and -1 first, then Cr rows -2 and -1 after the Cb rows. A Cb store waits until Cr rows -2 and -1 of the same window have been read. Each read therefore returns the samples that the macroblock row above stored, and a read and a write never meet on one buffer in one cycle. An assertion in ``olmv_rowbuf`` fails any simulation in which they meet.
+Every read of rows -2 and -1 of a window from a row buffer is taken before the window's first store into that buffer. The luma and chroma row buffers are separate macro pairs, each with its own port. A window reads luma rows -2 and -1 first, and it stores luma rows 14 and 15 as they leave the pool. Its chroma reads come later in the stream, Cb rows -2 and -1 first, then Cr rows -2 and -1 after the Cb rows. A Cb store waits until the reads of Cr rows -2 and -1 of the same window have been issued. Each read therefore returns the samples that the macroblock row above stored, and a read and a write never meet on one buffer in one cycle. An assertion in ``olmv_rowbuf`` fails any simulation in which a read and a write meet on one bank.
 
 Throughput
 ~~~~~~~~~~
@@ -420,16 +429,50 @@ A macroblock is 96 words on ``it_`` and, in a middle row, 96 words on ``rc_``, s
 
 In window ``c`` of a middle row, the macro of macroblock ``c-1`` serves its 32 held-column reads (16 luma, 8 Cb, 8 Cr) and the 96 writes of macroblock ``c+1``. The other macro serves the 64 reads of macroblock ``c`` (48 luma, 8 Cb, 8 Cr). No macro therefore has more than 128 accesses in a window. With ``it_`` two macroblocks ahead, the refill of macroblock ``c+2`` would land on the macro that serves the 64 reads of macroblock ``c``, 160 accesses a window (design review, row V1), which is why a macroblock waits for its grant. Because ``it_`` can never get further ahead, the same schedule returns after a stall on ``rc_``.
 
-The edge work of a middle window is 96 lines, 32 luma and 16 chroma lines of vertical edges and as many of horizontal edges. The vertical lines of a row are issued on lanes 0 and 1 in the cycle in which the row moves, so only the horizontal edges take cycles of their own, ``2 * ceil(16 / LINES) + 2 * ceil(8 / LINES)`` a window (24 at ``LINES`` = 2).
+The edge work of a middle window is 96 lines, 32 luma and 16 chroma lines of vertical edges and as many of horizontal edges. The vertical lines of a row are issued on lanes 0 and 1 in the cycle in which the line is complete, so only the horizontal edges take cycles of their own, ``2 * ceil(16 / LINES) + 2 * ceil(8 / LINES)`` a window (24 at ``LINES`` = 2).
 
-The ``rc_`` port carries the words of a window one a cycle. It idles while the four rows of an edge wait for the reads of their last row and for its vertical and horizontal work, which is a few cycles at each of the four horizontal edges of a window (luma top and inner, Cb top, Cr top). The interval is therefore expected at about 130 to 145 cycles a macroblock at ``LINES`` = 2, against the required 200, and the workload run measures it. Two 1080i streams at 30 frames a second need one macroblock every 240 cycles.
+The RTL simulation of the locked workload run gives these intervals:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LINES``
+     - ``cycles_per_mb``
+   * - 2
+     - 171
+   * - 4
+     - 163
+   * - 8
+     - 159
+
+The interval meets the required 200 cycles, but it is well above the 129 cycles of release 1.0, which loaded the next window into registers while the current one drained. At ``LINES`` = 2 the run takes 204,315 cycles. A word leaves the head row, to ``rc_`` or to a row buffer, in 124,800 of them, and the table shows where the filter waits in the others:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycles of the workload run at ``LINES`` = 2
+     - count
+   * - words on ``rc_``
+     - 115,200
+   * - stores into the row buffers
+     - 9,600
+   * - head row not final
+     - 79,426
+   * - head row not final while a horizontal edge is pending
+     - 32,670
+   * - read waiting for a staging word that ``it_`` has not yet written
+     - 28,281
+   * - read waiting for a free row of the pool
+     - 51,035
+
+In that run a row is final about 17 cycles after the first read of its line, while a luma row drains in four cycles and a chroma line in two. The five rows of the pool cannot cover that latency, and the refill from ``it_`` runs only one macroblock ahead. The interval is therefore set by the pool and by the refill supply, not by the lanes, and more lanes shorten only the horizontal steps. Two 1080i streams at 30 frames a second need one macroblock every 240 cycles.
 
 Vector pipeline
 ---------------
 
 The header intake queues ``ed_`` words for the predictor, which resolves the vectors of a macroblock one at a time. A vector is issued with its candidates from the left-macroblock registers, the current macroblock's own blocks and the above-store registers. The median is registered, then pullback and the three wrapped sums (predictor, ``A`` and ``B`` plus the differential) are computed side by side and the chosen sum is registered as the vector. The left-neighbour recurrence therefore closes in two cycles, and a block of a four-vector macroblock can be issued as soon as the previous block's vector is registered.
 
-Field scaling takes three registered stages of its own ahead of the median, and only in field pictures, because a 16 by 10 bit product ahead of the median needed 12.2 ns (a synthesis trial during the RTL design, not kept in the run table). The factor is split at bit 5 into two partial products, which the third stage adds. Each candidate has its own factor register, and an unscaled candidate gets the factor 256. The hybrid tests take a stage after the sums, and only in P pictures, where the request round trip sets the pace in any case. With a decoder that answers in the next cycle, a progressive four-vector P macroblock with four hybrid round trips takes 37 cycles from its header to its last ``mc_`` word (RTL simulation during the design, not kept in the run table). The scaling stages add two cycles a vector in field pictures, about 49 cycles for such a macroblock (estimated from the stages, not measured). The macroblock position flags and every decode of the picture parameters are registers, loaded one cycle after ``pic_start``, since the active set changes only while the vector side is idle. The vector side averages 8.5 to 17.2 cycles a macroblock on the workload (RTL simulation during the design, not kept in the run table), far inside the 130 that the sample side takes.
+Field scaling takes three registered stages of its own ahead of the median, and only in field pictures, because a 16 by 10 bit product ahead of the median needed 12.2 ns (a synthesis trial during the RTL design, not kept in the run table). The factor is split at bit 5 into two partial products, which the third stage adds. Each candidate has its own factor register, and an unscaled candidate gets the factor 256. The hybrid tests take a stage after the sums, and only in P pictures, where the request round trip sets the pace in any case. With a decoder that answers in the next cycle, a progressive four-vector P macroblock with four hybrid round trips takes 37 cycles from its header to its last ``mc_`` word (RTL simulation during the design, not kept in the run table). The scaling stages add two cycles a vector in field pictures, about 49 cycles for such a macroblock (estimated from the stages, not measured). The macroblock position flags and every decode of the picture parameters are registers, loaded one cycle after ``pic_start``, since the active set changes only while the vector side is idle. The vector side averages 8.5 to 17.2 cycles a macroblock on the workload (RTL simulation during the design, not kept in the run table), far inside the 170 or so that the sample side takes.
 
 The above store reads column ``c+1`` of AVF, AVB and FL once for each macroblock and writes column ``c`` after that read. The above-left and above columns are kept in registers from the two previous reads, because the previous macroblock has already rewritten its column (design review R6). FL holds, from bit 0, the intra bits of Y2, Y3 and chroma, overlap on, the two-field-vector flag and the forward polarity of Y2 and Y3 and the backward polarity. Backward vectors are the same in every block of a B macroblock.
 
@@ -500,7 +543,7 @@ Scan
 
 Full scan is inserted by the flow after synthesis: every flip-flop is replaced by its scan equivalent and stitched into eight chains, seven on ``clk`` and one on ``hclk``, so that no chain mixes the clocks. No chain ends on the first stage of a synchronizer. In ``shift`` both clocks run at 25 MHz from their own ports, ``scan_en`` and ``test_mode`` are 1, and ``test_mode`` bypasses the reset synchronizer. Clock gates are ``sg13g2_slgcp_1`` cells in ``olmv_clock_gate``, with the test enable on ``scan_en``, on every register group with a load enable.
 
-The chains are stitched by location after a rough placement. The registers of each clock are cut into strips of equal count from west to east, one strip a chain, and a chain runs north through the west half of its strip and back south through the east half, so that it starts and ends near the scan pins on the south edge. The ``clk`` chains hold 1,930 or 1,931 registers each and the ``hclk`` chain 140, so a full shift takes 1,931 cycles. A register without a reset ties its reset pin high. The flow would give every such pin a tie cell of its own, so the loads within each 50 um tile share one tie cell, up to the fanout limit of 8.
+The chains are stitched by location after a rough placement. The registers of each clock are cut into strips of equal count from west to east, one strip a chain, and a chain runs north through the west half of its strip and back south through the east half, so that it starts and ends near the scan pins on the south edge. The chain lengths follow from the register count of the streaming filter and are given by the flow's scan report. A full shift takes as many cycles as the longest chain holds registers. A register without a reset ties its reset pin high. The flow would give every such pin a tie cell of its own, so the loads within each 50 um tile share one tie cell, up to the fanout limit of 8.
 
 Clock trees
 -----------
@@ -537,7 +580,7 @@ Size
 
 The block was estimated at about 30,000 placed cells. Release 1.0 at ``LINES`` = 2, the lowest setting, places about 89,000 (88,916 in the final database of run r11, without fill), of which 13,656 are flip-flops, 21,770 buffers of every kind and 535 clock gates. Its synthesis in run r21 gives 65,396 logic cells, buffers and ties aside. Its edge filter holds 9,315 of the 13,656 flip-flops, 7,168 of them in a window of 112 words that the streaming filter replaces. The planned size of the synthesized logic is 60,000 cells, which the ``size`` check holds to 1.5 times. Release 1.0 misses the estimate by about three times, and neither padding nor a cut in function is used to move the count.
 
-The streaming filter's flip-flops are derived by register group:
+The streaming filter's flip-flops are derived from the RTL by register group:
 
 .. list-table::
    :header-rows: 1
@@ -545,12 +588,9 @@ The streaming filter's flip-flops are derived by register group:
    * - register group
      - contents
      - flip-flops at ``LINES`` = 2
-   * - row under assembly
-     - four words
-     - 256
-   * - delay line
-     - four rows of four words
-     - 1,024
+   * - row pool
+     - five rows of four words
+     - 1,280
    * - lanes
      - a lane's operands (4 x 16), partial sums (8 x 19) and results (4 x 16), 280 a lane
      - 560
@@ -558,25 +598,55 @@ The streaming filter's flip-flops are derived by register group:
      - data (64), component (2), row (11), word (9), last and valid
      - 88
    * - row-buffer store registers
-     - luma and chroma, each 64 data bits and 10 bits of bank and address
-     - 148
-   * - walkers and control
-     - line and word walkers, request register, edge enables, macroblock counter
-     - about 150
+     - luma and chroma, each 64 data bits, bank, address (9) and valid
+     - 150
+   * - request and tag registers
+     - the request register of every source (41) and four stages of word tags (4 x 9)
+     - 77
+   * - walkers
+     - row, column, component, line and word of the three walkers, less the outputs that a walker leaves unused
+     - about 75
+   * - control
+     - edge enables, pool and edge state, lane control, picture size
+     - about 140
    * - edge filter
      -
-     - about 2,230
+     - about 2,370
 
-Each further lane adds 280. Outside the edge filter release 1.0 holds 4,341 flip-flops (13,656 less 9,315, run r11). With the streaming filter the block therefore keeps about 6,600 flip-flops at ``LINES`` = 2 and about 8,300 at ``LINES`` = 8, figures derived from the register groups and not measured. ``LINES`` = 2 remains the setting nearest the estimate.
+Each further lane adds 280 and four bits of lane control. The first synthesis of the streaming filter (run r30) gives 2,362 flip-flops in the edge filter and 6,802 in the block, against 9,315 and 13,656 in release 1.0 (run r11). The counts at the three settings of ``LINES`` are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LINES``
+     - logic cells, buffers and ties aside
+     - flip-flops
+     - cell area without buffers (um2)
+   * - 2
+     - 46,200
+     - 6,802
+     - 695,002
+   * - 4
+     - 51,436
+     - 7,366
+     - 766,077
+   * - 8
+     - 60,313
+     - 8,498
+     - 889,883
+
+``LINES`` = 2 is the setting nearest the estimate and is the one built. The planned size of the synthesized logic stays at 60,000 cells, which the ``size`` check holds to 1.5 times. The estimate of about 30,000 placed cells is still missed, by about 1.5 times in synthesis, and neither padding nor a cut in function is used to move the count.
 
 Floorplan
 ---------
 
-The outline is a 3:2 rectangle less its northeast corner, 40% of the width by 45% of the height, where the reconstruction and deblocking block sits. Utilization is counted over the core of the L, which is the L less the 17.5 um core margin, so the core area is ``(W - 35)(H - 35) - 0.4W * 0.45H``. Cells are counted with every flip-flop at the size of its scan equivalent and without synthesis buffers and tie cells, which placement replaces. The outline was fixed at RTL freeze from the synthesis of the frozen RTL at ``LINES`` = 2 (run r08): 1,329,800 um2 of cells and 1,115,800 um2 of macros fill the core of 4,699,182 um2 (the formula's core, snapped to the site grid) to 52.0%, so the box is 2988 x 1992 um and the notch starts at x = 1793 um and y = 1096 um. The first synthesis (run r02, 1,149,500 um2 of cells) had given a box of 2876 x 1917 um, and the first plan's 2555 x 1703 um box assumed 660,000 um2 of cells. The RTL is frozen with the outline, and a later change to it needs a reason from a report, a review or a failing test.
+The outline is a 3:2 rectangle less its northeast corner, 40% of the width by 45% of the height, where the reconstruction and deblocking block sits. Utilization is counted over the core of the L, which is the L less the 17.5 um core margin, so the core area is ``(W - 35)(H - 35) - 0.4W * 0.45H``. Cells are counted with every flip-flop at the size of its scan equivalent and without synthesis buffers and tie cells, which placement replaces.
 
-Every macro stands against an edge of the core with its pin edge toward the logic that it serves, so that no net has to cross a macro. Over a macro only Metal5 and TopMetal1 are free, and both carry supply straps, so a net that crosses a macro detours or crowds those two layers. The placement follows the data flow of the sample pipeline: ``it_`` enters low on the west edge, the staging banks take the samples and the edge filter reads them, the filter reads and writes the row buffers, and its output leaves on ``rc_`` at the inner corner of the notch. The edge filter holds most of the cells and keeps the open middle of the south leg, around the inner corner of the notch.
+The outline of release 1.1 is derived from the macros first. Under the notch the east leg holds the four 512x64 row banks (784.48 x 191.34 um) in one column, with a 90 um pocket between each facing pair and 5 um back to back, which needs 4 x 191.34 + 2 x 90 + 5 = 950.36 um of core height. With the core edges snapped inward to the 0.48 um site and 3.78 um row grid, a box 2688 or 2696 um wide leaves 948.78 um there, and 2697 x 1798 um is the smallest box that holds the banks, with 2.20 um to spare, split between the two pockets. The notch starts at x = 1618 um and y = 989 um. The core of the L is 3,815,498 um2, and at the freeze of the streaming filter (run r30) 794,023 um2 of cells and 1,115,801 um2 of macros fill it to 50.1%. The 52% box for the same area would be about 2646 x 1764 um, with about 935 um of core height under the notch, so it cannot hold the banks, and the starting utilization misses 52% for that reason. The RTL is frozen with this outline, and a later change to it needs a reason from a report, a review or a failing test. Release 1.0 had a box of 2988 x 1992 um, sized at 52.0% for the 112-word window (run r08).
 
-The staging banks stand side by side on the south edge, both facing north into the edge filter, S0 flush with the southwest corner of the core. The ``mc_``, ``dma_``, scan and test pins lie on the south edge between them. Their port registers lie far from them, because the vector logic stays in the north leg beside its stores (design review F11). The row buffers stack on the east edge of the south leg. L0 stands on the south edge and faces L1 across the luma pocket, and C0 stands back to back with L1 and faces C1, which is flush with the notch, across the chroma pocket. Each pocket holds both banks of one row buffer, with their capture registers and the bank multiplexer, and opens west onto the edge filter, so no row-buffer net has to cross a bank. The vector stores, the colocated store and the flags stand in two rows in the northwest corner, all facing one vector channel: AVB and CO on the north edge face south, AVF below AVB and FL against the notch edge face north. The direct unit reads CO and feeds the above stores, and the vector predictor reads the above stores, so their logic lies in that one channel and in the area below it, which the 554 um gap between AVF and FL opens onto. Every macro is R0 or MX, so that its Metal4 supply pins stay upright.
+Every macro stands against an edge of the core with its pin edge toward the logic that it serves, so that no net has to cross a macro. Over a macro only Metal5 and TopMetal1 are free, and both carry supply straps, so a net that crosses a macro detours or crowds those two layers. The placement follows the data flow of the sample pipeline: ``it_`` enters low on the west edge, the staging banks take the samples and the edge filter reads them, the filter reads and writes the row buffers, and its output leaves on ``rc_`` at the inner corner of the notch. The edge filter keeps the open middle of the south leg, around the inner corner of the notch.
+
+The staging banks stand side by side on the south edge, both facing north into the edge filter, S0 flush with the southwest corner of the core. The ``mc_``, ``dma_``, scan and test pins lie on the south edge between them. Their port registers lie far from them, because the vector logic stays in the north leg beside its stores (design review F11). The row buffers stack on the east edge of the south leg. L0 stands on the south edge and faces L1 across the luma pocket, and C0 stands back to back with L1 and faces C1, which is flush with the notch, across the chroma pocket. Each pocket holds both banks of one row buffer, with their capture registers and the bank multiplexer, and opens west onto the edge filter, so no row-buffer net has to cross a bank. The vector stores, the colocated store and the flags stand in two rows in the northwest corner, all facing one vector channel: AVB and CO on the north edge face south, AVF below AVB and FL against the notch edge face north. The direct unit reads CO and feeds the above stores, and the vector predictor reads the above stores, so their logic lies in that one channel and in the area below it, which the 381 um gap between AVF and FL opens onto. Every macro is R0 or MX, so that its Metal4 supply pins stay upright.
 
 The south leg was chosen at global routing, where it left 30 tracks of overflow (run r21), after six trials (runs r15 to r20). Each took the traffic off a macro that the one before had made it cross. With the staging banks facing each other across a channel in the middle of the south edge, the staging nets crossed S1 (run r11). With both facing north, the same crossing moved to the chroma bank C0, which stood between its channel and the filter, and to the vector stack, which stood between its channels and the vector logic under C0 (runs r16 and r19). With the row buffers on the east edge but each bank pair split over two pockets, the bank multiplexers' nets crossed the banks between the pockets (run r20). The vector stores were drawn again once the wire parasitics were fitted to extraction (runs r22 to r24). In one stack facing two channels, the direct unit's multiplier joined CO's channel to the above stores' channel round the stack, with nets of 1.1 mm (-3.39 ns at global routing, run r22). With both rows facing one channel but FL beside AVF, the lower row walled the channel off from the logic below it (-1.59 ns, run r23). With FL at the notch edge, global routing reads -0.198 ns on three endpoints and 209 tracks of overflow, one track over under the TopMetal1 straps (run r24).
 
@@ -588,19 +658,19 @@ The south leg was chosen at global routing, where it left 30 tracks of overflow 
      - orientation
      - pins face
    * - AVB
-     - (20, 1854.38), flush with the top of the core
+     - (17.76, 1661.60), flush with the northwest corner of the core
      - R0
      - south, into the vector channel
    * - CO
-     - (844.32, 1854.38), flush with the top of the core
+     - (815.84, 1661.60), flush with the top of the core and the notch edge
      - R0
      - south, into the vector channel
    * - AVF
-     - (20, 1596)
+     - (17.76, 1403.22), flush with the west edge
      - MX
      - north, into the vector channel
    * - FL
-     - (1358.4, 1596), flush with the notch edge
+     - (1183.68, 1403.22), flush with the notch edge
      - MX
      - north, into the vector channel
    * - S0
@@ -608,27 +678,27 @@ The south leg was chosen at global routing, where it left 30 tracks of overflow 
      - MX
      - north, into the edge filter
    * - S1
-     - (1162.08, 18.9), flush with the bottom of the core
+     - (1104.96, 18.9), flush with the bottom of the core
      - MX
      - north, into the edge filter
    * - L0
-     - (2185.76, 18.9), flush with the southeast corner of the core
+     - (1894.88, 18.9), flush with the southeast corner of the core
      - MX
      - north, into the luma pocket
    * - L1
-     - (2185.76, 360.24), flush with the east edge
+     - (1894.88, 301.34), flush with the east edge
      - R0
      - south, into the luma pocket
    * - C0
-     - (2185.76, 556.78), flush with the east edge
+     - (1894.88, 497.68), flush with the east edge
      - MX
      - north, into the chroma pocket
    * - C1
-     - (2185.76, 885.96), flush with the east edge and the notch
+     - (1894.88, 780.12), flush with the east edge and the notch
      - R0
      - south, into the chroma pocket
 
-Facing channels are 139.6 um (vectors), 150.0 um (luma pocket) and 137.8 um (chroma pocket). AVB and CO stand 39.8 um apart side by side, and L1 and C0 5.2 um apart back to back. S0 and S1 leave 359.8 um between them for the south pins. The ``it_``, ``clk``, ``rst_n`` and ``ed_`` pins lie low on the west edge above S0, ``hclk``, ``hresetn`` and ``ahb_`` above them below the vector stores, the ``rc_`` pins on both notch edges next to the inner corner, and the ``mc_``, ``dma_``, scan and test pins on the south edge between the staging banks.
+Facing channels are 139.6 um (vectors) and 91.1 um (luma and chroma pockets). AVB and CO stand 13.6 um apart side by side, L1 and C0 5.0 um apart back to back, and S1 and L0 5.44 um apart. S0 and S1 leave 302.72 um between them for the 248 south pins at two tracks each (at least 278.08 um with 20 um clear of each macro). Both pockets are under 200 um and get soft blockages at their west mouths. The ``it_``, ``clk``, ``rst_n`` and ``ed_`` pins lie low on the west edge above S0, ``hclk``, ``hresetn`` and ``ahb_`` above them below the vector stores, the ``rc_`` pins on both notch edges next to the inner corner, and the ``mc_``, ``dma_``, scan and test pins on the south edge between the staging banks.
 
 Every macro keeps a placement halo of 10 um, and of 4 um at its pin edge, so that the capture registers can stand beside the pins while no cell is placed in a strip too narrow to route or to feed. Placement puts them there for the row buffers only (design review F9). Soft blockages keep global placement out of the ends of the channels. Global routing closes Metal2 and Metal4 over the macros, except for a 15 um band at each pin edge. The kit's abstracts block Metal1 and Metal3 there and leave narrow gaps between obstructions and supply pins on Metal2 and Metal4, which the global router would otherwise count as free tracks.
 

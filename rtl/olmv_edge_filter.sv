@@ -170,7 +170,7 @@ module olmv_edge_filter #(
   logic [ROW_BITS-1:0] head;
   logic [ROW_BITS-1:0] tail;
   logic [ROW_BITS:0] count;
-  logic [1:0]  vertical_busy [ROWS];
+  logic        vertical_busy [ROWS];
   logic        horizontal_wait [ROWS];
   logic        final_row;
   logic        move;
@@ -188,7 +188,6 @@ module olmv_edge_filter #(
   logic        edge_chroma;
   logic [2:0]  edge_span;
   logic [2:0]  move_span;
-  logic [1:0]  move_halves;
   logic        group_member [ROWS];
   logic [1:0]  group_tap [ROWS];
   logic        edge_active;
@@ -208,7 +207,6 @@ module olmv_edge_filter #(
 
   logic        operand_valid;
   logic        operand_vertical;
-  logic [1:0]  operand_halves;
   logic [ROW_BITS-1:0] operand_row;
   logic [STEP_BITS-1:0] operand_step;
   logic        operand_step_last;
@@ -219,7 +217,6 @@ module olmv_edge_filter #(
 
   logic        partial_valid;
   logic        partial_vertical;
-  logic [1:0]  partial_halves;
   logic [ROW_BITS-1:0] partial_row;
   logic [STEP_BITS-1:0] partial_step;
   logic        partial_step_last;
@@ -230,7 +227,6 @@ module olmv_edge_filter #(
 
   logic        result_valid;
   logic        result_vertical;
-  logic [1:0]  result_halves;
   logic [ROW_BITS-1:0] result_row;
   logic [STEP_BITS-1:0] result_step;
   logic        result_step_last;
@@ -450,8 +446,7 @@ module olmv_edge_filter #(
   );
 
   assign move_window_start = move_component == 2'd0 && move_line == (move_first_row ? 5'd2 : 5'd0);
-  assign move_vertical     = move_line >= 5'd2;
-  assign move_halves       = (move_component == 2'd0) ? 2'b11 : move_line[0] ? 2'b10 : 2'b01;
+  assign move_vertical     = move_line >= 5'd2 && (move_component == 2'd0 || move_line[0]);
 
   // horizontal enables of window columns 0-3, 4-11 and 12-15, kept with the edge,
   // since the move walker can reach the next window before the edge is done
@@ -513,7 +508,7 @@ module olmv_edge_filter #(
   assign move_enables = move_window_start ? fe_next : current_enables;
 
   // delay line bookkeeping
-  assign final_row   = filled[head] && vertical_busy[head] == 2'b00 && !horizontal_wait[head];
+  assign final_row   = filled[head] && !vertical_busy[head] && !horizontal_wait[head];
   assign leave_frees = leave_take && leave_word_last && (leave_component == 2'd0 || leave_line[0]);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -522,7 +517,7 @@ module olmv_edge_filter #(
       tail  <= '0;
       count <= '0;
       for (int index = 0; index < ROWS; index++) begin
-        vertical_busy[index]   <= 2'b00;
+        vertical_busy[index]   <= 1'b0;
         horizontal_wait[index] <= 1'b0;
         filled[index]          <= 1'b0;
       end
@@ -531,7 +526,7 @@ module olmv_edge_filter #(
       tail  <= '0;
       count <= '0;
       for (int index = 0; index < ROWS; index++) begin
-        vertical_busy[index]   <= 2'b00;
+        vertical_busy[index]   <= 1'b0;
         horizontal_wait[index] <= 1'b0;
         filled[index]          <= 1'b0;
       end
@@ -547,9 +542,11 @@ module olmv_edge_filter #(
         if (read_go && read_allocates && tail == ROW_BITS'(index)) begin
           filled[index] <= 1'b0;
         end
-        vertical_busy[index] <= (vertical_busy[index]
-                                 & ~((result_valid && result_vertical && result_row == ROW_BITS'(index)) ? result_halves : 2'b00))
-                              | ((move && move_vertical && complete_row == ROW_BITS'(index)) ? move_halves : 2'b00);
+        if (move && move_vertical && complete_row == ROW_BITS'(index)) begin
+          vertical_busy[index] <= 1'b1;
+        end else if (result_valid && result_vertical && result_row == ROW_BITS'(index)) begin
+          vertical_busy[index] <= 1'b0;
+        end
         if (move && complete_row == ROW_BITS'(index)) begin
           filled[index]          <= move_component == 2'd0 || move_line[0];
           horizontal_wait[index] <= move_in_group;
@@ -565,7 +562,7 @@ module olmv_edge_filter #(
   // a horizontal edge starts once its last row's vertical results are written;
   // a vertical issue takes the lanes first
   assign edge_step_last = edge_step == STEP_BITS'(edge_chroma ? (STEPS + 1) / 2 - 1 : STEPS - 1);
-  assign edge_go        = (edge_active || (edge_armed && vertical_busy[group_last] == 2'b00)) && !(move && move_vertical);
+  assign edge_go        = (edge_active || (edge_armed && !vertical_busy[group_last])) && !(move && move_vertical);
 
   always_comb begin
     for (int index = 0; index < ROWS; index++) begin
@@ -656,8 +653,10 @@ module olmv_edge_filter #(
         issue_enable[0] = move_enables[move_line >= 5'd10 ? V_LEFT1 : V_LEFT0] && move_has_held && move_has_block;
         issue_enable[1] = move_enables[move_line >= 5'd10 ? V_INNER1 : V_INNER0] && move_has_block;
       end else begin
-        issue_enable[0] = !move_line[0] && move_enables[V_LEFT_C] && move_has_held && move_has_block;
-        issue_enable[1] = move_line[0] && move_enables[V_LEFT_C] && move_has_held && move_has_block;
+        issue_enable[0] = move_enables[V_LEFT_C] && move_has_held && move_has_block;
+        issue_enable[1] = move_enables[V_LEFT_C] && move_has_held && move_has_block;
+        issue_parity[0] = 1'b0;
+        issue_parity[1] = 1'b1;
       end
     end else if (edge_go) begin
       issue_valid    = 1'b1;
@@ -759,9 +758,6 @@ module olmv_edge_filter #(
     if (!rst_n) begin
       operand_valid     <= 1'b0;
       operand_vertical  <= 1'b0;
-      operand_halves    <= '0;
-      partial_halves    <= '0;
-      result_halves     <= '0;
       operand_row       <= '0;
       operand_step      <= '0;
       operand_step_last <= 1'b0;
@@ -782,9 +778,6 @@ module olmv_edge_filter #(
     end else begin
       operand_valid     <= issue_valid;
       operand_vertical  <= issue_vertical;
-      operand_halves    <= move_halves;
-      partial_halves    <= operand_halves;
-      result_halves     <= partial_halves;
       operand_row       <= complete_row;
       operand_step      <= edge_step;
       operand_step_last <= edge_step_last;

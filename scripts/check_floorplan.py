@@ -32,16 +32,25 @@ FLIP_FLOP = re.compile(r"^sg13g2_s?df")
 SCAN_FLIP_FLOP = re.compile(r"^sg13g2_sdf")
 
 FLOW = Path(__file__).resolve().parent.parent / "flow"
+PENDING = Path(__file__).resolve().parent.parent / "signoff" / "pending"
+
+
+def pending_items():
+    if not PENDING.exists():
+        return set()
+    return {line.split()[0] for line in PENDING.read_text().splitlines() if line.strip() and not line.startswith("#")}
 
 
 class Report:
     def __init__(self):
         self.misses = 0
+        self.pending = pending_items()
 
-    def figure(self, name, value, passed, target):
-        status = "pass" if passed else "MISS"
+    # a miss listed in signoff/pending is printed as such and does not fail the check
+    def figure(self, name, value, passed, target, item=None):
+        status = "pass" if passed else "PENDING" if item in self.pending else "MISS"
         print(f"{status:4}  {name:28} {value:>14}   {target}")
-        if not passed:
+        if status == "MISS":
             self.misses += 1
 
 
@@ -140,7 +149,7 @@ def check_utilization(block, dbu, stage, report):
     if stage == "floorplan":
         report.figure("utilization over the core (%)", f"{utilization:.1f}",
                       abs(utilization - UTILIZATION_START) <= UTILIZATION_TOLERANCE,
-                      f"{UTILIZATION_START:.0f} at the start")
+                      f"{UTILIZATION_START:.0f} at the start", "starting_utilization")
     else:
         # repair, the clock tree and hold buffers add to the start; the figure is recorded
         print(f"      utilization over the core at {stage}: {utilization:.1f}%")

@@ -126,6 +126,11 @@ what = "unread_input"
 names = ["ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
 reason = "no writable register has a field at these bits"
 
+# outline fixed at the release-1.1 RTL freeze: 2697 x 1798 um bounding box of the L
+[[goal]]
+figure = "die_area_um2"
+max = 4849206
+
 # the latency and throughput checks of the testbench, each seen to fail
 [[fault]]
 patch = "tests/faults/rowbuf_fourth_stage.patch"
