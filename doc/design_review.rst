@@ -289,19 +289,19 @@ Release 1.1 replaces the edge filter's window with a streaming filter and splits
      - serious
      - macroblocks 0 and 1 are granted at the start of the picture, and a later macroblock ``c+1`` is written only once window ``c`` has taken its first staging read (``stage_grant``), so ``it_`` runs at most one macroblock ahead and no staging macro has more than 128 accesses a window
      - runs ``workload`` (``FIGURE cycles_per_mb`` at most 200) and ``stalls``, and a run record of the interval before and after a long stall on ``rc_``
-     - open
+     - passed at RTL: 169 cycles a macroblock, middle windows 174 cycles before and after a stall of 2,000 cycles (run r30 record)
    * - V2
      - The row under assembly (256 bits) and the delay line (1,024) alone hold 1,280 flip-flops. With the port, store and lane registers the filter holds about 2,100 at ``LINES`` = 2 and 280 more a lane, not the 1,500 that the plan gave.
      - moderate
      - the plan derives the count of the filter as built by register group, with its five row registers in place of the row under assembly and the delay line, about 2,370 at ``LINES`` = 2 and 280 a further lane, so the block keeps about 6,700 to 8,400 flip-flops (plan, section Size)
      - the first synthesis of the streaming filter, counted by unit in a run record
-     - open
+     - 2,362 in the edge filter, 6,802 in the block (run r30)
    * - V3
      - Under the notch the east leg of a 2600 x 1730 um box has 918 um of core height, and the four row banks with two channels and one back-to-back gap need 950.4 um. At the width that fits them, AVB beside CO leaves 9 um, and the south edge leaves 300 um for the pins and the gap from S1 to L0.
      - moderate
      - the height is at least 1792 um and the width at least 2688 um, and the outline is derived from the macros first with every channel checked. If the box of 52% cannot hold them, the outline is the smallest L that does, and its utilization is listed as a miss.
      - the floorplan check in CI on the new outline, and global routing with zero overflow
-     - open
+     - 2697 x 1798 um, every channel passed, 50.1% at the start (listed as a miss), no overflow at global routing (run r30)
    * - V4
      - Tie sharing already runs in the flow (about 2,300 shared cells for 13,234 reset pins since run r07), and ties are not in the size count, so sharing them again gains nothing.
      - moderate
@@ -313,14 +313,15 @@ Release 1.1 replaces the edge filter's window with a streaming filter and splits
      - moderate
      - each row buffer takes every read of rows -2 and -1 of a window before the window's first store into it, and a Cb store waits until the reads of Cr rows -2 and -1 of its window have been issued (plan, section Row-buffer order). The interface's row-buffer rows are rewritten.
      - runs ``overlap`` and ``workload`` with the row-buffer assertion in ``olmv_rowbuf``
-     - open
+     - passed at RTL with assertions enabled (Verilator ``--assert``), 0 of 9,600 held-row words wrong
 
 Review of the release 1.1 plan
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The plan of release 1.1 as now written gets a review of its own, from the requirements and the plan alone, in the same way as the plans before it. Its findings go into the table below.
+The plan of release 1.1 as built was reviewed from the requirements and the plan alone, by working a middle window, the first and closing windows, the first and last rows, and pictures of 1 x H, W x 1 and 1 x 1 macroblocks through it. The edge order, the pool's capacity for one pending edge, the staging slots and grant, the row-buffer order, the rows stored and read back, ``rc_last`` and the lane arithmetic held. The findings and what was done with each follow.
 
 .. list-table::
+   :header-rows: 1
    :widths: 6 34 9 25 18 8
 
    * - id
@@ -329,3 +330,81 @@ The plan of release 1.1 as now written gets a review of its own, from the requir
      - fix
      - covered by
      - result
+   * - W1
+     - First macroblock row with H of 2 or more. A Cb store waits for the reads of Cr rows -2 and -1, which row 0 never makes, so read literally the Cb pair at the head of the pool never leaves and the filter stops in window (0, 0).
+     - moderate
+     - the rule is stated as a position of the read walker: a Cb store waits until the read walker has passed Cr line 1 of its window, which in row 0 holds at once
+     - every bench run, each starting with a first row
+     - passed at RTL (run r30 record)
+   * - W2
+     - Closing window ``c = W``, and pictures one macroblock wide. Columns 0 to 3 need the enables of macroblock ``W-1``, but if the enables move only when a word is taken from the queue, the held register still holds those of macroblock ``W-2`` or of the row above.
+     - moderate
+     - at the first line of every window the current enables move to the held register, and a new word is taken from the queue only when ``c < W`` (plan, section Streaming filter)
+     - runs ``overlap``, ``small`` and ``workload``
+     - passed at RTL (run r30 record)
+   * - W3
+     - First line of a window in the first macroblock row. That line is sample row 0 and has vertical edges, whose enables are needed in the cycle in which the edges issue, before a registered copy of the new word exists.
+     - moderate
+     - the vertical edges of a window's first line take their enables from the queue head register directly
+     - runs ``overlap`` and ``small``
+     - passed at RTL (run r30 record)
+   * - W4
+     - Middle window, edge work. The lanes were busy 16 + 16 + 24 = 56 cycles a window against the requirement's 96 / ``LINES`` = 48, because each chroma line's left edge took a lane step of its own.
+     - moderate
+     - the left edges of both lines of a chroma pair issue together on lanes 0 and 1 once the odd line has landed, so the lanes are busy 48 cycles a window at ``LINES`` = 2. The vertical work does not scale with ``LINES``, so 4 or 8 lanes would not give 96 / ``LINES``, and the plan says so.
+     - lane count in the RTL, workload run
+     - met at ``LINES`` = 2 (48 cycles); not met at 4 or 8, which are not built
+   * - W5
+     - Throughput floor. The head row sends one word a cycle to ``rc_`` or to a store register, and the reads go one a cycle, so a middle window needs 112 cycles of each, not 96.
+     - minor
+     - the floor is given as 112 cycles a middle window (96 in the first row)
+     - plan, section Throughput
+     - taken into the plan
+   * - W6
+     - Throughput figures. Half of the workload run's macroblocks lie in last rows, while a 1080i field of 120 x 34 macroblocks is almost all middle rows, so the run's figure understates the interval of a real field.
+     - moderate
+     - the interval of middle-row windows is measured and stated beside the run's figure: 174 cycles a window, before and after a stall of 2,000 cycles on ``rc_`` (run r30 record). The locked cases are not changed.
+     - workload run and the stall record
+     - 174 cycles a middle window, under 200
+   * - W7
+     - Closing window and pictures one macroblock wide. The closing window steps through all 8 luma columns steps where 2 would do, and a picture one macroblock wide runs about twice the pool rows a macroblock.
+     - minor
+     - not changed. The interval of narrow pictures is not part of the requirement's sustained figure, and the ``small`` run passes
+     - run ``small``
+     - open, not measured
+   * - W8
+     - Row-buffer reads. If a row-buffer word landed a cycle earlier than a staging word, two words would land in one cycle at the switch between sources.
+     - minor
+     - both sources land four cycles after the request is accepted, through one tag pipeline
+     - every bench run
+     - taken into the plan
+   * - W9
+     - Window 0 and the closing window with chroma pairs. The pool words of a pair row (1 and 3, or 0 and 2) and their leave order were not given.
+     - minor
+     - stated in the plan
+     - runs ``overlap`` and ``small``
+     - taken into the plan
+   * - W10
+     - Rows of an edge, and edges with no enabled column. The plan did not say which rows belong to an edge before it is armed, nor whether an edge with every column disabled still runs.
+     - minor
+     - membership is by line number (luma lines 0 to 3 when ``r > 0`` and 8 to 11, chroma lines 0 to 3 when ``r > 0``), top edges are not armed when ``r = 0``, and an edge with no enabled column still runs its steps
+     - every bench run
+     - taken into the plan
+   * - W11
+     - Chroma pair rows. The even line's vertical results could be written back while the odd line's words land in the same row.
+     - minor
+     - pool writes are by sample, and a pair's vertical edges now issue only once both lines have landed
+     - every bench run
+     - taken into the plan
+   * - W12
+     - Ports. The ``it_`` words of macroblock ``c+1`` are taken only once window ``c`` has started, which needs the edge enables of macroblock ``c`` and so its ``ed_`` words. A source that holds the ``ed_`` words of ``c`` behind the ``it_`` words of ``c+1`` stops both.
+     - minor
+     - the interface states the ordering: the ``ed_`` words of a macroblock must not wait for ``it_`` words of a later macroblock
+     - interface, section Requests that meet
+     - taken into the interface
+   * - W13
+     - Flip-flop figures. The per-lane rule, the count outside the filter and the walkers' bits did not reconcile.
+     - minor
+     - the plan gives the measured counts of the first synthesis (run r30): 2,362 in the edge filter and 6,802 in the block at ``LINES`` = 2, 7,366 at 4 and 8,498 at 8
+     - first synthesis, run r30
+     - measured

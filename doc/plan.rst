@@ -370,15 +370,15 @@ Lines 0 and 1 are read from the row buffer and the other lines from staging, at 
 
 The filter holds five row registers of four words, which form one pool used in stream order, across components and windows. A line is assembled in the next free row of the pool, the row under assembly, which is taken when the line's first read is issued. Each read lands straight in that row at its word position, so several lines can be under assembly at once. Once the line is complete, the same row serves as a row of the four-row delay line until it leaves. The pool therefore holds as many registers as a row under assembly and a delay line of four rows. It was chosen from RTL simulations of the workload run during the design (not kept in the run table). With a separate row under assembly ahead of the four-row delay line the interval was 198 cycles a macroblock, because the reads of a line could not run ahead of the move of the line before. A pool of four rows gave 192 cycles and a pool of five gave 180, before chroma lines were paired.
 
-A chroma line has only two words, and a row of its own would be held for the whole latency of the line and then drain in two cycles. A pair of chroma lines therefore shares one row, the even line in words 0 and 1 and the odd line in words 2 and 3. A luma row and a chroma pair each leave in four cycles.
+A chroma line has only two words, and a row of its own would be held for the whole latency of the line and then drain in two cycles. A pair of chroma lines therefore shares one row, the even line in words 0 and 1 and the odd line in words 2 and 3. In window 0 a pair takes words 1 and 3, and in the closing window words 0 and 2. A pair leaves as its even line and then its odd line, each in word order. A luma row and a chroma pair each leave in four cycles. Every write into the pool is by sample, so a landing word and a vertical result never overwrite each other.
 
-A line is complete in the cycle after its last word lands. Its vertical edges are issued in that cycle with operands from its row, pass through the operand, partial-sum and result registers of the lanes, and are written back into the row from the result registers. Rows -2 and -1 carry no vertical edges, because the macroblock row above smoothed them before it stored them.
+A word from either source lands four cycles after its request is accepted, through one pipeline of word tags, so two words never land in one cycle. A line is complete in the cycle after its last word lands. Its vertical edges are issued in that cycle with operands from its row, pass through the operand, partial-sum and result registers of the lanes, and are written back into the row from the result registers. Rows -2 and -1 carry no vertical edges, because the macroblock row above smoothed them before it stored them.
 
-The luma left edge takes samples 2 to 5 of the line (samples 2 and 3 of the held column, 0 and 1 of the first column) on lane 0, and the inner luma edge takes samples 10 to 13 on lane 1. The chroma left edge takes samples 2 to 5 of the row on lane 0 for an even line and samples 10 to 13 on lane 1 for an odd line.
+The luma left edge takes samples 2 to 5 of the line (samples 2 and 3 of the held column, 0 and 1 of the first column) on lane 0, and the inner luma edge takes samples 10 to 13 on lane 1. The chroma left edges of a pair are issued together once its odd line is complete, the even line's samples 2 to 5 on lane 0 and the odd line's samples 10 to 13 on lane 1.
 
-A horizontal edge is armed when the second row below it (row 1 for a top edge, row 9 for the inner luma edge) is complete, and it starts once that row's vertical results are written. Its rows are then the last four rows of the pool for luma, ending at that row, and for chroma the last two, each a pair of chroma lines. Each sample column ``j`` of the window (0 to 15 for luma, 0 to 7 for chroma) is one line of the edge. In step ``s`` lane ``l`` takes column ``s * LINES + l``, and its tap ``t`` is row ``t`` of the edge counted from the top. A luma edge takes ``ceil(16 / LINES)`` steps and a chroma edge ``ceil(8 / LINES)``, so 8 and 4 at ``LINES`` = 2. The vertical edges of a complete line take the lanes ahead of a step, which then waits a cycle. Top edges are filtered only when ``r`` > 0. The column enables of an edge are latched with it when it is armed, because the line walker can reach the next window before the edge is done.
+A horizontal edge is armed when the second row below it (row 1 for a top edge, row 9 for the inner luma edge) is complete, and it starts once that row's vertical results are written. Its rows are then the last four rows of the pool for luma, ending at that row, and for chroma the last two, each a pair of chroma lines. Each sample column ``j`` of the window (0 to 15 for luma, 0 to 7 for chroma) is one line of the edge. In step ``s`` lane ``l`` takes column ``s * LINES + l``, and its tap ``t`` is row ``t`` of the edge counted from the top. A luma edge takes ``ceil(16 / LINES)`` steps and a chroma edge ``ceil(8 / LINES)``, so 8 and 4 at ``LINES`` = 2. The vertical edges of a complete line take the lanes ahead of a step, which then waits a cycle. The rows of an edge are known by line number: luma lines 0 to 3 (when ``r`` > 0) and 8 to 11, and chroma lines 0 to 3 (when ``r`` > 0). Top edges are not armed when ``r`` = 0. An edge whose columns are all disabled still runs its steps and holds its rows. The column enables of an edge are latched with it when it is armed, because the line walker can reach the next window before the edge is done.
 
-The enables of macroblock ``c`` are taken from the edge-enable queue when the first line of window ``c`` (``c`` < ``W``) is complete, and those of macroblock ``c-1`` are kept for the held column. An edge of the window is filtered where its enable holds:
+At the first line of every window the current enables move to the held register, and the enables of macroblock ``c`` are taken from the head of the edge-enable queue when that line is complete and ``c`` < ``W``. The vertical edges of that first line take their enables from the queue head register directly, since the registered copy is written in the same cycle. An edge of the window is filtered where its enable holds:
 
 .. list-table::
    :header-rows: 1
@@ -413,23 +413,23 @@ The enables of macroblock ``c`` are taken from the edge-enable queue when the fi
 
 The head row of the pool leaves once it is final, which is when it is filled, its vertical results are written and, if it is one of the rows of an edge, the edge's last result is written. It leaves a word a cycle, and each word goes from the head row straight into the ``rc_`` output register or a row-buffer store register, with no stage between. Luma rows 14 and 15 and chroma rows 6 and 7 go into the row buffer in every macroblock row but the last. All other rows go out on ``rc_``. The row is free once its last word has left.
 
-A line's reads are issued in order, one a cycle, from one request register, in which a staging read can wait. The first read of a luma line or of an even chroma line takes the next free row of the pool and waits while all five rows are taken. The first read of window ``c`` (``c`` < ``W``) also waits until the enables of macroblock ``c`` have reached the filter.
+A line's reads are issued in order, one a cycle, from one request register, in which a staging read can wait. The first read of a luma line or of an even chroma line takes the next free row of the pool and waits while all five rows are taken. The first read of window ``c`` (``c`` < ``W``) also waits until the enables of macroblock ``c`` have reached the filter, so the ``ed_`` words of a macroblock must not wait for the ``it_`` words of a later one (interface, section Requests that meet).
 
 Three instances of one walker (``olmv_edge_walk``) follow the stream. The read walker issues the reads, the line walker follows the lines as they complete, and the leave walker follows the words that leave the head row. Each steps through the windows (``r``, and ``c`` = 0 to ``W``), the components, the lines and the words in the same order.
 
 Row-buffer order
 ~~~~~~~~~~~~~~~~
 
-Every read of rows -2 and -1 of a window from a row buffer is taken before the window's first store into that buffer. The luma and chroma row buffers are separate macro pairs, each with its own port. A window reads luma rows -2 and -1 first, and it stores luma rows 14 and 15 as they leave the pool. Its chroma reads come later in the stream, Cb rows -2 and -1 first, then Cr rows -2 and -1 after the Cb rows. A Cb store waits until the reads of Cr rows -2 and -1 of the same window have been issued. Each read therefore returns the samples that the macroblock row above stored, and a read and a write never meet on one buffer in one cycle. An assertion in ``olmv_rowbuf`` fails any simulation in which a read and a write meet on one bank.
+Every read of rows -2 and -1 of a window from a row buffer is taken before the window's first store into that buffer. The luma and chroma row buffers are separate macro pairs, each with its own port. A window reads luma rows -2 and -1 first, and it stores luma rows 14 and 15 as they leave the pool. Its chroma reads come later in the stream, Cb rows -2 and -1 first, then Cr rows -2 and -1 after the Cb rows. A Cb store waits until the read walker has passed Cr line 1 of the same window, which holds at once in the first macroblock row, where rows -2 and -1 are not read. Each read therefore returns the samples that the macroblock row above stored, and a read and a write never meet on one buffer in one cycle. An assertion in ``olmv_rowbuf`` fails any simulation in which a read and a write meet on one bank.
 
 Throughput
 ~~~~~~~~~~
 
-A macroblock is 96 words on ``it_`` and, in a middle row, 96 words on ``rc_``, so both ports need 96 cycles a macroblock at one word a cycle. The filter issues at most one read a cycle, 112 in a middle window, of which 16 go to the row buffers and 96 to staging.
+A macroblock is 96 words on ``it_`` and, in a middle row, 96 words on ``rc_``, so both ports need 96 cycles a macroblock at one word a cycle. The filter issues at most one read a cycle, 112 in a middle window, of which 16 go to the row buffers and 96 to staging, and the head row sends one word a cycle to ``rc_`` or to a store register, 112 in a middle window. The floor is therefore 112 cycles a middle window and 96 in the first row.
 
 In window ``c`` of a middle row, the macro of macroblock ``c-1`` serves its 32 held-column reads (16 luma, 8 Cb, 8 Cr) and the 96 writes of macroblock ``c+1``. The other macro serves the 64 reads of macroblock ``c`` (48 luma, 8 Cb, 8 Cr). No macro therefore has more than 128 accesses in a window. With ``it_`` two macroblocks ahead, the refill of macroblock ``c+2`` would land on the macro that serves the 64 reads of macroblock ``c``, 160 accesses a window (design review, row V1), which is why a macroblock waits for its grant. Because ``it_`` can never get further ahead, the same schedule returns after a stall on ``rc_``.
 
-The edge work of a middle window is 96 lines, 32 luma and 16 chroma lines of vertical edges and as many of horizontal edges. The vertical lines of a row are issued on lanes 0 and 1 in the cycle in which the line is complete, so only the horizontal edges take cycles of their own, ``2 * ceil(16 / LINES) + 2 * ceil(8 / LINES)`` a window (24 at ``LINES`` = 2).
+The edge work of a middle window is 96 lines, 32 luma and 16 chroma lines of vertical edges and as many of horizontal edges. The lanes are busy 16 cycles with the luma vertical edges (two lines a row), 8 with the chroma vertical edges (two lines a pair) and ``2 * ceil(16 / LINES) + 2 * ceil(8 / LINES)`` with the horizontal steps, 48 cycles a window at ``LINES`` = 2, which is the requirement's 96 / ``LINES``. The vertical edges use lanes 0 and 1 only, so 4 or 8 lanes would take 36 or 30 cycles, not 24 or 12. Those settings are not built.
 
 The RTL simulation of the locked workload run gives these intervals:
 
@@ -439,13 +439,13 @@ The RTL simulation of the locked workload run gives these intervals:
    * - ``LINES``
      - ``cycles_per_mb``
    * - 2
-     - 171
+     - 169
    * - 4
-     - 163
+     - 162
    * - 8
      - 159
 
-The interval meets the required 200 cycles, but it is well above the 129 cycles of release 1.0, which loaded the next window into registers while the current one drained. At ``LINES`` = 2 the run takes 204,315 cycles. A word leaves the head row, to ``rc_`` or to a row buffer, in 124,800 of them, and the table shows where the filter waits in the others:
+The interval meets the required 200 cycles, but it is well above the 129 cycles of release 1.0, which loaded the next window into registers while the current one drained. At ``LINES`` = 2 the bench counts 201,920 cycles from the first ``it_`` word to the last ``rc_last``, and the filter runs for 201,905 of them. A word leaves the head row, to ``rc_`` or to a row buffer, in 124,800 of them, and the table shows where the filter waits in the others:
 
 .. list-table::
    :header-rows: 1
@@ -457,15 +457,17 @@ The interval meets the required 200 cycles, but it is well above the 129 cycles 
    * - stores into the row buffers
      - 9,600
    * - head row not final
-     - 79,426
+     - 77,016
    * - head row not final while a horizontal edge is pending
-     - 32,670
+     - 30,260
+   * - pool empty
+     - 89
    * - read waiting for a staging word that ``it_`` has not yet written
      - 28,281
    * - read waiting for a free row of the pool
-     - 51,035
+     - 48,630
 
-In that run a row is final about 17 cycles after the first read of its line, while a luma row drains in four cycles and a chroma line in two. The five rows of the pool cannot cover that latency, and the refill from ``it_`` runs only one macroblock ahead. The interval is therefore set by the pool and by the refill supply, not by the lanes, and more lanes shorten only the horizontal steps. Two 1080i streams at 30 frames a second need one macroblock every 240 cycles.
+The last two rows count cycles in which the head row waits too. A staging macroblock takes 135 cycles on average from its first write to its last, since the held-column reads of its macro go first. In that run a row is final about 17 cycles after the first read of its line, while a luma row drains in four cycles and a chroma line in two. The five rows of the pool cannot cover that latency, and the refill from ``it_`` runs only one macroblock ahead. The interval is therefore set by the pool and by the refill supply, not by the lanes, and more lanes shorten only the horizontal steps. Half of the workload run's macroblocks lie in last rows, while a 1080i field is almost all middle rows. A middle-row window takes 174 cycles in the same run, before and after a stall of 2,000 cycles on ``rc_`` (run r30 record), so a field runs at about 174 cycles a macroblock, under the 200 required. Two 1080i streams at 30 frames a second need one macroblock every 240 cycles.
 
 Vector pipeline
 ---------------

@@ -296,3 +296,12 @@ Each row is one run of the flow or of the sign-off command on the committed sour
      - no marker (main rules)
      - 1,791,174 um2 of cells, 91,716 placed cells, 12.91 m of wire; clock slew at most 132.6 ps (typical), register skew 0.641 ns; SIGNOFF PASS
      - r24 sign-off and repair on the routed database, runs r26 to r29
+   * - r30 streaming filter
+     - global routing (``make global-route``)
+     - -0.10
+     - -0.54
+     - repaired at global routing
+     - 0
+     - -
+     - 6,802 flip-flops, 46,200 logic cells, 2,148,189 um2 at 46% (flow's figure), 50.1% at the start on 2697 x 1798 um
+     - r30 streaming filter: first synthesis, outline and global routing

@@ -8,6 +8,21 @@ The picture is the routed block of run r29, the release run (macros green, signa
 
 The block is signed off and released as release 1.0, commit c95ae4e. A clean clone of that commit ran `make signoff` (run r29) to SIGNOFF PASS, and the project's own checks passed. Its build folder held the stages up to detailed routing from run r24, whose inputs the content checksums showed unchanged, so those stages were not run again. The eco stage, the final stage, GDS, the sign-off run and the hand-off views were made there. The figures below are those of r29 (`runs/signoff.csv`). Two targets of the project stay open: global-route overflow and register skew, the latter 1 ps over its figure.
 
+## Main after release 1.0
+
+Main holds the work towards release 1.1, which is not yet made, so the figures below the heading "Targets and results" are still those of release 1.0. Release 1.1 replaces the edge filter's 112-word window with a streaming filter (a pool of five row registers, which serves as the row under assembly and a four-row delay line) and splits each staging macro into two 128-word slots, with `it_` at most one macroblock ahead of the filter (plan, section Sample pipeline). Ports, word order, sideband, register map, clocks, modes and the ten macros stay as they are, and the locked testbench is unchanged. So far:
+
+| item | release 1.0 (run r29) | main | from |
+|---|---|---|---|
+| flip-flops | 13,825 | 6,802 (2,362 in the edge filter) | synthesis, run r30 |
+| logic cells, buffers and ties aside | 65,386 | 46,200 at `LINES` = 2 (51,436 at 4, 60,313 at 8) | synthesis, run r30 |
+| outline | 2988 x 1992 um | 2697 x 1798 um, set by the row banks under the notch | `scripts/check_floorplan.py` |
+| starting utilization over the L core | 52.0% | 50.1%, listed as a miss (`signoff/pending`), because the 52% box cannot hold the row banks | `scripts/check_floorplan.py`, run r30 |
+| global-route overflow | 209 tracks (r24) | none | run r30 |
+| `cycles_per_mb` on the workload run | 129 | 169 at RTL, middle-row windows 174 | RTL simulation of the locked bench, run r30 |
+
+All twelve bench runs, coverage and the mutant runs pass on the RTL of main (`signoff run --only lock,design,bench,mutants,coverage`), the four-state simulation passes, and each of the three fault patches still fails the workload run. The netlists, the layout and the sign-off of release 1.1 are still to be run from a clean build, and the comments of the flow scripts were cut to labels, so every stage is rebuilt. Release 1.0 stays buildable from its commit.
+
 ## Targets and results
 
 | target | specification | measured in run r29 (commit c95ae4e) | from |
