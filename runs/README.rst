@@ -306,11 +306,11 @@ Each row is one run of the flow or of the sign-off command on the committed sour
      - 6,802 flip-flops, 46,200 logic cells, 2,148,189 um2 at 46% (flow's figure), 50.1% at the start on 2697 x 1798 um
      - r30 streaming filter: first synthesis, outline and global routing
    * - r31 clean build of release 1.1
-     - detailed routing, in progress (clean clone of de63648, empty build folder, ``make signoff`` at 7 and 8 threads)
+     - detailed routing (100 minutes, no violation after the antenna round, 4.88 m of wire), then the eco stage, in progress (clean clone of de63648, empty build folder, ``make signoff`` at 7 and 8 threads)
      - -0.37 at global routing
      - -0.62 at global routing
      - repaired at global routing
      - 0
-     - 8,877 router violations after the second of its iterations
+     - no router violation
      - -
      - none yet
