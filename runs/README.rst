@@ -307,9 +307,9 @@ Each row is one run of the flow or of the sign-off command on the committed sour
      - r30 streaming filter: first synthesis, outline and global routing
    * - r31 clean build of release 1.1
      - detailed routing (100 minutes, no violation after the antenna round, 4.88 m of wire), then the eco stage, in progress (clean clone of de63648, empty build folder, ``make signoff`` at 7 and 8 threads)
-     - -0.37 at global routing
+     - -0.37 at global routing, +0.359 on the eco stage's extraction of the routed database (both corners)
      - -0.62 at global routing
-     - repaired at global routing
+     - -0.251 on the routed database before the eco stage's hold repair
      - 0
      - no router violation
      - -
