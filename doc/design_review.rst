@@ -370,8 +370,8 @@ The plan of release 1.1 as built was reviewed from the requirements and the plan
      - Closing window and pictures one macroblock wide. The closing window steps through all 8 luma columns steps where 2 would do, and a picture one macroblock wide runs about twice the pool rows a macroblock.
      - minor
      - not changed. The interval of narrow pictures is not part of the requirement's sustained figure, and the ``small`` run passes
-     - run ``small``
-     - open, not measured
+     - run ``small``, and run r33 (a probe on the ``small`` run with no port stall)
+     - open: a picture one macroblock wide takes 263 cycles for each macroblock after the first (release 1.0: 189), over the 200 of the sustained figure; 165 along a row of three; the ``small`` run passes and the workload run gives 169
    * - W8
      - Row-buffer reads. If a row-buffer word landed a cycle earlier than a staging word, two words would land in one cycle at the switch between sources.
      - minor

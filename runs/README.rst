@@ -306,11 +306,20 @@ Each row is one run of the flow or of the sign-off command on the committed sour
      - 6,802 flip-flops, 46,200 logic cells, 2,148,189 um2 at 46% (flow's figure), 50.1% at the start on 2697 x 1798 um
      - r30 streaming filter: first synthesis, outline and global routing
    * - r31 clean build of release 1.1
-     - detailed routing (100 minutes, no violation after the antenna round, 4.88 m of wire), then the eco stage, in progress (clean clone of de63648, empty build folder, ``make signoff`` at 7 and 8 threads)
+     - detailed routing (100 minutes, no violation after the antenna round, 4.88 m of wire), then the eco stage, stopped with the session (clean clone of de63648, empty build folder, ``make signoff`` at 7 and 8 threads); its build folder did not survive
      - -0.37 at global routing, +0.359 on the eco stage's extraction of the routed database (both corners)
      - -0.62 at global routing
      - -0.251 on the routed database before the eco stage's hold repair
      - 0
      - no router violation
      - -
-     - none yet
+     - none
+   * - r33 narrow pictures
+     - RTL simulation of the ``small`` run with a probe and no port stall, on main and on release 1.0
+     - -
+     - -
+     - -
+     - -
+     - -
+     - a picture one macroblock wide: 263 cycles a further macroblock (release 1.0: 189); 165 along a row of three (138)
+     - r33 narrow pictures: interval of pictures one and three macroblocks wide
