@@ -88,6 +88,39 @@ proc hold_endpoints { } {
   return $endpoints
 }
 
+# hold endpoints under the margin at the fast corner, read in a session of
+# its own from the database and its extraction
+set ::hold_margin 0.02
+proc fast_hold_endpoints { db tag } {
+  set out $::env(RESULTS_DIR)/${tag}_hold_fast.txt
+  file delete -force $out
+  set ::env(HOLD_CORNER) fast
+  set ::env(HOLD_DB) $db
+  set ::env(HOLD_SPEF) $::env(RESULTS_DIR)/${tag}_fast.spef
+  set ::env(HOLD_MARGIN) $::hold_margin
+  set ::env(HOLD_OUT) $out
+  exec [info nameofexecutable] -no_init -exit $::eco_dir/hold_check.tcl >@ stdout 2>@ stderr
+  if { ![file exists $out] } {
+    utl::error FLW 976 "no hold endpoints at $out"
+  }
+  set file [open $out]
+  set text [read $file]
+  close $file
+  set endpoints {}
+  foreach line [split $text "\n"] {
+    if { $line eq "" } {
+      continue
+    }
+    lassign $line name slack
+    set pin [sta::find_pin $name]
+    if { $pin eq "NULL" || $pin eq "" } {
+      utl::error FLW 977 "no pin $name in the hold endpoints of $tag"
+    }
+    lappend endpoints [list $pin $slack]
+  }
+  return $endpoints
+}
+
 proc size_up { inst } {
   if { ![regexp {^(.*)_([0-9]+)$} [[$inst getMaster] getName] -> family size] } {
     return 0
@@ -388,8 +421,13 @@ for { set round 1 } { $round <= 2 } { incr round } {
     repair_timing -hold -hold_margin 0.03 -verbose
   } else {
     set delayed 0
-    foreach endpoint [hold_endpoints] {
+    set seen [dict create]
+    foreach endpoint [concat [hold_endpoints] $::fast_hold] {
       lassign $endpoint pin slack
+      if { [dict exists $seen $pin] } {
+        continue
+      }
+      dict set seen $pin 1
       set setup [get_property $pin slack_max]
       if { $setup eq "" || $setup < 1.0 } {
         utl::warn FLW 989 [format "%s misses hold by %.3f ns with %s ns of setup, not delayed" \
@@ -416,9 +454,11 @@ for { set round 1 } { $round <= 2 } { incr round } {
   write_db $::env(RESULTS_DIR)/5_2_route_eco.odb
   read_corners $::env(RESULTS_DIR)/5_2_route_eco.odb 5_2_route_eco
   report_slack "after repair round $round, extracted"
+  set ::fast_hold [fast_hold_endpoints $::env(RESULTS_DIR)/5_2_route_eco.odb 5_2_route_eco]
   set left [llength [electrical_drivers]]
   utl::info FLW 999 "round $round: $left drivers over a limit after routing"
-  if { $left == 0 && [sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= 0 } {
+  if { $left == 0 && [sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= 0
+       && [llength $::fast_hold] == 0 } {
     break
   }
 }
