@@ -639,6 +639,48 @@ Each further lane adds 280 and four bits of lane control. The first synthesis of
 
 ``LINES`` = 2 is the setting nearest the estimate and is the one built. The planned size of the synthesized logic stays at 60,000 cells, which the ``size`` check holds to 1.5 times. The estimate of about 30,000 placed cells is still missed, by about 1.5 times in synthesis, and neither padding nor a cut in function is used to move the count.
 
+The clean build of run r32, which did not sign off (hold at the fast corner and port skew), gives these figures against release 1.0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.0 (run r29)
+     - release-1.1 candidate (run r32)
+   * - placed cells
+     - 91,716
+     - 61,690
+   * - flip-flops
+     - 13,825
+     - 6,791
+   * - cell area (um2)
+     - 1,791,174
+     - 1,039,733
+   * - die (bounding box)
+     - 2988 x 1992 um
+     - 2697 x 1798 um
+   * - utilization over the core of the L
+     - 52.0% at the floorplan
+     - 50.1% at the floorplan, 56.5% final
+   * - ``clk`` insertion, slow corner
+     - 3.99 to 4.63 ns
+     - 3.354 to 4.308 ns
+   * - ``clk`` insertion, fast corner
+     - not on record
+     - 1.436 to 1.949 ns
+   * - register skew, slow corner
+     - 0.641 ns
+     - 0.953 ns
+   * - worst setup and hold slack
+     - +0.377 and +0.017 ns
+     - +0.433 and -0.012 ns
+   * - power on the workload
+     - 84.1 mW
+     - 39.1 mW
+   * - ``cycles_per_mb``
+     - 129
+     - 169
+
 Floorplan
 ---------
 

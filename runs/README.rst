@@ -1,7 +1,7 @@
 Runs
 ====
 
-The pictures are small images of flow/picture.tcl: olmv_routed.png of the final database of run r29, which the README shows, and olmv_place.png of run r08 after its clock tree.
+The pictures are small images of flow/picture.tcl: olmv_routed.png of the final database of run r29, which the README shows for release 1.0, r32_routed.png of the final database of run r32, and olmv_place.png of run r08 after its clock tree.
 
 Each row is one run of the flow or of the sign-off command on the committed sources of its day. Slack is on ``clk`` at the slow corner (1.08 V, 125 C) with 5% derates and the specification's uncertainty, from the flow's own estimate of placement parasitics unless the cell says otherwise. The sign-off rows are on extracted parasitics, and rows r15 to r24 give the figure after the repair at global routing. A dash means that the stage did not reach the figure.
 
@@ -314,6 +314,24 @@ Each row is one run of the flow or of the sign-off command on the committed sour
      - no router violation
      - -
      - none
+   * - r32 clean build of release 1.1
+     - sign-off run (clean clone of eb40b56, empty build folder, ``make signoff`` at 7 and 8 threads); SIGNOFF FAIL on hold and port skew
+     - +0.433
+     - 0
+     - -0.012 at the fast corner
+     - 0
+     - no marker (main rules)
+     - 1,039,733 um2 of cells, 61,690 placed cells, 4.89 m of wire; clock slew at most 128.5 ps, port skew 0.549 ns, register skew 0.953 ns; 39.1 mW
+     - r32 clean build of release 1.1, and runs r34 to r36 on its routed database
+   * - r34 skew passes of small buffers, trial
+     - eco clock step on r32's routed database, three passes, stopped
+     - -0.075 (eco extraction, after the second pass)
+     - -
+     - -0.383
+     - -
+     - -
+     - register arrivals 3.388 to 4.363 ns after the first pass, 3.785 to 4.605 ns after the second; not converging
+     - r32 clean build of release 1.1, and runs r34 to r36 on its routed database
    * - r33 narrow pictures
      - RTL simulation of the ``small`` run with a probe and no port stall, on main and on release 1.0
      - -

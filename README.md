@@ -10,18 +10,30 @@ The block is signed off and released as release 1.0, commit c95ae4e. A clean clo
 
 ## Main after release 1.0
 
-Main holds the work towards release 1.1, which is not yet made, so the figures below the heading "Targets and results" are still those of release 1.0. Release 1.1 replaces the edge filter's 112-word window with a streaming filter (a pool of five row registers, which serves as the row under assembly and a four-row delay line) and splits each staging macro into two 128-word slots, with `it_` at most one macroblock ahead of the filter (plan, section Sample pipeline). Ports, word order, sideband, register map, clocks, modes and the ten macros stay as they are, and the locked testbench is unchanged. So far:
+Main holds the work towards release 1.1, which is not yet made, so the figures below the heading "Targets and results" are still those of release 1.0. Release 1.1 replaces the edge filter's 112-word window with a streaming filter (a pool of five row registers, which serves as the row under assembly and a four-row delay line) and splits each staging macro into two 128-word slots, with `it_` at most one macroblock ahead of the filter (plan, section Sample pipeline). Ports, word order, sideband, register map, clocks, modes and the ten macros stay as they are, and the locked testbench is unchanged.
 
-| item | release 1.0 (run r29) | main | from |
+Run r32 built the release-1.1 candidate from a clean clone of eb40b56 with an empty build folder (`make signoff`, run record r32). Its sign-off run ended in SIGNOFF FAIL on two items, so it is not a release: hold at the fast corner misses by 0.012 ns on one `it_data` port register, and the port skew on `clk` is 0.549 ns against 0.5 ns. The 28 other checks passed, among them the bench and gate-level runs on both netlists, equivalence, mutants, coverage, faults, routing, antenna, DRC, LVS, electrical limits, IR drop and the goals. The eco stage of main now reads the fast corner's hold in a session of its own, which found the hidden misses (commit 6b2d6f7, run r35); the early gated clock leaves behind the port skew and the register skew are still open (`signoff/pending`). The candidate against release 1.0:
+
+| item | release 1.0 (run r29) | release-1.1 candidate (run r32, not signed off) | from |
 |---|---|---|---|
-| flip-flops | 13,825 | 6,802 (2,362 in the edge filter) | synthesis, run r30 |
-| logic cells, buffers and ties aside | 65,386 | 46,200 at `LINES` = 2 (51,436 at 4, 60,313 at 8) | synthesis, run r30 |
-| outline | 2988 x 1992 um | 2697 x 1798 um, set by the row banks under the notch | `scripts/check_floorplan.py` |
-| starting utilization over the L core | 52.0% | 50.1%, listed as a miss (`signoff/pending`), because the 52% box cannot hold the row banks | `scripts/check_floorplan.py`, run r30 |
-| global-route overflow | 209 tracks (r24) | none | run r30 |
-| `cycles_per_mb` on the workload run | 129 | 169 at RTL, middle-row windows 174 | RTL simulation of the locked bench, run r30 |
+| placed cells | 91,716 | 61,690 | sign-off `size` |
+| flip-flops | 13,825 | 6,791 | sign-off |
+| cell area | 1,791,174 um2 | 1,039,733 um2 | sign-off |
+| die area (bounding box) | 2988 x 1992 um, 5,952,096 um2 | 2697 x 1798 um, 4,849,206 um2 | sign-off, `scripts/check_floorplan.py` |
+| utilization over the core of the L | 52.0% at the floorplan | 50.1% at the floorplan (listed as a miss: the 52% box cannot hold the row banks), 56.5% in the final database | `scripts/check_floorplan.py` |
+| `clk` insertion delay, slow corner | 3.99 to 4.63 ns at the registers (eco stage's extraction) | 3.354 to 4.308 ns, mean 3.956 | `scripts/clock_tree.py` |
+| `clk` insertion delay, fast corner | not on record | 1.436 to 1.949 ns, mean 1.714 | `scripts/clock_tree.py` |
+| register skew | 0.641 ns slow, 0.305 ns fast | 0.953 ns slow, 0.513 ns fast | `scripts/clock_tree.py` |
+| worst setup slack | +0.377 ns | +0.433 ns | sign-off `slack` |
+| worst hold slack | +0.017 ns | -0.012 ns at the fast corner (miss) | sign-off `slack` |
+| power on the workload | 84.1 mW | 39.1 mW (clock network 16.9 mW) | sign-off `power` |
+| `cycles_per_mb` | 129 | 169 | sign-off `bench` |
 
-All twelve bench runs, coverage and the mutant runs pass on the RTL of main (`signoff run --only lock,design,bench,mutants,coverage`), the four-state simulation passes, and each of the three fault patches still fails the workload run. The netlists, the layout and the sign-off of release 1.1 are still to be run from a clean build, and the comments of the flow scripts were cut to labels, so every stage is rebuilt. Release 1.0 stays buildable from its commit.
+A picture one macroblock wide takes 263 cycles for each macroblock after the first on main, against 189 in release 1.0 and the sustained figure of 200 (run r33, design review row W7); the workload run, with full-width pictures, gives 169.
+
+![r32](runs/r32_routed.png)
+
+The picture is the final database of run r32.
 
 ## Targets and results
 
