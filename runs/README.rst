@@ -332,6 +332,15 @@ Each row is one run of the flow or of the sign-off command on the committed sour
      - -
      - register arrivals 3.388 to 4.363 ns after the first pass, 3.785 to 4.605 ns after the second; not converging
      - r32 clean build of release 1.1, and runs r34 to r36 on its routed database
+   * - r36 skew delay cells, trial
+     - eco clock step on r32's routed database, stopped
+     - -0.002 (eco extraction)
+     - -
+     - -0.321
+     - -
+     - -
+     - register arrivals 3.456 to 4.506 ns: early side closed but for one register on a split leaf, late side moved out by delay cells
+     - r32 clean build of release 1.1, and runs r34 to r36 on its routed database
    * - r33 narrow pictures
      - RTL simulation of the ``small`` run with a probe and no port stall, on main and on release 1.0
      - -
