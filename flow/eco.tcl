@@ -394,8 +394,9 @@ if { [dict size $over] > 0 || [llength $early_leaves] > 0 } {
 
 # repair rounds, each routed and extracted
 # repair_design counts antenna diodes as fanout and buffers blind to the new
-# wires, so drivers are sized up and setup is repaired without new buffers
-for { set round 1 } { $round <= 2 } { incr round } {
+# wires, so drivers are sized up and setup is repaired without new buffers.
+# a third round takes the hold misses that rerouting leaves
+for { set round 1 } { $round <= 3 } { incr round } {
   set before [snapshot]
   global_route -start_incremental
 
