@@ -333,7 +333,7 @@ Each row is one run of the flow or of the sign-off command on the committed sour
      - register arrivals 3.388 to 4.363 ns after the first pass, 3.785 to 4.605 ns after the second; not converging
      - r32 clean build of release 1.1, and runs r34 to r36 on its routed database
    * - r35 hold at the fast corner alone
-     - eco stage of 6b2d6f7 on r32's routed database, then ``make signoff``
+     - eco stage of 6b2d6f7 on r32's routed database, then ``make signoff``, of which ``slack`` (39 of 39 items) and twelve other checks passed; not ended on record
      - +0.433 (eco extraction)
      - 0
      - +0.025 with both corners loaded; -0.007 at the fast corner alone (one endpoint)

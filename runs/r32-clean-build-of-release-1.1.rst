@@ -102,3 +102,5 @@ Run r34 (a trial on r32's routed database, at 7 threads) measured the arrivals a
 Run r36 (a trial on r32's routed database, at 7 threads, from commit 6b2d6f7) made up each early leaf's shortfall in one pass with delay cells and buffers, largest first, by their table delay at the slow corner on a leaf buffer's input (``sg13g2_dlygate4sd3_1``, ``sd2``, ``sd1`` and ``sg13g2_buf_2``, taken as 0.55, 0.28, 0.20 and 0.10 ns). After the clock step the eco stage read arrivals of 3.456 to 4.506 ns, setup -0.002 ns and hold -0.321 ns before its repair rounds, and the run was stopped there. On its extraction, every register but one now clocks at 3.69 ns or later, so the early side is closed; the one at 3.456 ns (``u_above_store.above_left_forward1[29]``) hangs on a slew buffer of a split leaf, which the skew step leaves alone. The late side moved out instead: ``u_above_store.above_clk`` leaves given a ``sg13g2_buf_2`` and a ``sg13g2_dlygate4sd2_1`` now clock at up to 4.506 ns, 0.2 ns past the former latest register, so the delay cells added more than their table delay (their slow output edge also slows the leaf buffer behind them). The change is not kept on main. Counting the eco stage's own step in r32, this is the third attempt at the register skew of release 1.1 and the port skew; the best figures stay those of r32 (0.953 and 0.549 ns).
 
 Run r35 is r32's routed database with the eco stage of commit 6b2d6f7 (the hold check in a session of its own), at 8 threads, followed by ``make signoff`` in the same folder. Its clock step repeats r32's. After the first repair round the fast corner alone read 14 endpoints under 0.02 ns (worst -0.047 ns), all ``u_staging.it_data_q`` port registers, where the two-corner session read -0.005 ns. The second round put a delay cell ahead of each of them and then read +0.433 and +0.025 ns on both corners, and the fast corner alone read one new endpoint under the margin, ``u_staging.it_data_q[9]`` at -0.007 ns, which rerouting had moved. The eco stage now has a third round for such misses (commit d666226), which no run has yet executed.
+
+The sign-off run of r35 (``make signoff`` after the eco stage, fill and GDS) passed ``slack`` with all 39 items, so hold is met at every corner in both modes on the sign-off extraction, along with ``design``, ``size``, ``structure``, ``placement``, ``crossings``, ``antenna``, ``equiv``, ``bench``, ``parasitics``, ``electrical``, ``corners`` and ``coverage``. The rest of that run had not ended when this record was written, and its verdict is not on record.

@@ -12,7 +12,7 @@ The block is signed off and released as release 1.0, commit c95ae4e. A clean clo
 
 Main holds the work towards release 1.1, which is not yet made, so the figures below the heading "Targets and results" are still those of release 1.0. Release 1.1 replaces the edge filter's 112-word window with a streaming filter (a pool of five row registers, which serves as the row under assembly and a four-row delay line) and splits each staging macro into two 128-word slots, with `it_` at most one macroblock ahead of the filter (plan, section Sample pipeline). Ports, word order, sideband, register map, clocks, modes and the ten macros stay as they are, and the locked testbench is unchanged.
 
-Run r32 built the release-1.1 candidate from a clean clone of eb40b56 with an empty build folder (`make signoff`, run record r32). Its sign-off run ended in SIGNOFF FAIL on two items, so it is not a release: hold at the fast corner misses by 0.012 ns on one `it_data` port register, and the port skew on `clk` is 0.549 ns against 0.5 ns. The 28 other checks passed, among them the bench and gate-level runs on both netlists, equivalence, mutants, coverage, faults, routing, antenna, DRC, LVS, electrical limits, IR drop and the goals. The eco stage of main now reads the fast corner's hold in a session of its own, which found 14 hidden misses and delayed them (commit 6b2d6f7, run r35), and has a third round for misses that rerouting leaves (commit d666226, not yet run); no sign-off run has been made of that eco stage. The early gated clock leaves behind the port skew and the register skew are still open after three attempts (runs r32, r34 and r36, `signoff/pending`). The candidate against release 1.0:
+Run r32 built the release-1.1 candidate from a clean clone of eb40b56 with an empty build folder (`make signoff`, run record r32). Its sign-off run ended in SIGNOFF FAIL on two items, so it is not a release: hold at the fast corner misses by 0.012 ns on one `it_data` port register, and the port skew on `clk` is 0.549 ns against 0.5 ns. The 28 other checks passed, among them the bench and gate-level runs on both netlists, equivalence, mutants, coverage, faults, routing, antenna, DRC, LVS, electrical limits, IR drop and the goals. The eco stage of main now reads the fast corner's hold in a session of its own, which found 14 hidden misses and delayed them (commit 6b2d6f7, run r35), and has a third round for misses that rerouting leaves (commit d666226, not yet run). The sign-off run of r35 passed `slack` (39 of 39 items, hold met at every corner in both modes) and the checks before it; it was still running when this was written, and its verdict is not on record. The early gated clock leaves behind the port skew and the register skew are still open after three attempts (runs r32, r34 and r36, `signoff/pending`). The candidate against release 1.0:
 
 | item | release 1.0 (run r29) | release-1.1 candidate (run r32, not signed off) | from |
 |---|---|---|---|
