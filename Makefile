@@ -38,7 +38,7 @@ FLOORPLAN_INPUTS = $(STAMPS)/synth.sum flow/floorplan.mk flow/floorplan.tcl flow
 PLACE_INPUTS = $(STAMPS)/floorplan.sum flow/place.mk flow/rc.tcl flow/scan_chains.tcl flow/global_place.tcl flow/checks.tcl
 CTS_INPUTS = $(STAMPS)/place.sum flow/clock.mk flow/clock_tree.tcl
 ROUTE_INPUTS = $(STAMPS)/cts.sum flow/route.mk flow/global_route.tcl
-ECO_INPUTS = $(STAMPS)/route.sum flow/eco.tcl flow/handoff.tcl flow/hold_check.tcl
+ECO_INPUTS = $(STAMPS)/route.sum flow/eco.tcl flow/clock_skew.tcl flow/skew_plan.tcl flow/handoff.tcl flow/hold_check.tcl
 FINAL_INPUTS = $(STAMPS)/eco.sum flow/final_report.tcl
 
 # A stage's checksum file is rewritten only when the content of its inputs

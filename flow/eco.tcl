@@ -1,5 +1,6 @@
 set block [ord::get_db_block]
 set ::eco_dir [file dirname [file normalize [info script]]]
+source $::eco_dir/clock_skew.tcl
 set_propagated_clock [all_clocks]
 
 set ::route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1]
@@ -60,15 +61,6 @@ proc electrical_drivers { } {
     }
   }
   return $drivers
-}
-
-proc driver_of { net } {
-  foreach iterm [$net getITerms] {
-    if { [$iterm isOutputSignal] } {
-      return $iterm
-    }
-  }
-  return "NULL"
 }
 
 # hold misses at register and macro inputs
@@ -198,171 +190,56 @@ proc reroute_changes { before extra_nets } {
 read_corners "" 5_2_route
 report_slack "routed"
 
-# clock pins over the slew limit
-# the tree builder can hang a gated clock's few registers on one leaf across
-# the core, so a pin over 0.17 ns (slow) gets a buffer of its own, shared with
-# its leaf's pins within 100 um
-set clock_slew_limit 0.17
-set clock_group_radius 100.0
-set dbu [$block getDbUnitsPerMicron]
+# clock pins over the slew limit, and the register skew
+# pins over 0.17 ns (slow) get a buffer of their own (flow/clock_skew.tcl).
+# each leaf of scan flip-flops that clocks a register more than the window
+# before the latest gets the chain that the skew plan measured for it, in a
+# session of its own at the slow corner (flow/skew_plan.tcl)
+set skew_window 0.50e-9
+set arrivals [register_arrivals]
+set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+set over [slow_clock_pins]
+set leaves [leaf_arrivals $arrivals]
 
-set over [dict create]
-foreach pin [get_pins -hierarchical */CLK] {
-  set slew [get_property $pin slew_max]
-  if { $slew eq "" || $slew <= $clock_slew_limit } {
+set plan_file $::env(RESULTS_DIR)/5_2_route_skew_plan.txt
+file delete -force $plan_file
+set ::env(SKEW_DB) $::env(RESULTS_DIR)/5_2_route.odb
+set ::env(SKEW_SPEF) $::env(RESULTS_DIR)/5_2_route_slow.spef
+set ::env(SKEW_OUT) $plan_file
+set ::env(SKEW_WINDOW) $skew_window
+exec [info nameofexecutable] -no_init -exit $::eco_dir/skew_plan.tcl >@ stdout 2>@ stderr
+if { ![file exists $plan_file] } {
+  utl::error FLW 956 "no skew plan at $plan_file"
+}
+set file [open $plan_file]
+set plan {}
+foreach line [split [read $file] "\n"] {
+  if { $line eq "" } {
     continue
   }
-  set iterm [sta::sta_to_db_pin $pin]
-  set net [$iterm getNet]
-  if { $net != "NULL" } {
-    dict lappend over [$net getName] [list $iterm $slew]
+  if { ![regexp {^(\S+) ([0-9]+)$} $line -> leaf index] || $index >= [llength $::skew_chains] } {
+    utl::error FLW 955 "skew plan line not read: $line"
   }
+  lappend plan [list $leaf $index]
 }
+close $file
+utl::info FLW 966 [format "latest register clock %.3f ns, %d leaves in the skew plan" \
+  [expr {$latest * 1e9}] [llength $plan]]
 
-# register skew
-# leaves whose registers all clock over 0.58 ns early get one or two buffers
-# of about 0.13 ns (slow) ahead of the leaf buffer. leaves with clock gates or
-# macros are late already and stay
-set skew_window 0.58e-9
-set leaf_arrivals [dict create]
-set mixed [dict create]
-foreach pin [get_pins -hierarchical */CLK] {
-  set iterm [sta::sta_to_db_pin $pin]
-  set net [$iterm getNet]
-  if { $net == "NULL" } {
-    continue
-  }
-  if { ![string match sg13g2_sdf* [[[$iterm getInst] getMaster] getName]] } {
-    dict set mixed [$net getName] 1
-    continue
-  }
-  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
-  if { $path eq "NULL" || $path eq ""
-       || ![regexp {(\S+) ([v^]) \(clock} [$path tag] -> clock mark] || $clock ne "clk" } {
-    continue
-  }
-  dict lappend leaf_arrivals [$net getName] [$path arrival]
-}
-set latest 0.0
-dict for {name times} $leaf_arrivals {
-  set latest [expr {max($latest, [tcl::mathfunc::max {*}$times])}]
-}
-set early_leaves {}
-dict for {name times} $leaf_arrivals {
-  if { [dict exists $mixed $name] || [dict exists $over $name] } {
-    continue
-  }
-  set net [$block findNet $name]
-  foreach iterm [$net getITerms] {
-    if { [[[$iterm getInst] getMaster] isBlock] } {
-      dict set mixed $name 1
-    }
-  }
-  set driver [driver_of $net]
-  set short [expr {$latest - $skew_window - [tcl::mathfunc::min {*}$times]}]
-  if { ![dict exists $mixed $name] && $driver != "NULL" && $short > 0 } {
-    lappend early_leaves [list $driver $short]
-  }
-}
-utl::info FLW 966 [format "latest register clock %.3f ns, %d leaves below the window" \
-  [expr {$latest * 1e9}] [llength $early_leaves]]
-
-if { [dict size $over] > 0 || [llength $early_leaves] > 0 } {
+if { [dict size $over] > 0 || [llength $plan] > 0 } {
   set before [snapshot]
   global_route -start_incremental
-  set split_nets {}
-  set buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
-  dict for {name pins} $over {
-    set net [$block findNet $name]
-    set sinks {}
-    foreach iterm [$net getITerms] {
-      if { ![$iterm isOutputSignal] && ![[[$iterm getInst] getMaster] isBlock] } {
-        lassign [$iterm getAvgXY] found x y
-        lappend sinks [list $iterm $x $y]
-      }
+  set split_nets [split_slow_clock_pins $over $leaves $skew_window $latest]
+  foreach row $plan {
+    lassign $row leaf index
+    set leaf_buffer [$block findInst $leaf]
+    if { $leaf_buffer == "NULL" } {
+      utl::error FLW 954 "no leaf buffer $leaf"
     }
-    # fed beside the leaf buffer where its input net has room, unless the
-    # leaf is early and the extra stage helps
-    set feed $net
-    set leaf_driver [driver_of $net]
-    set early 0
-    if { [dict exists $leaf_arrivals $name] } {
-      set early [expr {[tcl::mathfunc::min {*}[dict get $leaf_arrivals $name]] < $latest - $skew_window}]
-    }
-    if { $leaf_driver != "NULL" && !$early
-         && [string match sg13g2_buf_* [[[$leaf_driver getInst] getMaster] getName]] } {
-      set feed [[[$leaf_driver getInst] findITerm A] getNet]
-      lappend split_nets $feed
-    }
-    set taken {}
-    set group_count 0
-    foreach seed [lsort -real -decreasing -index 1 $pins] {
-      set seed_iterm [lindex $seed 0]
-      if { [lsearch -exact $taken $seed_iterm] >= 0 } {
-        continue
-      }
-      lassign [$seed_iterm getAvgXY] found seed_x seed_y
-      set group {}
-      set sum_x 0.0
-      set sum_y 0.0
-      foreach sink $sinks {
-        lassign $sink iterm x y
-        if { [lsearch -exact $taken $iterm] < 0
-             && abs($x - $seed_x) + abs($y - $seed_y) <= $clock_group_radius * $dbu } {
-          lappend group $iterm
-          lappend taken $iterm
-          set sum_x [expr {$sum_x + $x}]
-          set sum_y [expr {$sum_y + $y}]
-        }
-      }
-      set count [llength $group]
-      set buffer_name "clock_slew_[string map {. _ [ _ ] _ $ _} $name]_$group_count"
-      incr group_count
-      set buffer [odb::dbInst_create $block $buffer_master $buffer_name]
-      set output [odb::dbNet_create $block "${buffer_name}_net"]
-      $output setSigType CLOCK
-      $buffer setLocation [expr {int($sum_x / $count)}] [expr {int($sum_y / $count)}]
-      $buffer setPlacementStatus PLACED
-      if { [llength [$feed getITerms]] <= 8 } {
-        [$buffer findITerm A] connect $feed
-      } else {
-        [$buffer findITerm A] connect $net
-      }
-      [$buffer findITerm X] connect $output
-      foreach iterm $group {
-        $iterm disconnect
-        $iterm connect $output
-      }
-      utl::info FLW 994 [format "%s: %d clock pins behind %s, worst %.3f ns before" \
-        $name $count $buffer_name [lindex $seed 1]]
-    }
-    lappend split_nets $net
+    lappend split_nets [[$leaf_buffer findITerm A] getNet]
+    insert_leaf_chain $leaf_buffer [lindex $::skew_chains $index]
   }
-
-  set delay_master [[ord::get_db] findMaster sg13g2_buf_2]
-  foreach leaf $early_leaves {
-    lassign $leaf driver short
-    set leaf_buffer [$driver getInst]
-    set input [$leaf_buffer findITerm A]
-    set parent [$input getNet]
-    lappend split_nets $parent
-    lassign [$input getAvgXY] found x y
-    set stages [expr {$short > 0.15e-9 ? 2 : 1}]
-    for { set stage 0 } { $stage < $stages } { incr stage } {
-      set name "clock_skew_[$leaf_buffer getName]_$stage"
-      set buffer [odb::dbInst_create $block $delay_master $name]
-      set output [odb::dbNet_create $block "${name}_net"]
-      $output setSigType CLOCK
-      $buffer setLocation $x $y
-      $buffer setPlacementStatus PLACED
-      [$buffer findITerm A] connect $parent
-      [$buffer findITerm X] connect $output
-      set parent $output
-    }
-    $input disconnect
-    $input connect $parent
-  }
-  utl::info FLW 967 "[llength $early_leaves] leaf buffers delayed for the register skew"
+  utl::info FLW 967 "[llength $plan] leaf buffers delayed for the register skew"
 
   global_connect
   reroute_changes $before $split_nets
@@ -370,23 +247,13 @@ if { [dict size $over] > 0 || [llength $early_leaves] > 0 } {
   write_db $::env(RESULTS_DIR)/5_2_route_clock.odb
   read_corners $::env(RESULTS_DIR)/5_2_route_clock.odb 5_2_route_clock
   report_slack "with the clock buffers"
-  set earliest 1.0
-  set latest 0.0
-  foreach pin [get_pins -hierarchical */CLK] {
-    set cell [get_cells -of_objects $pin]
-    if { [string match sg13g2_sdf* [get_property $cell ref_name]] } {
-      set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
-      if { $path ne "NULL" && $path ne "" && [regexp {(\S+) ([v^]) \(clock} [$path tag] -> clock mark]
-           && $clock eq "clk" } {
-        set earliest [expr {min($earliest, [$path arrival])}]
-        set latest [expr {max($latest, [$path arrival])}]
-      }
-    }
-  }
+  set times [dict values [register_arrivals]]
+  set earliest [tcl::mathfunc::min {*}$times]
+  set latest [tcl::mathfunc::max {*}$times]
   utl::info FLW 968 [format "register clock arrivals %.3f to %.3f ns" [expr {$earliest * 1e9}] [expr {$latest * 1e9}]]
   foreach pin [get_pins -hierarchical */CLK] {
     set slew [get_property $pin slew_max]
-    if { $slew ne "" && $slew > $clock_slew_limit } {
+    if { $slew ne "" && $slew > $::clock_slew_limit } {
       utl::warn FLW 996 [format "%s still at %.3f ns" [get_full_name $pin] $slew]
     }
   }

@@ -1,0 +1,230 @@
+# clock edits on the routed database, shared by the eco stage and the skew
+# plan (flow/skew_plan.tcl), so that the plan sees the edits that the eco
+# stage makes
+
+set ::clock_slew_limit 0.17
+set ::clock_group_radius 100.0
+
+# chains ahead of a leaf buffer, shortest first; a delay cell drives a
+# buffer, since its slow edge into the leaf buffer adds more than its own
+# table delay
+set ::skew_chains {
+  {}
+  {sg13g2_buf_2}
+  {sg13g2_buf_2 sg13g2_buf_2}
+  {sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_2}
+  {sg13g2_dlygate4sd1_1 sg13g2_buf_2}
+  {sg13g2_dlygate4sd1_1 sg13g2_buf_2 sg13g2_buf_2}
+  {sg13g2_dlygate4sd2_1 sg13g2_buf_2}
+  {sg13g2_dlygate4sd2_1 sg13g2_buf_2 sg13g2_buf_2}
+  {sg13g2_dlygate4sd3_1 sg13g2_buf_2}
+  {sg13g2_dlygate4sd3_1 sg13g2_buf_2 sg13g2_buf_2}
+}
+
+proc driver_of { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return $iterm
+    }
+  }
+  return "NULL"
+}
+
+# late arrival of clk at a register's clock pin, or "" if clk does not reach it
+proc clk_arrival { pin } {
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+  if { $path eq "NULL" || $path eq ""
+       || ![regexp {(\S+) ([v^]) \(clock} [$path tag] -> clock mark] || $clock ne "clk" } {
+    return ""
+  }
+  return [$path arrival]
+}
+
+# clock pins of the scan flip-flops that clk reaches: name -> arrival
+proc register_arrivals { } {
+  # arrivals are read only after a full timing update
+  sta::worst_slack -max
+  set arrivals [dict create]
+  foreach pin [get_pins -hierarchical */CLK] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if { ![string match sg13g2_sdf* [[[$iterm getInst] getMaster] getName]] } {
+      continue
+    }
+    set arrival [clk_arrival $pin]
+    if { $arrival ne "" } {
+      dict set arrivals [$iterm getName] $arrival
+    }
+  }
+  return $arrivals
+}
+
+# clock pins over the slew limit: leaf net -> {iterm slew} list
+proc slow_clock_pins { } {
+  set over [dict create]
+  foreach pin [get_pins -hierarchical */CLK] {
+    set slew [get_property $pin slew_max]
+    if { $slew eq "" || $slew <= $::clock_slew_limit } {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    if { $net != "NULL" } {
+      dict lappend over [$net getName] [list $iterm $slew]
+    }
+  }
+  return $over
+}
+
+# leaves of scan flip-flops only: leaf net -> arrival list. leaves that also
+# clock gates or macros are left out
+proc leaf_arrivals { arrivals } {
+  set block [ord::get_db_block]
+  set leaves [dict create]
+  set mixed [dict create]
+  foreach pin [get_pins -hierarchical */CLK] {
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    if { $net == "NULL" } {
+      continue
+    }
+    if { ![dict exists $arrivals [$iterm getName]] } {
+      dict set mixed [$net getName] 1
+      continue
+    }
+    dict lappend leaves [$net getName] [dict get $arrivals [$iterm getName]]
+  }
+  foreach name [dict keys $mixed] {
+    dict unset leaves $name
+  }
+  foreach name [dict keys $leaves] {
+    foreach iterm [[$block findNet $name] getITerms] {
+      if { [[[$iterm getInst] getMaster] isBlock] } {
+        dict unset leaves $name
+        break
+      }
+    }
+  }
+  return $leaves
+}
+
+# the tree builder can hang a gated clock's few registers on one leaf across
+# the core, so a pin over the limit gets a buffer of its own, shared with its
+# leaf's pins within the group radius. returns the nets to reroute
+proc split_slow_clock_pins { over leaves window latest } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set split_nets {}
+  set buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
+  dict for {name pins} $over {
+    set net [$block findNet $name]
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isOutputSignal] && ![[[$iterm getInst] getMaster] isBlock] } {
+        lassign [$iterm getAvgXY] found x y
+        lappend sinks [list $iterm $x $y]
+      }
+    }
+    # fed beside the leaf buffer where its input net has room, unless the
+    # leaf is early and the extra stage helps
+    set feed $net
+    set leaf_driver [driver_of $net]
+    set early 0
+    if { [dict exists $leaves $name] } {
+      set early [expr {[tcl::mathfunc::min {*}[dict get $leaves $name]] < $latest - $window}]
+    }
+    if { $leaf_driver != "NULL" && !$early
+         && [string match sg13g2_buf_* [[[$leaf_driver getInst] getMaster] getName]] } {
+      set feed [[[$leaf_driver getInst] findITerm A] getNet]
+      lappend split_nets $feed
+    }
+    set taken {}
+    set group_count 0
+    foreach seed [lsort -real -decreasing -index 1 $pins] {
+      set seed_iterm [lindex $seed 0]
+      if { [lsearch -exact $taken $seed_iterm] >= 0 } {
+        continue
+      }
+      lassign [$seed_iterm getAvgXY] found seed_x seed_y
+      set group {}
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach sink $sinks {
+        lassign $sink iterm x y
+        if { [lsearch -exact $taken $iterm] < 0
+             && abs($x - $seed_x) + abs($y - $seed_y) <= $::clock_group_radius * $dbu } {
+          lappend group $iterm
+          lappend taken $iterm
+          set sum_x [expr {$sum_x + $x}]
+          set sum_y [expr {$sum_y + $y}]
+        }
+      }
+      set count [llength $group]
+      set buffer_name "clock_slew_[string map {. _ [ _ ] _ $ _} $name]_$group_count"
+      incr group_count
+      set buffer [odb::dbInst_create $block $buffer_master $buffer_name]
+      set output [odb::dbNet_create $block "${buffer_name}_net"]
+      $output setSigType CLOCK
+      $buffer setLocation [expr {int($sum_x / $count)}] [expr {int($sum_y / $count)}]
+      $buffer setPlacementStatus PLACED
+      if { [llength [$feed getITerms]] <= 8 } {
+        [$buffer findITerm A] connect $feed
+      } else {
+        [$buffer findITerm A] connect $net
+      }
+      [$buffer findITerm X] connect $output
+      foreach iterm $group {
+        $iterm disconnect
+        $iterm connect $output
+      }
+      utl::info FLW 994 [format "%s: %d clock pins behind %s, worst %.3f ns before" \
+        $name $count $buffer_name [lindex $seed 1]]
+    }
+    lappend split_nets $net
+  }
+  return $split_nets
+}
+
+# a chain of cells ahead of a leaf buffer's input, beside it; returns the
+# cells, first to last
+proc insert_leaf_chain { leaf_buffer masters } {
+  set block [ord::get_db_block]
+  set input [$leaf_buffer findITerm A]
+  set parent [$input getNet]
+  lassign [$input getAvgXY] found x y
+  set cells {}
+  set stage 0
+  foreach master_name $masters {
+    set name "clock_skew_[$leaf_buffer getName]_$stage"
+    set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+    set output [odb::dbNet_create $block "${name}_net"]
+    $output setSigType CLOCK
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+    [$cell findITerm A] connect $parent
+    [$cell findITerm X] connect $output
+    set parent $output
+    lappend cells $cell
+    incr stage
+  }
+  if { [llength $cells] > 0 } {
+    $input disconnect
+    $input connect $parent
+  }
+  return $cells
+}
+
+# undoes insert_leaf_chain
+proc remove_leaf_chain { leaf_buffer cells } {
+  if { [llength $cells] == 0 } {
+    return
+  }
+  set parent [[[lindex $cells 0] findITerm A] getNet]
+  set input [$leaf_buffer findITerm A]
+  $input disconnect
+  $input connect $parent
+  foreach cell $cells {
+    set output [[$cell findITerm X] getNet]
+    odb::dbInst_destroy $cell
+    odb::dbNet_destroy $output
+  }
+}
