@@ -110,7 +110,7 @@ proc leaf_arrivals { arrivals } {
 # the tree builder can hang a gated clock's few registers on one leaf across
 # the core, so a pin over the limit gets a buffer of its own, shared with its
 # leaf's pins within the group radius. returns the nets to reroute
-proc split_slow_clock_pins { over leaves window latest } {
+proc split_slow_clock_pins { over } {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set split_nets {}
@@ -124,15 +124,11 @@ proc split_slow_clock_pins { over leaves window latest } {
         lappend sinks [list $iterm $x $y]
       }
     }
-    # fed beside the leaf buffer where its input net has room, unless the
-    # leaf is early and the extra stage helps
+    # fed beside the leaf buffer where its input net has room, so that it
+    # takes that buffer's place in the path and moves with the leaf's chain
     set feed $net
     set leaf_driver [driver_of $net]
-    set early 0
-    if { [dict exists $leaves $name] } {
-      set early [expr {[tcl::mathfunc::min {*}[dict get $leaves $name]] < $latest - $window}]
-    }
-    if { $leaf_driver != "NULL" && !$early
+    if { $leaf_driver != "NULL"
          && [string match sg13g2_buf_* [[[$leaf_driver getInst] getMaster] getName]] } {
       set feed [[[$leaf_driver getInst] findITerm A] getNet]
       lappend split_nets $feed
@@ -184,12 +180,19 @@ proc split_slow_clock_pins { over leaves window latest } {
   return $split_nets
 }
 
-# a chain of cells ahead of a leaf buffer's input, beside it; returns the
-# cells, first to last
+# a chain of cells ahead of a leaf buffer's input, beside it, which also
+# drives the slew buffers split off that leaf; returns the cells, first to last
 proc insert_leaf_chain { leaf_buffer masters } {
   set block [ord::get_db_block]
   set input [$leaf_buffer findITerm A]
   set parent [$input getNet]
+  set prefix "clock_slew_[string map {. _ [ _ ] _ $ _} [[[$leaf_buffer findITerm X] getNet] getName]]_"
+  set moved [list $input]
+  foreach iterm [$parent getITerms] {
+    if { [string first $prefix [[$iterm getInst] getName]] == 0 && ![$iterm isOutputSignal] } {
+      lappend moved $iterm
+    }
+  }
   lassign [$input getAvgXY] found x y
   set cells {}
   set stage 0
@@ -207,8 +210,10 @@ proc insert_leaf_chain { leaf_buffer masters } {
     incr stage
   }
   if { [llength $cells] > 0 } {
-    $input disconnect
-    $input connect $parent
+    foreach iterm $moved {
+      $iterm disconnect
+      $iterm connect $parent
+    }
   }
   return $cells
 }
@@ -219,9 +224,13 @@ proc remove_leaf_chain { leaf_buffer cells } {
     return
   }
   set parent [[[lindex $cells 0] findITerm A] getNet]
-  set input [$leaf_buffer findITerm A]
-  $input disconnect
-  $input connect $parent
+  set last [[[lindex $cells end] findITerm X] getNet]
+  foreach iterm [$last getITerms] {
+    if { ![$iterm isOutputSignal] } {
+      $iterm disconnect
+      $iterm connect $parent
+    }
+  }
   foreach cell $cells {
     set output [[$cell findITerm X] getNet]
     odb::dbInst_destroy $cell

@@ -229,7 +229,7 @@ utl::info FLW 966 [format "latest register clock %.3f ns, %d leaves in the skew 
 if { [dict size $over] > 0 || [llength $plan] > 0 } {
   set before [snapshot]
   global_route -start_incremental
-  set split_nets [split_slow_clock_pins $over $leaves $skew_window $latest]
+  set split_nets [split_slow_clock_pins $over]
   foreach row $plan {
     lassign $row leaf index
     set leaf_buffer [$block findInst $leaf]

@@ -55,7 +55,7 @@ estimate_parasitics -placement
 set estimated [register_arrivals]
 
 # the eco stage's slew split, then chains
-split_slow_clock_pins $over $leaves $window $latest
+split_slow_clock_pins $over
 
 # registers of each leaf, by leaf buffer
 set members [dict create]
