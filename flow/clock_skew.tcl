@@ -110,7 +110,7 @@ proc leaf_arrivals { arrivals } {
 # the tree builder can hang a gated clock's few registers on one leaf across
 # the core, so a pin over the limit gets a buffer of its own, shared with its
 # leaf's pins within the group radius. returns the nets to reroute
-proc split_slow_clock_pins { over } {
+proc split_slow_clock_pins { over { tag clock_slew } } {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set split_nets {}
@@ -155,7 +155,7 @@ proc split_slow_clock_pins { over } {
         }
       }
       set count [llength $group]
-      set buffer_name "clock_slew_[string map {. _ [ _ ] _ $ _} $name]_$group_count"
+      set buffer_name "${tag}_[string map {. _ [ _ ] _ $ _} $name]_$group_count"
       incr group_count
       set buffer [odb::dbInst_create $block $buffer_master $buffer_name]
       set output [odb::dbNet_create $block "${buffer_name}_net"]

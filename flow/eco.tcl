@@ -251,6 +251,21 @@ if { [dict size $over] > 0 || [llength $plan] > 0 } {
   set earliest [tcl::mathfunc::min {*}$times]
   set latest [tcl::mathfunc::max {*}$times]
   utl::info FLW 968 [format "register clock arrivals %.3f to %.3f ns" [expr {$earliest * 1e9}] [expr {$latest * 1e9}]]
+
+  # rerouting a split or chained leaf can lengthen a tree net (run r37:
+  # 0.072 to 0.156 ns at the typical corner), so pins over the limit on the
+  # extracted result are split once more
+  set over [slow_clock_pins]
+  if { [dict size $over] > 0 } {
+    set before [snapshot]
+    global_route -start_incremental
+    set split_nets [split_slow_clock_pins $over clock_slew2]
+    global_connect
+    reroute_changes $before $split_nets
+    write_db $::env(RESULTS_DIR)/5_2_route_clock.odb
+    read_corners $::env(RESULTS_DIR)/5_2_route_clock.odb 5_2_route_clock
+    report_slack "with the second slew buffers"
+  }
   foreach pin [get_pins -hierarchical */CLK] {
     set slew [get_property $pin slew_max]
     if { $slew ne "" && $slew > $::clock_slew_limit } {

@@ -1,7 +1,7 @@
 Runs
 ====
 
-The pictures are small images of flow/picture.tcl: olmv_routed.png of the final database of run r29, which the README shows for release 1.0, r32_routed.png of the final database of run r32, and olmv_place.png of run r08 after its clock tree.
+The pictures are small images of flow/picture.tcl: olmv_routed.png of the final database of run r29, which the README shows for release 1.0, r32_routed.png and r37_routed.png of the final databases of runs r32 and r37, and olmv_place.png of run r08 after its clock tree.
 
 Each row is one run of the flow or of the sign-off command on the committed sources of its day. Slack is on ``clk`` at the slow corner (1.08 V, 125 C) with 5% derates and the specification's uncertainty, from the flow's own estimate of placement parasitics unless the cell says otherwise. The sign-off rows are on extracted parasitics, and rows r15 to r24 give the figure after the repair at global routing. A dash means that the stage did not reach the figure.
 
@@ -359,3 +359,21 @@ Each row is one run of the flow or of the sign-off command on the committed sour
      - -
      - a picture one macroblock wide: 263 cycles a further macroblock (release 1.0: 189); 165 along a row of three (138)
      - r33 narrow pictures: interval of pictures one and three macroblocks wide
+   * - r37 clean build of the release-1.1 candidate
+     - ``make route`` from an empty folder (routed database equal to r32's), then the eco stage of 8a61af2 and ``make signoff``: SIGNOFF FAIL on one clock pin at 155.74 ps (typical corner)
+     - +0.141 (sign-off)
+     - 0
+     - +0.025 at the fast corner (sign-off)
+     - 0
+     - 0 markers (main rules)
+     - 61,846 placed cells; register skew 0.584 ns, port skew 0.173 ns
+     - r37 clean build of the release-1.1 candidate, with trial r38
+   * - r38 measured skew chains, trial
+     - eco stage of 00e4572 on r32's routed database, then ``make signoff``: SIGNOFF FAIL on three clock pins at 173.21 ps (typical corner)
+     - +0.140 (sign-off)
+     - 0
+     - +0.025 at the fast corner (sign-off)
+     - -
+     - 0 markers (main rules)
+     - register skew 0.601 ns, port skew 0.174 ns
+     - r37 clean build of the release-1.1 candidate, with trial r38

@@ -12,28 +12,29 @@ The block is signed off and released as release 1.0, commit c95ae4e. A clean clo
 
 Main holds the work towards release 1.1, which is not yet made, so the figures below the heading "Targets and results" are still those of release 1.0. Release 1.1 replaces the edge filter's 112-word window with a streaming filter (a pool of five row registers, which serves as the row under assembly and a four-row delay line) and splits each staging macro into two 128-word slots, with `it_` at most one macroblock ahead of the filter (plan, section Sample pipeline). Ports, word order, sideband, register map, clocks, modes and the ten macros stay as they are, and the locked testbench is unchanged.
 
-Run r32 built the release-1.1 candidate from a clean clone of eb40b56 with an empty build folder (`make signoff`, run record r32). Its sign-off run ended in SIGNOFF FAIL on two items, so it is not a release: hold at the fast corner misses by 0.012 ns on one `it_data` port register, and the port skew on `clk` is 0.549 ns against 0.5 ns. The 28 other checks passed, among them the bench and gate-level runs on both netlists, equivalence, mutants, coverage, faults, routing, antenna, DRC, LVS, electrical limits, IR drop and the goals. The eco stage of main now reads the fast corner's hold in a session of its own, which found 14 hidden misses and delayed them (commit 6b2d6f7, run r35), and has a third round for misses that rerouting leaves (commit d666226, not yet run). The sign-off run of r35 passed `slack` (39 of 39 items, hold met at every corner in both modes) and the checks before it; it was still running when this was written, and its verdict is not on record. The early gated clock leaves behind the port skew and the register skew are still open after three attempts (runs r32, r34 and r36, `signoff/pending`). The candidate against release 1.0:
+Run r37 built the release-1.1 candidate from an empty build folder (run record r37): a clean clone of 081e873 built every stage up to detailed routing, with a routed database bit for bit that of run r32, and was then brought to 5c1d815, which changes only the eco stage's inputs, two pending rows and documents, for the eco stage, the final stage and `make signoff`. Its sign-off run ended in SIGNOFF FAIL on one item, so it is not a release: one clock pin (`u_mv_pred.select_b[0]`) at 155.74 ps at the typical corner against 150 ps, on a tree net that the eco stage's reroute lengthened. The 28 other checks passed, among them slack (hold met at every corner in both modes), port skew (0.173 ns on `clk`, 0.549 in r32), bench and gate-level runs on both netlists, equivalence, mutants, coverage, faults, routing, antenna, DRC, LVS, electrical limits, IR drop and the goals, and the project's own six checks passed. The register skew is 0.584 ns at the slow corner, within the 0.64 ns target, after the eco stage's skew chains, each measured in a skew plan of its own (`flow/skew_plan.tcl`). The eco stage now splits clock pins over the slew limit once more after its clock step (not yet run). The candidate against release 1.0:
 
-| item | release 1.0 (run r29) | release-1.1 candidate (run r32, not signed off) | from |
+| item | release 1.0 (run r29) | release-1.1 candidate (run r37, not signed off) | from |
 |---|---|---|---|
-| placed cells | 91,716 | 61,690 | sign-off `size` |
+| placed cells | 91,716 | 61,846 | sign-off `size` |
 | flip-flops | 13,825 | 6,791 | sign-off |
-| cell area | 1,791,174 um2 | 1,039,733 um2 | sign-off |
+| cell area | 1,791,174 um2 | 1,042,061 um2 | sign-off |
 | die area (bounding box) | 2988 x 1992 um, 5,952,096 um2 | 2697 x 1798 um, 4,849,206 um2 | sign-off, `scripts/check_floorplan.py` |
-| utilization over the core of the L | 52.0% at the floorplan | 50.1% at the floorplan (listed as a miss: the 52% box cannot hold the row banks), 56.5% in the final database | `scripts/check_floorplan.py` |
-| `clk` insertion delay, slow corner | 3.99 to 4.63 ns at the registers (eco stage's extraction) | 3.354 to 4.308 ns, mean 3.956 | `scripts/clock_tree.py` |
-| `clk` insertion delay, fast corner | not on record | 1.436 to 1.949 ns, mean 1.714 | `scripts/clock_tree.py` |
-| register skew | 0.641 ns slow, 0.305 ns fast | 0.953 ns slow, 0.513 ns fast | `scripts/clock_tree.py` |
-| worst setup slack | +0.377 ns | +0.433 ns | sign-off `slack` |
-| worst hold slack | +0.017 ns | -0.012 ns at the fast corner (miss) | sign-off `slack` |
-| power on the workload | 84.1 mW | 39.1 mW (clock network 16.9 mW) | sign-off `power` |
+| utilization over the core of the L | 52.0% at the floorplan | 50.1% at the floorplan (listed as a miss: the 52% box cannot hold the row banks), 56.6% in the final database | `scripts/check_floorplan.py` |
+| `clk` insertion delay, slow corner | 3.99 to 4.63 ns at the registers (eco stage's extraction) | 3.762 to 4.346 ns, mean 4.000 | `scripts/clock_tree.py` |
+| `clk` insertion delay, fast corner | not on record | 1.595 to 1.929 ns, mean 1.731 | `scripts/clock_tree.py` |
+| register skew | 0.641 ns slow, 0.305 ns fast | 0.584 ns slow, 0.334 ns fast | `scripts/clock_tree.py` |
+| worst setup slack | +0.377 ns | +0.141 ns | sign-off `slack` |
+| worst hold slack | +0.017 ns | +0.025 ns | sign-off `slack` |
+| clock slew, typical corner | at most 132.6 ps | 155.7 ps on one pin (miss) | sign-off `clocks` |
+| power on the workload | 84.1 mW | 39.1 mW (clock network 17.0 mW) | sign-off `power` |
 | `cycles_per_mb` | 129 | 169 | sign-off `bench` |
 
 A picture one macroblock wide takes 263 cycles for each macroblock after the first on main, against 189 in release 1.0 and the sustained figure of 200 (run r33, design review row W7); the workload run, with full-width pictures, gives 169.
 
-![r32](runs/r32_routed.png)
+![r37](runs/r37_routed.png)
 
-The picture is the final database of run r32.
+The picture is the final database of run r37.
 
 ## Targets and results
 
@@ -68,7 +69,7 @@ The picture is the final database of run r32.
 
 Closed: the specification and its interface document, the design review (with three reviews of redrawn floorplans and the argued mutant survivors), the reference model, the frozen RTL at `LINES` = 2, the self-checking testbench (twelve runs, all passing at RTL and on both netlists, with the row-buffer and throughput checks each shown failing on a bad input), the constraints for `func` and `shift`, the fixed outline, scan stitching, the clock trees, the floorplan of run r24, the repair on the routed database (`flow/eco.tcl`), and the hand-off views of the release run. Every check of the sign-off run on r29 passed, except `frozen`, `rebuilt` and `levels`, which had nothing to judge, and `record`, which wrote `runs/signoff.csv`, and the project's seven checks passed (`scripts/signoff.sh`). The run records r21 sign-off and fitted wire parasitics, trials r22 to r25, and r24 sign-off and repair on the routed database, runs r26 to r29, give the path from the first full pass.
 
-Open, each in `signoff/pending` with its figure:
+Open in release 1.0, each in its `signoff/pending` with its figure (main's pending list now holds the starting utilization of release 1.1 and the clock-slew miss of run r37):
 
 - Global routing of r24, which r29 reuses, leaves 209 tracks of overflow, one track over under the TopMetal1 straps; the detailed router clears them.
 - Register skew is 0.641 ns against 0.64. The latest registers sit behind their own clock gates, which the repair does not move, and it closes the window from below only, in steps of about 0.13 ns.
@@ -105,7 +106,7 @@ The project needs the tools installed on this machine: Yosys (with `read_slang`)
 | `.ci/run` | the test command: installs what is missing and runs `make ci` |
 | `make ci` | model self-check, `signoff run signoff/olmv.toml --only lock,design,bench,mutants,coverage`, the flow through global placement, the floorplan and scan check on the floorplan and the placement, `signoff run --early` on the placed database |
 | `make synth`, `floorplan`, `global-place`, `place`, `cts`, `global-route`, `route`, `final` | the flow up to each stage, in `build/flow` (`place` includes the setup repair after placement) |
-| `make eco` | the repair on the routed database (`flow/eco.tcl`): clock slew and skew buffers, sizing for slew and capacitance, setup and hold, each step routed and extracted at both corners, then the fill cells; `make final` and `make signoff` run it |
+| `make eco` | the repair on the routed database (`flow/eco.tcl`): clock slew buffers and the skew chains that `flow/skew_plan.tcl` measures in a session of its own, sizing for slew and capacitance, setup and hold, each step routed and extracted at both corners, then the fill cells; `make final` and `make signoff` run it |
 | `make handoff` | the hand-off views in `build/flow/handoff`: GDS, abstract LEF on the L, netlists, SPEF and Liberty at three corners, SDC |
 | `make signoff` | the whole level to GDS, then `signoff run signoff/olmv.toml --record` and the project's own checks (`scripts/signoff.sh`) |
 | `make check` | the floorplan and scan check on the placed database |
@@ -119,11 +120,11 @@ The project needs the tools installed on this machine: Yosys (with `read_slang`)
 | `CORNER=slow DB=... SPEFDIR=... openroad -exit scripts/macro_slack.tcl` | worst setup and hold slack at the pins of every macro, on a routed database with the sign-off extraction |
 | `python3 tests/gen_cases.py` | regenerates the test cases in `tests/cases` from the reference model |
 
-A stage is rebuilt when the content of its inputs changes, and each stage's settings sit in a file of their own (`flow/*.mk`). The flow runs at 7 threads up to global routing and at 8 for detailed routing (`NUM_CORES`, `ROUTE_CORES`), as runs r19 to r29 did; earlier runs used other counts, which their records give. `build/` may be a link to a cache folder.
+A stage is rebuilt when the content of its inputs changes, and each stage's settings sit in a file of their own (`flow/*.mk`). The flow runs at 7 threads up to global routing and at 8 for detailed routing (`NUM_CORES`, `ROUTE_CORES`), as runs r19 to r38 did; earlier runs used other counts, which their records give. `build/` may be a link to a cache folder.
 
 The testbench checks both figures of the specification (plan, sections Memories and Throughput), on the RTL and on the netlists: an assertion in the row buffer holds the read to three cycles, every `rc_` word of a row held in the row buffers is compared at the port (`row buffers:` line, since the filter takes each word only three edges after its address), and the workload run prints `FIGURE cycles_per_mb` and fails above 200. The latency is not printed as a figure of its own, because the testbench cannot see inside a flat netlist. The sign-off's `faults` check applies the patches in `tests/faults` (a fourth read stage, with and without the assertion, and a starved refill) and passes only when the workload run fails on each.
 
-The project's own checks cover what the sign-off command does not: `scripts/scan_shift.py` (every chain shifted in Verilator on the netlist), `scripts/four_state.sh` (no unknown control output after reset), `scripts/check_floorplan.py` (outline, 52% at the start, pins, macros, layers, chains), `scripts/clock_tree.py` (tree, fanout, macro lead; on the final database with the sign-off extraction) and `scripts/check_withdrawn.py`. Each was seen to fail on a bad input, except the floorplan check's test for routed wires in the notch, which has not been tried on such a database (run record r11). `scripts/rc_fit.py` was seen to stop on a cut SPEF. `runs/signoff.csv` is written by the sign-off command's `--record` (run r29).
+The project's own checks cover what the sign-off command does not: `scripts/scan_shift.py` (every chain shifted in Verilator on the netlist), `scripts/four_state.sh` (no unknown control output after reset), `scripts/check_floorplan.py` (outline, 52% at the start, pins, macros, layers, chains), `scripts/clock_tree.py` (tree, fanout, macro lead; on the final database with the sign-off extraction) and `scripts/check_withdrawn.py`. Each was seen to fail on a bad input, except the floorplan check's test for routed wires in the notch, which has not been tried on such a database (run record r11). `scripts/rc_fit.py` was seen to stop on a cut SPEF. `runs/signoff.csv` is written by the sign-off command's `--record` (run r37).
 
 ## Layout
 
