@@ -1,7 +1,7 @@
 Runs
 ====
 
-The pictures are small images of flow/picture.tcl: olmv_routed.png of the final database of run r29, which the README shows for release 1.0, r32_routed.png and r37_routed.png of the final databases of runs r32 and r37, and olmv_place.png of run r08 after its clock tree.
+The pictures are small images of flow/picture.tcl: olmv_routed.png of the final database of run r29, which the README shows for release 1.0, r32_routed.png, r37_routed.png and r39_routed.png of the final databases of runs r32, r37 and r39 (r39 is the release run of release 1.1, which the README shows), and olmv_place.png of run r08 after its clock tree.
 
 Each row is one run of the flow or of the sign-off command on the committed sources of its day. Slack is on ``clk`` at the slow corner (1.08 V, 125 C) with 5% derates and the specification's uncertainty, from the flow's own estimate of placement parasitics unless the cell says otherwise. The sign-off rows are on extracted parasitics, and rows r15 to r24 give the figure after the repair at global routing. A dash means that the stage did not reach the figure.
 
@@ -377,3 +377,12 @@ Each row is one run of the flow or of the sign-off command on the committed sour
      - 0 markers (main rules)
      - register skew 0.601 ns, port skew 0.174 ns
      - r37 clean build of the release-1.1 candidate, with trial r38
+   * - r39 release run of release 1.1
+     - r37's stages up to detailed routing (same inputs by checksum), the eco stage of 1d2edb8 with its second slew pass, then ``make signoff`` at 65ede9e: SIGNOFF PASS, 29 passed, own checks 7 of 7
+     - +0.143 (sign-off)
+     - 0
+     - +0.024 at the fast corner (sign-off)
+     - 0
+     - 0 markers (main rules)
+     - 61,844 placed cells; register skew 0.585 ns, port skew 0.171 ns, clock slew at most 127.7 ps
+     - r39 release run of release 1.1

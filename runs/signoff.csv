@@ -1,15 +1,15 @@
 name,figure,value
-olmv,bench_cycles_per_mb,129
-olmv,cell_area_um2,1.79117e+06
-olmv,core_area_um2,5.76991e+06
-olmv,die_area_um2,5.9521e+06
-olmv,excepted_endpoints,2658
+olmv,bench_cycles_per_mb,169
+olmv,cell_area_um2,1.04202e+06
+olmv,core_area_um2,4.68836e+06
+olmv,die_area_um2,4.84921e+06
+olmv,excepted_endpoints,1648
 olmv,exceptions,10
-olmv,hold_slack_ns,0.016747
+olmv,hold_slack_ns,0.024162
 olmv,max_delays_ns,8.51
 olmv,period_ns,8.51
-olmv,power_mw,84.1096
-olmv,setup_slack_ns,0.376667
-olmv,synth_cells,136336
-olmv,timed_endpoints,60208
-olmv,wire_length_um,1.29099e+07
+olmv,power_mw,39.1215
+olmv,setup_slack_ns,0.143074
+olmv,synth_cells,95407
+olmv,timed_endpoints,30441
+olmv,wire_length_um,4.89164e+06
