@@ -93,4 +93,22 @@ The macro lead is 1.039 ns (S0) to 1.322 ns (CO) at the slow corner and 0.411 ns
 
 The project's own checks (``scripts/signoff.sh``): the floorplan check at the start (utilization 50.1%, listed as pending) and at the final database (56.6%), the withdrawn-macro check, the clock-tree measurement, the scan shift (8 of 8 chains) and the four-state simulation passed, 7 of 7 steps with the sign-off run.
 
-The run gives SIGNOFF PASS with 29 checks passed; ``lock`` compared nothing, since the run was made outside the project's shared folder, ``frozen``, ``rebuilt`` and ``levels`` had nothing to judge, and ``record`` wrote ``runs/signoff.csv``, which is committed with this record. ``signoff run signoff/olmv.toml --release`` on the commit that adds it, and the hand-off views, follow on the same build folder.
+The run gives SIGNOFF PASS with 29 checks passed; ``lock`` compared nothing, since the clone stood outside the folder that holds the locked limits, ``frozen``, ``rebuilt`` and ``levels`` had nothing to judge, and ``record`` wrote ``runs/signoff.csv``, which is committed with this record.
+
+Release run
+-----------
+
+A clean clone of commit 9328f07, which adds this record's first part, ``runs/signoff.csv`` and the picture to 65ede9e, stood beside the folder that holds the locked limits, with its build folder linked to r39's, and ran ``signoff run signoff/olmv.toml --release --out build/signoff/release -j 7``:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 1 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS olmv: 31 passed; not applicable: frozen, rebuilt, levels
+
+``make handoff`` in the clone of r39 then wrote the hand-off views from the same final database, each in an OpenROAD session of its own (abstract LEF on the L with 565 pins, the netlists, SPEF and Liberty at the slow, typical and fast corners, and ``func.sdc`` and ``shift.sdc`` with 1,124 port delays and two reference pins each), and ``scripts/check_withdrawn.py`` passed on them (``--stage handoff``) and on the synthesis and final views.
+
+Run r40
+-------
+
+Run r40 is a clean clone of 1d2edb8 (brought to 65ede9e before its eco stage) with an empty build folder, ``make signoff NUM_CORES=7 ROUTE_CORES=8``, beside r39 on the same machine. Its routed database is bit for bit r37's and r32's (``5_2_route.odb``, SHA-1 5b96761dfd29...), so the stages up to detailed routing repeat exactly from an empty folder. Its eco stage and sign-off had not ended when this record was written.

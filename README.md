@@ -2,100 +2,97 @@
 
 OLMV is the VC-1 overlap-smoothing and motion-vector neighbour unit of a dual-stream 1080i set-top decoder. It smooths the 8x8 block edges of intra blocks on the unclamped 16-bit inverse-transform output, predicts and reconstructs motion vectors from their neighbours (median of three, hybrid prediction, field scaling, field and frame averaging, pullback, range wrap), scales colocated vectors for direct B macroblocks and writes the anchor vectors out, and gives motion compensation the reference field and intensity compensation of every block. It is one flat hardened block on IHP SG13G2 at 117.5 MHz, with ten single-port SRAM macros and an L-shaped outline whose notch holds the reconstruction and deblocking block.
 
-![olmv](runs/olmv_routed.png)
+![olmv](runs/r39_routed.png)
 
-The picture is the routed block of run r29, the release run (macros green, signal wires over the cells, pins at the edges, the notch at the top right).
+The picture is the final database of run r39, the release run of release 1.1 (macros green, signal wires over the cells, pins at the edges, the notch at the top right).
 
-The block is signed off and released as release 1.0, commit c95ae4e. A clean clone of that commit ran `make signoff` (run r29) to SIGNOFF PASS, and the project's own checks passed. Its build folder held the stages up to detailed routing from run r24, whose inputs the content checksums showed unchanged, so those stages were not run again. The eco stage, the final stage, GDS, the sign-off run and the hand-off views were made there. The figures below are those of r29 (`runs/signoff.csv`). Two targets of the project stay open: global-route overflow and register skew, the latter 1 ps over its figure.
+The block is signed off and released as release 1.1, commit 9328f07. Run r39 made it. A clean clone of main at 1d2edb8 had its build folder linked to a copy of run r37's, whose stages up to detailed routing a clean clone of 081e873 had built from an empty build folder at the pinned thread counts; their inputs are the same by content checksum, so those stages were not run again. Run r39 built the eco stage, the final stage and GDS, was brought to 65ede9e, which drops the clock-slew pending row and changes no stage input, and `make signoff` gave SIGNOFF PASS, with the project's seven checks passing. `signoff run signoff/olmv.toml --release` on commit 9328f07, which adds the run's record and picture to 65ede9e, then gave SIGNOFF PASS. The figures below are those of r39 (`runs/signoff.csv`, run record r39). One target of the project stays open: the starting utilization, 50.1% against 52%, since the 52% box cannot hold the row banks (plan, section Floorplan). Release 1.0 (commit c95ae4e) stays buildable from its commit, and its figures are kept below.
 
-## Main after release 1.0
+## Release 1.1 against release 1.0
 
-Main holds the work towards release 1.1, which is not yet made, so the figures below the heading "Targets and results" are still those of release 1.0. Release 1.1 replaces the edge filter's 112-word window with a streaming filter (a pool of five row registers, which serves as the row under assembly and a four-row delay line) and splits each staging macro into two 128-word slots, with `it_` at most one macroblock ahead of the filter (plan, section Sample pipeline). Ports, word order, sideband, register map, clocks, modes and the ten macros stay as they are, and the locked testbench is unchanged.
+Release 1.1 replaces the edge filter's 112-word window with a streaming filter (a pool of five row registers, which serves as the row under assembly and a four-row delay line) and splits each staging macro into two 128-word slots, with `it_` at most one macroblock ahead of the filter (plan, section Sample pipeline). Ports, word order, sideband, register map, clocks, modes and the ten macros stay as they are, and the locked testbench is unchanged. The outline shrinks from 2988 x 1992 um to 2697 x 1798 um.
 
-Run r37 built the release-1.1 candidate from an empty build folder (run record r37): a clean clone of 081e873 built every stage up to detailed routing, with a routed database bit for bit that of run r32, and was then brought to 5c1d815, which changes only the eco stage's inputs, two pending rows and documents, for the eco stage, the final stage and `make signoff`. Its sign-off run ended in SIGNOFF FAIL on one item, so it is not a release: one clock pin (`u_mv_pred.select_b[0]`) at 155.74 ps at the typical corner against 150 ps, on a tree net that the eco stage's reroute lengthened. The 28 other checks passed, among them slack (hold met at every corner in both modes), port skew (0.173 ns on `clk`, 0.549 in r32), bench and gate-level runs on both netlists, equivalence, mutants, coverage, faults, routing, antenna, DRC, LVS, electrical limits, IR drop and the goals, and the project's own six checks passed. The register skew is 0.584 ns at the slow corner, within the 0.64 ns target, after the eco stage's skew chains, each measured in a skew plan of its own (`flow/skew_plan.tcl`). The eco stage now splits clock pins over the slew limit once more after its clock step (not yet run). The candidate against release 1.0:
-
-| item | release 1.0 (run r29) | release-1.1 candidate (run r37, not signed off) | from |
+| item | release 1.0 (run r29) | release 1.1 (run r39) | from |
 |---|---|---|---|
-| placed cells | 91,716 | 61,846 | sign-off `size` |
+| placed cells | 91,716 | 61,844 | sign-off `size` |
 | flip-flops | 13,825 | 6,791 | sign-off |
-| cell area | 1,791,174 um2 | 1,042,061 um2 | sign-off |
+| cell area | 1,791,174 um2 | 1,042,021 um2 | sign-off |
 | die area (bounding box) | 2988 x 1992 um, 5,952,096 um2 | 2697 x 1798 um, 4,849,206 um2 | sign-off, `scripts/check_floorplan.py` |
 | utilization over the core of the L | 52.0% at the floorplan | 50.1% at the floorplan (listed as a miss: the 52% box cannot hold the row banks), 56.6% in the final database | `scripts/check_floorplan.py` |
-| `clk` insertion delay, slow corner | 3.99 to 4.63 ns at the registers (eco stage's extraction) | 3.762 to 4.346 ns, mean 4.000 | `scripts/clock_tree.py` |
-| `clk` insertion delay, fast corner | not on record | 1.595 to 1.929 ns, mean 1.731 | `scripts/clock_tree.py` |
-| register skew | 0.641 ns slow, 0.305 ns fast | 0.584 ns slow, 0.334 ns fast | `scripts/clock_tree.py` |
-| worst setup slack | +0.377 ns | +0.141 ns | sign-off `slack` |
-| worst hold slack | +0.017 ns | +0.025 ns | sign-off `slack` |
-| clock slew, typical corner | at most 132.6 ps | 155.7 ps on one pin (miss) | sign-off `clocks` |
+| `clk` insertion delay, slow corner | 3.99 to 4.63 ns at the registers (eco stage's extraction) | 3.759 to 4.345 ns, mean 4.000 | `scripts/clock_tree.py` |
+| `clk` insertion delay, fast corner | not on record | 1.593 to 1.929 ns, mean 1.731 | `scripts/clock_tree.py` |
+| register skew | 0.641 ns slow, 0.305 ns fast | 0.585 ns slow, 0.336 ns fast | `scripts/clock_tree.py` |
+| worst setup slack | +0.377 ns | +0.143 ns | sign-off `slack` |
+| worst hold slack | +0.017 ns | +0.024 ns | sign-off `slack` |
 | power on the workload | 84.1 mW | 39.1 mW (clock network 17.0 mW) | sign-off `power` |
 | `cycles_per_mb` | 129 | 169 | sign-off `bench` |
 
-A picture one macroblock wide takes 263 cycles for each macroblock after the first on main, against 189 in release 1.0 and the sustained figure of 200 (run r33, design review row W7); the workload run, with full-width pictures, gives 169.
-
-![r37](runs/r37_routed.png)
-
-The picture is the final database of run r37.
+The workload interval is 169 cycles a macroblock against release 1.0's 129, within the bound of 200. A picture one macroblock wide takes 263 cycles for each macroblock after the first, against 189 in release 1.0 and the sustained figure of 200 (run r33, design review row W7); that is open.
 
 ## Targets and results
 
-| target | specification | measured in run r29 (commit c95ae4e) | from |
+| target | specification | measured in run r39 (release 1.1) | from |
 |---|---|---|---|
-| core clock, setup at the slow corner with OCV | 117.5 MHz (8.51 ns) | met, WNS +0.377 ns in `func` (+2.96 ns in `shift`) at the slow corner | sign-off `slack` |
-| setup at the typical and fast corners, `hclk`, scan shift | met | met in `func` and `shift` at every corner (+1.77 and +2.43 ns in `func`), `hclk` met | sign-off `slack` |
-| hold | met at the fast corner (and the slow) | met in both modes at every corner, worst +0.017 ns at the fast corner (r26 missed by 0.032 ns on one scan input, which the eco stage's delay cells now repair) | sign-off `slack` |
-| port budgets | the locked limits | met; port skew 0.242 ns on `clk` and 0.034 ns on `hclk` at the slow corner, against 0.5 ns | sign-off `slack`, `clocks` |
-| throughput | at most 200 cycles a macroblock | 129 (`bench_cycles_per_mb`) | sign-off `bench` |
-| outline | 3:2 less the northeast 40% x 45%, fixed at RTL freeze | 2988 x 1992 um, notch from (1793, 1096) um | `scripts/check_floorplan.py` |
-| starting utilization over the L core | 52% | 52.0% at the floorplan | `scripts/check_floorplan.py` |
-| cells | about 30,000 placed (an estimate) | 91,716 placed in the final database without fill (13,825 flip-flops), 65,386 logic cells in synthesis. The 112-word filter window is held in flip-flops and `LINES` = 2 is the lowest setting, so the planned size is corrected to the measured count (plan, section Size) | sign-off `size` |
-| area | (no figure) | 1,791,174 um2 of cells and 1,115,801 um2 of macros in a core of 5,769,914 um2 (the sign-off's figure, over the core's bounding rectangle) | sign-off |
+| core clock, setup at the slow corner with OCV | 117.5 MHz (8.51 ns) | met, WNS +0.143 ns in `func` (+4.260 ns in `shift`) at the slow corner | sign-off `slack` |
+| setup at the typical and fast corners, `hclk`, scan shift | met | met in `func` and `shift` at every corner (+1.740 and +2.420 ns in `func`), `hclk` met | sign-off `slack` |
+| hold | met at the fast corner (and the slow) | met in both modes at every corner, worst +0.024 ns at the fast corner, +0.115 ns at the slow | sign-off `slack` |
+| port budgets | the locked limits | met; port skew 0.171 ns at the slow corner, against 0.5 ns (0.549 ns before the skew plan, run r32) | sign-off `slack`, `clocks` |
+| throughput | at most 200 cycles a macroblock | 169 (`bench_cycles_per_mb`); 263 for a picture one macroblock wide (open, run r33) | sign-off `bench` |
+| outline | 3:2 less the northeast 40% x 45%, fixed at RTL freeze | 2697 x 1798 um, notch from (1618, 989) um | `scripts/check_floorplan.py` |
+| starting utilization over the L core | 52% | open: 50.1% at the floorplan; the outline is set by the four row banks under the notch | `scripts/check_floorplan.py` |
+| cells | about 30,000 placed (an estimate) | 61,844 placed in the final database without fill (6,791 flip-flops), 46,161 logic cells. `LINES` = 2 is the setting nearest the estimate (plan, section Size) | sign-off `size` |
+| area | (no figure) | 1,042,021 um2 of cells and 1,115,801 um2 of macros in a core of 4,688,355 um2 (the sign-off's figure, over the core's bounding rectangle) | sign-off |
 | SRAM macros | ten, no 1024x64 | ten; no 1024x64 in the LEFs, the netlists, the final database, the GDS or any hand-off view | `scripts/check_withdrawn.py` |
-| global routing | no overflow | open: 209 tracks of overflow, at most one track over in a tile, in columns under the TopMetal1 straps (r24's global route, which r29 reuses); the detailed router cleared them | r24 |
+| global routing | no overflow | no overflow (run r37's global route, which r39 reuses) | flow log |
 | detailed routing | no violation | no router violation, no open, no short | sign-off `routing` |
 | DRC | clean, no waiver | the kit's main rules (front end, back end, wells) with no marker; the extra rule sets are left out above 10,000 cells, as at a release, and density is not checked | sign-off `drc` |
 | LVS | clean | clean (the kit's macros as black boxes) | sign-off `lvs` |
 | antenna | clean | no net over the ratio | sign-off `antenna` |
 | slew, capacitance, fanout | within the limits at every corner | no pin over a limit | sign-off `electrical` |
-| clock slew | at most 150 ps at the typical corner | at most 132.6 ps | sign-off `clocks` |
-| register skew | no worse than the 0.64 ns of r08 | open: 0.641 ns at the slow corner, 0.305 ns at the fast, on the final database with the sign-off extraction (r24: 0.820 ns). Three attempts in the repair on the routed database read 0.753, 0.737 and 0.640 ns on its own extraction (runs r27 to r29) | `scripts/clock_tree.py` |
-| macro clock lead | about 0.9 ns at the slow corner | 0.845 ns (AVF) to 1.110 ns (L1) at the slow corner, 0.355 to 0.475 ns at the fast; every macro pin keeps at least 0.664 ns of hold and 3.06 ns of setup at the slow corner and 0.227 ns of hold at the fast, and the plan takes the measured lead (plan, section Clock trees) | `scripts/clock_tree.py`, `scripts/macro_slack.tcl` |
-| static IR drop | within 3% per rail | 0.052% on `VDD`, 0.094% on `VSS` (1.13 mV), fed at the assumed TopMetal2 crossings | sign-off `ir` |
-| power | (no figure) | 84.1 mW on the sustained workload at 117.5 MHz, typical corner | sign-off `power` |
+| clock slew | at most 150 ps at the typical corner | at most 127.7 ps | sign-off `clocks` |
+| register skew | no worse than the 0.64 ns of r08 | 0.585 ns at the slow corner, 0.336 ns at the fast, on the final database with the sign-off extraction, after the measured skew chains of the eco stage (run records r37 and r39; 0.953 ns before them, run r32) | `scripts/clock_tree.py` |
+| macro clock lead | about 0.9 ns at the slow corner | 1.039 ns (S0) to 1.322 ns (CO) at the slow corner, 0.411 ns (S0) to 0.558 ns (CO) at the fast; every macro pin keeps at least 0.631 ns of hold and 3.445 ns of setup at the slow corner and 0.216 ns of hold at the fast, and the plan takes the measured lead (plan, section Clock trees) | `scripts/clock_tree.py`, `scripts/macro_slack.tcl` |
+| static IR drop | within 3% per rail | 0.054% on the worse rail, fed at the assumed TopMetal2 crossings | sign-off `ir` |
+| power | (no figure) | 39.1 mW on the sustained workload at 117.5 MHz, typical corner | sign-off `power` |
 | layers | Metal1 to TopMetal1 | Metal1 to TopMetal1 | sign-off `routing` |
-| full scan | eight chains, no clock mixed | 7 chains of 1,954 or 1,955 `clk` registers, 1 of 143 `hclk` registers; all 8 shift in simulation on the final netlist | `scripts/scan_shift.py` |
-| clock gating | throughout | 485 gates on `clk`, 8 on `hclk`; trees within a fanout of 8 | `scripts/clock_tree.py` |
+| full scan | eight chains, no clock mixed | 7 chains on `clk`, 1 on `hclk`; all 8 shift in simulation on the final netlist | `scripts/scan_shift.py` |
+| clock gating | throughout | 165 gates on `clk`, 8 on `hclk` at the final database; trees within a fanout of 8 | `scripts/clock_tree.py` |
 
 ## Status
 
-Closed: the specification and its interface document, the design review (with three reviews of redrawn floorplans and the argued mutant survivors), the reference model, the frozen RTL at `LINES` = 2, the self-checking testbench (twelve runs, all passing at RTL and on both netlists, with the row-buffer and throughput checks each shown failing on a bad input), the constraints for `func` and `shift`, the fixed outline, scan stitching, the clock trees, the floorplan of run r24, the repair on the routed database (`flow/eco.tcl`), and the hand-off views of the release run. Every check of the sign-off run on r29 passed, except `frozen`, `rebuilt` and `levels`, which had nothing to judge, and `record`, which wrote `runs/signoff.csv`, and the project's seven checks passed (`scripts/signoff.sh`). The run records r21 sign-off and fitted wire parasitics, trials r22 to r25, and r24 sign-off and repair on the routed database, runs r26 to r29, give the path from the first full pass.
+Closed: the specification and its interface document, the design review (with the reviews of the redrawn floorplans, of the streaming filter and the staging, and the argued mutant survivors), the reference model, the frozen RTL at `LINES` = 2, the self-checking testbench (twelve runs, all passing at RTL and on both netlists, with the row-buffer and throughput checks each shown failing on a bad input), the constraints for `func` and `shift`, the fixed outline, scan stitching, the clock trees, the floorplan, the repair on the routed database (`flow/eco.tcl`, with the skew plan of `flow/skew_plan.tcl`), and the hand-off views of the release run. Every check of the sign-off run of r39 passed, except those with nothing to judge, and the project's seven checks passed (`scripts/signoff.sh`).
 
-Open in release 1.0, each in its `signoff/pending` with its figure (main's pending list now holds the starting utilization of release 1.1 and the clock-slew miss of run r37):
+Open:
 
-- Global routing of r24, which r29 reuses, leaves 209 tracks of overflow, one track over under the TopMetal1 straps; the detailed router clears them.
-- Register skew is 0.641 ns against 0.64. The latest registers sit behind their own clock gates, which the repair does not move, and it closes the window from below only, in steps of about 0.13 ns.
-
-Also open, without a row:
-
-- The cell count is about three times the estimate (plan, section Size), because the filter window is held in flip-flops. It is not a limit.
+- Starting utilization 50.1% against 52% (`signoff/pending`): the 52% box for the frozen netlist cannot hold the four row banks under the notch (plan, section Floorplan).
+- A picture one macroblock wide takes 263 cycles a macroblock after the first, over the sustained figure of 200 (design review, row W7, run r33); full-width pictures take 169.
+- The cell count is about twice the estimate of 30,000 (plan, section Size). It is not a limit.
 - Mutant survivors `u_mv_pred.product_valid` and `u_param_cdc.start_armed`, not visible at a port within the specified reset lengths (design review, section Surviving mutants).
 - The row-buffer latency is checked by an assertion in the row buffer and at the ports, but it is not printed as a `FIGURE` line of its own, because the sign-off's bench rules keep the testbench from reaching inside the design, and a flat netlist has no row-buffer address at a port.
-- The stages before the eco stage of the release run were taken from run r24 by their content checksums and not rebuilt from the committed files in that run. The kit's extra DRC rule sets and the density check were not run.
-- Explanatory comments in the RTL and in the flow scripts up to the clock tree are left as written, as capitalised sentences, because editing the frozen RTL or a stage's inputs would rerun the stages.
+- The release run did not build every stage itself: it took the stages up to detailed routing from run r37 by their content checksums (r37 built them from an empty build folder at 081e873) and built the eco stage and everything after it. Run r40, a clean clone of 1d2edb8 with an empty build folder, built the stages up to detailed routing again at the same thread counts, and its routed database is bit for bit r37's (`5_2_route.odb`, SHA-1 5b96761dfd29...); its eco stage and sign-off had not ended when this release was recorded.
+- The kit's extra DRC rule sets and the density check were not run.
+- Explanatory comments in the frozen RTL units other than the edge filter and the staging, and in the flow scripts up to the clock tree, are left as written, as capitalised sentences, because editing the frozen RTL or a stage's inputs would rerun the stages.
+
+## Release 1.1
+
+Release 1.1 is commit 9328f07, built by run r39 as above. `make signoff` gave SIGNOFF PASS (29 checks passed; `lock` compared nothing, since the clone stood outside the project folder that holds the locked limits, `frozen`, `rebuilt` and `levels` had nothing to judge, and `record` wrote `runs/signoff.csv`) and the project's seven checks passed, and `signoff run signoff/olmv.toml --release` then gave SIGNOFF PASS (31 checks passed, among them `lock` against the locked limits and `record` against `runs/signoff.csv`; `frozen`, `rebuilt` and `levels` had nothing to judge). The hand-off views in `build/flow/handoff` come from that run's final database (`make handoff`): GDS, the abstract LEF on the L, the netlist with and without physical cells, SPEF and Liberty at the slow, typical and fast corners, each corner in a session of its own, and the `func` and `shift` constraints as plain commands; `scripts/check_withdrawn.py` finds no 1024x64 macro in any of them. The pending row that stands is the starting utilization (50.1% against 52%).
 
 ## Release 1.0
 
-Release 1.0 is commit c95ae4e. On the release run r29, `make signoff` gave SIGNOFF PASS (30 checks passed, `frozen`, `rebuilt` and `levels` with nothing to judge, `record` written) and the project's seven checks passed, and `signoff run signoff/olmv.toml --release` then gave SIGNOFF PASS with 31 checks passed, its `record` check matching `runs/signoff.csv`. The block is one level, so `levels` has nothing to judge. The hand-off views in `build/flow/handoff` come from that run's final database (`make handoff`): GDS, the abstract LEF on the L, the netlist with and without physical cells, SPEF and Liberty at the slow, typical and fast corners, and the `func` and `shift` constraints as plain commands, with no 1024x64 macro in any of them. The pending rows that stand are global-route overflow (209 tracks, one track over under the TopMetal1 straps, cleared by the detailed router) and register skew (0.641 ns against 0.64 ns).
+Release 1.0 is commit c95ae4e. On the release run r29, `make signoff` gave SIGNOFF PASS (30 checks passed, `frozen`, `rebuilt` and `levels` with nothing to judge, `record` written) and the project's seven checks passed, and `signoff run signoff/olmv.toml --release` then gave SIGNOFF PASS with 31 checks passed. Its build folder held the stages up to detailed routing from run r24, whose inputs the content checksums showed unchanged. Its figures against release 1.1 are in the table above; the others were: port skew 0.242 ns on `clk`, clock slew at most 132.6 ps, macro lead 0.845 to 1.110 ns at the slow corner, IR drop 0.094%, 209 tracks of global-route overflow under the TopMetal1 straps (cleared by the detailed router), on a 2988 x 1992 um outline with the notch from (1793, 1096) um. Its pending rows were global-route overflow and register skew (0.641 ns against 0.64 ns). Its routed picture is `runs/olmv_routed.png`.
 
 ## Macro map
 
+The map of release 1.1; release 1.0 had the same arrangement on its larger outline, and a staging macro there held one macroblock.
+
 | macro | instance | type | contents | address | bank select | lower left (um), orientation |
 |---|---|---|---|---|---|---|
-| L0, L1 | `u_rowbuf_luma.u_bank0`, `u_bank1` | 512x64 | luma rows 14 and 15 of the macroblock row above | word column (0 to 479) | sample row of the pair (row 14 in L0) | (2185.76, 18.9) MX, (2185.76, 360.24) R0 |
-| C0, C1 | `u_rowbuf_chroma.u_bank0`, `u_bank1` | 512x64 | chroma rows 6 and 7 of Cb and Cr | component x 256 + word column | sample row of the pair (row 6 in C0) | (2185.76, 556.78) MX, (2185.76, 885.96) R0 |
-| AVF, AVB | `u_above_store.u_fwd`, `u_bwd` | 256x64 | forward and backward block vectors of the row above | column x 2 + word (0 to 239) | none | (20, 1596) MX, (20, 1854.38) R0 |
-| FL | `u_above_store.u_flags` | 256x32 | intra, overlap, field and polarity bits of the row above | column | none | (1358.4, 1596) MX |
-| CO | `u_direct.u_colocated` | 256x64 | colocated words of the current and next macroblock row | row parity x 128 + column | address bit 7 | (844.32, 1854.38) R0 |
-| S0, S1 | `u_staging.u_bank0`, `u_bank1` | 256x64 | one macroblock of inverse-transform samples each | word (0 to 95) | ping-pong by macro | (17.76, 18.9) MX, (1162.08, 18.9) MX |
+| L0, L1 | `u_rowbuf_luma.u_bank0`, `u_bank1` | 512x64 | luma rows 14 and 15 of the macroblock row above | word column (0 to 479) | sample row of the pair (row 14 in L0) | (1894.88, 18.9) MX, (1894.88, 301.34) R0 |
+| C0, C1 | `u_rowbuf_chroma.u_bank0`, `u_bank1` | 512x64 | chroma rows 6 and 7 of Cb and Cr | component x 256 + word column | sample row of the pair (row 6 in C0) | (1894.88, 497.68) MX, (1894.88, 780.12) R0 |
+| AVF, AVB | `u_above_store.u_fwd`, `u_bwd` | 256x64 | forward and backward block vectors of the row above | column x 2 + word (0 to 239) | none | (17.76, 1403.22) MX, (17.76, 1661.6) R0 |
+| FL | `u_above_store.u_flags` | 256x32 | intra, overlap, field and polarity bits of the row above | column | none | (1183.68, 1403.22) MX |
+| CO | `u_direct.u_colocated` | 256x64 | colocated words of the current and next macroblock row | row parity x 128 + column | address bit 7 | (815.84, 1661.6) R0 |
+| S0, S1 | `u_staging.u_bank0`, `u_bank1` | 256x64 | two macroblocks of inverse-transform samples each, one a 128-word slot | slot x 128 + word (0 to 95, 128 to 223) | macroblock bit 0 selects the macro, bit 1 the slot | (17.76, 18.9) MX, (1104.96, 18.9) MX |
 
 ## Building and testing
 
@@ -120,11 +117,11 @@ The project needs the tools installed on this machine: Yosys (with `read_slang`)
 | `CORNER=slow DB=... SPEFDIR=... openroad -exit scripts/macro_slack.tcl` | worst setup and hold slack at the pins of every macro, on a routed database with the sign-off extraction |
 | `python3 tests/gen_cases.py` | regenerates the test cases in `tests/cases` from the reference model |
 
-A stage is rebuilt when the content of its inputs changes, and each stage's settings sit in a file of their own (`flow/*.mk`). The flow runs at 7 threads up to global routing and at 8 for detailed routing (`NUM_CORES`, `ROUTE_CORES`), as runs r19 to r38 did; earlier runs used other counts, which their records give. `build/` may be a link to a cache folder.
+A stage is rebuilt when the content of its inputs changes, and each stage's settings sit in a file of their own (`flow/*.mk`). The flow runs at 7 threads up to global routing and at 8 for detailed routing (`NUM_CORES`, `ROUTE_CORES`), as runs r19 to r40 did; earlier runs used other counts, which their records give. `build/` may be a link to a cache folder.
 
 The testbench checks both figures of the specification (plan, sections Memories and Throughput), on the RTL and on the netlists: an assertion in the row buffer holds the read to three cycles, every `rc_` word of a row held in the row buffers is compared at the port (`row buffers:` line, since the filter takes each word only three edges after its address), and the workload run prints `FIGURE cycles_per_mb` and fails above 200. The latency is not printed as a figure of its own, because the testbench cannot see inside a flat netlist. The sign-off's `faults` check applies the patches in `tests/faults` (a fourth read stage, with and without the assertion, and a starved refill) and passes only when the workload run fails on each.
 
-The project's own checks cover what the sign-off command does not: `scripts/scan_shift.py` (every chain shifted in Verilator on the netlist), `scripts/four_state.sh` (no unknown control output after reset), `scripts/check_floorplan.py` (outline, 52% at the start, pins, macros, layers, chains), `scripts/clock_tree.py` (tree, fanout, macro lead; on the final database with the sign-off extraction) and `scripts/check_withdrawn.py`. Each was seen to fail on a bad input, except the floorplan check's test for routed wires in the notch, which has not been tried on such a database (run record r11). `scripts/rc_fit.py` was seen to stop on a cut SPEF. `runs/signoff.csv` is written by the sign-off command's `--record` (run r37).
+The project's own checks cover what the sign-off command does not: `scripts/scan_shift.py` (every chain shifted in Verilator on the netlist), `scripts/four_state.sh` (no unknown control output after reset), `scripts/check_floorplan.py` (outline, 52% at the start, pins, macros, layers, chains), `scripts/clock_tree.py` (tree, fanout, macro lead; on the final database with the sign-off extraction) and `scripts/check_withdrawn.py`. Each was seen to fail on a bad input, except the floorplan check's test for routed wires in the notch, which has not been tried on such a database (run record r11). `scripts/rc_fit.py` was seen to stop on a cut SPEF. `runs/signoff.csv` is written by the sign-off command's `--record` (run r39, the release run of release 1.1).
 
 ## Layout
 
