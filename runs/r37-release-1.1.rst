@@ -124,6 +124,6 @@ The macro lead is 1.040 ns (S0) to 1.322 ns (CO) at the slow corner and 0.411 ns
 
 The project's own checks (``scripts/signoff.sh``): the floorplan check at the start (utilization 50.1%, listed as pending) and at the final database, the withdrawn-macro check, the clock-tree measurement, the scan shift (8 of 8 chains) and the four-state simulation passed, 6 of 7 steps with the sign-off run as the seventh.
 
-All 28 other checks passed, ``frozen``, ``rebuilt``, ``levels``, ``lock`` and ``record`` had nothing to judge (the run was made outside the project's shared folder, so ``lock`` compared nothing; ``record`` wrote the clone's ``runs/signoff.csv``, which is not committed, since release 1.1 is not made). Port skew passed at every corner (0.173 ns on ``clk`` at the slow corner). The one failing pin is ``u_mv_pred.select_b[0]`` on ``clknet_5_8_0_clk_regs``, the tree net of trial r38. In r37 its slew buffer hangs beside its leaf buffer as intended, but the net itself came out of the eco stage's reroute with 0.18 pF of wire (0.14 in r32), and the far pins reached 0.156 ns at the typical corner (0.072 in r32). The eco stage warned of three pins at 0.180 to 0.192 ns at the slow corner after its clock step, and had no step to act on them. It now splits such pins once more after the clock step's reroute and extraction (``clock_slew2`` buffers), which no run has executed yet.
+All 28 other checks passed, ``frozen``, ``rebuilt``, ``levels``, ``lock`` and ``record`` had nothing to judge (the run was made outside the folder that holds the locked limits, so ``lock`` compared nothing; ``record`` wrote the clone's ``runs/signoff.csv``, which is not committed, since release 1.1 is not made). Port skew passed at every corner (0.173 ns on ``clk`` at the slow corner). The one failing pin is ``u_mv_pred.select_b[0]`` on ``clknet_5_8_0_clk_regs``, the tree net of trial r38. In r37 its slew buffer hangs beside its leaf buffer as intended, but the net itself came out of the eco stage's reroute with 0.18 pF of wire (0.14 in r32), and the far pins reached 0.156 ns at the typical corner (0.072 in r32). The eco stage warned of three pins at 0.180 to 0.192 ns at the slow corner after its clock step, and had no step to act on them. It now splits such pins once more after the clock step's reroute and extraction (``clock_slew2`` buffers), which no run has executed yet.
 
 Release 1.1 is therefore not made. The next run is the eco stage of main on this build folder (its stages up to detailed routing unchanged by checksum), then ``make signoff``, ``signoff run signoff/olmv.toml --release``, ``make handoff`` and ``scripts/check_withdrawn.py``.
