@@ -387,7 +387,7 @@ Each row is one run of the flow or of the sign-off command on the committed sour
      - 61,844 placed cells; register skew 0.585 ns, port skew 0.171 ns, clock slew at most 127.7 ps
      - r39 release run of release 1.1
    * - r40 empty-folder build of release 1.1
-     - ``make signoff`` from an empty build folder at 1d2edb8 (65ede9e from the eco stage on): routed database bit for bit r37's; eco stage and sign-off not ended at the time of this row
+     - ``make signoff`` from an empty build folder at 1d2edb8 (65ede9e from the eco stage on): routed database bit for bit r37's; the eco stage differs from r39's from its first incremental routing and ends at +0.122 / +0.025 ns; sign-off not ended at the time of this row
      - -
      - -
      - -

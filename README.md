@@ -69,7 +69,7 @@ Open:
 - The cell count is about twice the estimate of 30,000 (plan, section Size). It is not a limit.
 - Mutant survivors `u_mv_pred.product_valid` and `u_param_cdc.start_armed`, not visible at a port within the specified reset lengths (design review, section Surviving mutants).
 - The row-buffer latency is checked by an assertion in the row buffer and at the ports, but it is not printed as a `FIGURE` line of its own, because the sign-off's bench rules keep the testbench from reaching inside the design, and a flat netlist has no row-buffer address at a port.
-- The release run did not build every stage itself: it took the stages up to detailed routing from run r37 by their content checksums (r37 built them from an empty build folder at 081e873) and built the eco stage and everything after it. Run r40, a clean clone of 1d2edb8 with an empty build folder, built the stages up to detailed routing again at the same thread counts, and its routed database is bit for bit r37's (`5_2_route.odb`, SHA-1 5b96761dfd29...); its eco stage and sign-off had not ended when this release was recorded.
+- The release run did not build every stage itself: it took the stages up to detailed routing from run r37 by their content checksums (r37 built them from an empty build folder at 081e873) and built the eco stage and everything after it. Run r40, a clean clone of 1d2edb8 with an empty build folder, built the stages up to detailed routing again at the same thread counts, and its routed database is bit for bit r37's (`5_2_route.odb`, SHA-1 5b96761dfd29...); its eco stage, whose incremental detailed routing did not repeat r39's bit for bit, ended at +0.122 ns setup and +0.025 ns hold (r39: +0.143 and +0.024), and its sign-off had not ended when this release was recorded (run record r39).
 - The kit's extra DRC rule sets and the density check were not run.
 - Explanatory comments in the frozen RTL units other than the edge filter and the staging, and in the flow scripts up to the clock tree, are left as written, as capitalised sentences, because editing the frozen RTL or a stage's inputs would rerun the stages.
 
