@@ -1,7 +1,7 @@
 Runs
 ====
 
-The pictures are small images of flow/picture.tcl: olmv_routed.png of the final database of run r29, the release run of release 1.0, r32_routed.png, r37_routed.png and r39_routed.png of the final databases of runs r32, r37 and r39 (r39 is the release run of release 1.1, which the README shows), and olmv_place.png of run r08 after its clock tree.
+The pictures are small images of flow/picture.tcl: olmv_routed.png of the final database of run r29, the release run of release 1.0, r32_routed.png, r37_routed.png, r39_routed.png and r40_routed.png of the final databases of runs r32, r37, r39 and r40 (r40 is the release run of release 1.1, built from an empty build folder, which the README shows), and olmv_place.png of run r08 after its clock tree.
 
 Each row is one run of the flow or of the sign-off command on the committed sources of its day. Slack is on ``clk`` at the slow corner (1.08 V, 125 C) with 5% derates and the specification's uncertainty, from the flow's own estimate of placement parasitics unless the cell says otherwise. The sign-off rows are on extracted parasitics, and rows r15 to r24 give the figure after the repair at global routing. A dash means that the stage did not reach the figure.
 
@@ -377,7 +377,7 @@ Each row is one run of the flow or of the sign-off command on the committed sour
      - 0 markers (main rules)
      - register skew 0.601 ns, port skew 0.174 ns
      - r37 clean build of the release-1.1 candidate, with trial r38
-   * - r39 release run of release 1.1
+   * - r39 first make of release 1.1
      - r37's stages up to detailed routing (same inputs by checksum), the eco stage of 1d2edb8 with its second slew pass, then ``make signoff`` at 65ede9e: SIGNOFF PASS, 29 passed, own checks 7 of 7
      - +0.143 (sign-off)
      - 0
@@ -385,13 +385,13 @@ Each row is one run of the flow or of the sign-off command on the committed sour
      - 0
      - 0 markers (main rules)
      - 61,844 placed cells; register skew 0.585 ns, port skew 0.171 ns, clock slew at most 127.7 ps
-     - r39 release run of release 1.1
-   * - r40 empty-folder build of release 1.1
-     - ``make signoff`` from an empty build folder at 1d2edb8 (65ede9e from the eco stage on): routed database bit for bit r37's; the eco stage differs from r39's from its first incremental routing and ends at +0.122 / +0.025 ns; sign-off not ended at the time of this row
-     - -
-     - -
-     - -
+     - r39 first make of release 1.1
+   * - r40 release run of release 1.1
+     - ``make signoff`` from an empty build folder at 1d2edb8 (65ede9e from the eco stage on): routed database bit for bit r37's; the eco stage differs from r39's from its first incremental routing; SIGNOFF PASS, 29 passed, own checks 7 of 7
+     - +0.122 (sign-off)
      - 0
-     - -
-     - -
-     - r39 release run of release 1.1
+     - +0.025 at the fast corner (sign-off)
+     - 0
+     - 0 markers (main rules)
+     - 61,844 placed cells; register skew 0.585 ns, port skew 0.171 ns, clock slew at most 127.7 ps
+     - r40 release run of release 1.1

@@ -1,7 +1,7 @@
-r39 release run of release 1.1
-==============================
+r39 first make of release 1.1
+=============================
 
-Run r39 is the release run of release 1.1. A clean clone of main at commit 1d2edb8 had its build folder linked to a copy of run r37's build folder. Run r37 had built every stage up to detailed routing from an empty build folder (clean clone of 081e873, 7 threads, 8 for routing), and the inputs of those stages are the same in 1d2edb8 by content checksum, so ``make signoff NUM_CORES=7 ROUTE_CORES=8`` started at the eco stage, whose inputs changed (``flow/eco.tcl``: a second slew pass after the clock step). It built the eco stage, the final stage and GDS. Its first sign-off run was stopped two minutes in, once the clock-pin slew of the eco database had been read at the typical corner (below); the clone was brought to commit 65ede9e, which drops the pending row of the clock slew and changes nothing else, and ``make signoff`` was started again, which ran the sign-off and the project's own checks on the same final database.
+Run r39 was the first make of release 1.1 (commit 9328f07). Since it did not build every stage itself, release 1.1 was made again from run r40, which built every stage from an empty build folder (run record r40). A clean clone of main at commit 1d2edb8 had its build folder linked to a copy of run r37's build folder. Run r37 had built every stage up to detailed routing from an empty build folder (clean clone of 081e873, 7 threads, 8 for routing), and the inputs of those stages are the same in 1d2edb8 by content checksum, so ``make signoff NUM_CORES=7 ROUTE_CORES=8`` started at the eco stage, whose inputs changed (``flow/eco.tcl``: a second slew pass after the clock step). It built the eco stage, the final stage and GDS. Its first sign-off run was stopped two minutes in, once the clock-pin slew of the eco database had been read at the typical corner (below); the clone was brought to commit 65ede9e, which drops the pending row of the clock slew and changes nothing else, and ``make signoff`` was started again, which ran the sign-off and the project's own checks on the same final database.
 
 The eco stage
 -------------
@@ -111,4 +111,4 @@ A clean clone of commit 9328f07, which adds this record's first part, ``runs/sig
 Run r40
 -------
 
-Run r40 is a clean clone of 1d2edb8 (brought to 65ede9e before its eco stage) with an empty build folder, ``make signoff NUM_CORES=7 ROUTE_CORES=8``, beside r39 on the same machine. Its routed database is bit for bit r37's and r32's (``5_2_route.odb``, SHA-1 5b96761dfd29...), so the stages up to detailed routing repeat exactly from an empty folder. Its eco stage, with the same inputs as r39's and the same 8 threads, did not repeat r39's: the skew plan, the slew buffers and the register arrivals after the clock step are the same (3.762 to 4.344 ns), but the incremental detailed routing of the clock step's changed nets already differs in its first pass (4,891,999 um of wire against 4,891,929 um, 472,033 vias against 472,000), and the stage ends at +0.122 ns setup and +0.025 ns hold on both corners, against r39's +0.143 and +0.024 ns (``5_3_fillcell.odb`` SHA-1 61bb0d0bb749... against fd7a7b7ec6a6...). The eco stage therefore does not repeat bit for bit, and r40's final database is not r39's. Its final stage and sign-off had not ended when this record was written.
+Run r40 is a clean clone of 1d2edb8 (brought to 65ede9e before its eco stage) with an empty build folder, ``make signoff NUM_CORES=7 ROUTE_CORES=8``, beside r39 on the same machine. Its routed database is bit for bit r37's and r32's (``5_2_route.odb``, SHA-1 5b96761dfd29...), so the stages up to detailed routing repeat exactly from an empty folder. Its eco stage, with the same inputs as r39's and the same 8 threads, did not repeat r39's: the skew plan, the slew buffers and the register arrivals after the clock step are the same (3.762 to 4.344 ns), but the incremental detailed routing of the clock step's changed nets already differs in its first pass (4,891,999 um of wire against 4,891,929 um, 472,033 vias against 472,000), and the stage ends at +0.122 ns setup and +0.025 ns hold on both corners, against r39's +0.143 and +0.024 ns (``5_3_fillcell.odb`` SHA-1 61bb0d0bb749... against fd7a7b7ec6a6...). The eco stage therefore does not repeat bit for bit, and r40's final database is not r39's. Its sign-off gives SIGNOFF PASS with the same checks, and it is the release run of release 1.1 (run record r40).

@@ -5,11 +5,11 @@ olmv,core_area_um2,4.68836e+06
 olmv,die_area_um2,4.84921e+06
 olmv,excepted_endpoints,1648
 olmv,exceptions,10
-olmv,hold_slack_ns,0.024162
+olmv,hold_slack_ns,0.024773
 olmv,max_delays_ns,8.51
 olmv,period_ns,8.51
-olmv,power_mw,39.1215
-olmv,setup_slack_ns,0.143074
+olmv,power_mw,39.119
+olmv,setup_slack_ns,0.121674
 olmv,synth_cells,95407
 olmv,timed_endpoints,30441
-olmv,wire_length_um,4.89164e+06
+olmv,wire_length_um,4.89165e+06
