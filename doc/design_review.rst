@@ -301,7 +301,7 @@ Release 1.1 replaces the edge filter's window with a streaming filter and splits
      - moderate
      - the height is at least 1792 um and the width at least 2688 um, and the outline is derived from the macros first with every channel checked. If the box of 52% cannot hold them, the outline is the smallest L that does, and its utilization is listed as a miss.
      - the floorplan check in CI on the new outline, and global routing with zero overflow
-     - 2697 x 1798 um, every channel passed, 50.1% at the start (listed as a miss), no overflow at global routing (run r30, and run r37, whose global route the release run r39 takes); the floorplan check passes on r39's final database
+     - 2697 x 1798 um, every channel passed, 50.1% at the start (listed as a miss), no overflow at global routing (runs r30, r37 and the release run r40, which built its own); the floorplan check passes on r40's final database
    * - V4
      - Tie sharing already runs in the flow (about 2,300 shared cells for 13,234 reset pins since run r07), and ties are not in the size count, so sharing them again gains nothing.
      - moderate

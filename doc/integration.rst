@@ -35,7 +35,7 @@ The outline is the smallest 3:2 L whose core holds the ten macros with their cha
 Hand-off views
 --------------
 
-``make handoff`` writes the block's views into ``build/flow/handoff/`` from the final database of the flow (``6_final.odb`` and ``6_final.gds``, routed and filled), building that database first if it is out of date. Each view is written in an OpenROAD session of its own. A Liberty or SPEF session loads exactly one corner, because with several corners loaded the fast view gets the slow corner's delays. A view that cannot be written stops the target, and no partial file is left under the view's name. Once every view is written, ``scripts/check_withdrawn.py --stage handoff`` reads each of them and fails on any 1024x64 SRAM; it was seen to fail on a folder whose abstract names the withdrawn macro, and passes on the views of run r39.
+``make handoff`` writes the block's views into ``build/flow/handoff/`` from the final database of the flow (``6_final.odb`` and ``6_final.gds``, routed and filled), building that database first if it is out of date. Each view is written in an OpenROAD session of its own. A Liberty or SPEF session loads exactly one corner, because with several corners loaded the fast view gets the slow corner's delays. A view that cannot be written stops the target, and no partial file is left under the view's name. Once every view is written, ``scripts/check_withdrawn.py --stage handoff`` reads each of them and fails on any 1024x64 SRAM; it was seen to fail on a folder whose abstract names the withdrawn macro, and passes on the views of run r40.
 
 .. list-table::
    :header-rows: 1
@@ -83,14 +83,14 @@ The timing models cover the functional mode, with ``scan_en`` and ``test_mode`` 
 
 The platform's extraction rules are nominal only. The slow and fast SPEF scale every capacitance by 12%, about the spread of the kit's own maximum and minimum rule sets around its nominal one, and leave resistance unscaled. The typical SPEF is extracted as the flow's final report extracts its own.
 
-The views of release 1.1 are written by ``make handoff`` from the final database of run r39, the release run, which gives SIGNOFF PASS. ``scripts/check_withdrawn.py`` finds no 1024x64 macro in any of them.
+The views of release 1.1 are written by ``make handoff`` from the final database of run r40, the release run, which built every stage from an empty build folder and gives SIGNOFF PASS. ``scripts/check_withdrawn.py`` finds no 1024x64 macro in any of them.
 
-The project's mode files source ``olmv.sdc``, which sources a helper of the sign-off command to find the register whose clock arrival is nearest the mean, from which the port budgets count. The hand-off SDC files are those constraints read on the final database and written back as plain commands: no file is sourced, and each port delay names that register's clock pin with ``-reference_pin`` (one register for ``clk``, one for ``hclk``), whose arrival at each corner is the mean arrival given under Figures of the last sign-off run. The written file is checked to source nothing and to name nothing of the tool installation; the check was seen to fail on a mode file that names a clock ``/opt/bad``. On the final database of run r39 each mode file has 1,124 port delays and two reference pins.
+The project's mode files source ``olmv.sdc``, which sources a helper of the sign-off command to find the register whose clock arrival is nearest the mean, from which the port budgets count. The hand-off SDC files are those constraints read on the final database and written back as plain commands: no file is sourced, and each port delay names that register's clock pin with ``-reference_pin`` (one register for ``clk``, one for ``hclk``), whose arrival at each corner is the mean arrival given under Figures of the last sign-off run. The written file is checked to source nothing and to name nothing of the tool installation; the check was seen to fail on a mode file that names a clock ``/opt/bad``. On the final database of run r40 each mode file has 1,124 port delays and two reference pins.
 
 Figures of the last sign-off run
 --------------------------------
 
-The figures below come from the final database of run r39 (release 1.1, commit 9328f07), the release run.
+The figures below come from the final database of run r40 (release 1.1, commit 80db47f), the release run.
 
 .. list-table::
    :header-rows: 1
@@ -100,8 +100,8 @@ The figures below come from the final database of run r39 (release 1.1, commit 9
      - fast corner
      - from
    * - ``clk`` arrival at the registers, min, mean, max
-     - 3.759, 4.000, 4.345 ns
-     - 1.593, 1.731, 1.929 ns
+     - 3.759, 3.999, 4.344 ns
+     - 1.594, 1.731, 1.929 ns
      - ``scripts/clock_tree.py`` with the sign-off extraction
    * - ``hclk`` arrival at the registers, min, mean, max
      - 1.000, 1.059, 1.100 ns
@@ -116,11 +116,11 @@ The figures below come from the final database of run r39 (release 1.1, commit 9
      - met
      - sign-off ``slack``
    * - static drop, ``VDD`` and ``VSS``
-     - 0.054% and 0.045% at the typical corner's workload power
+     - 0.053% and 0.045% at the typical corner's workload power
      -
      - sign-off ``ir``
 
-``scripts/clock_tree.py`` does not measure the typical corner. There the sign-off's mean arrival at the ``clk`` port registers is 2.417 ns. At the typical corner the sustained workload draws 39.1 mW at 117.5 MHz: 28.6 mW internal, 10.5 mW switching and 0.02 mW leakage, of which the clock network takes 17.0 mW and the ten macros 7.9 mW (sign-off ``power``, activity from a simulation without cell delays, so glitches are left out). The block's own static drop, fed at the assumed TopMetal2 crossings, is at most 0.054% of the supply (0.65 mV on ``VDD``), which leaves about 2.9% of the 3% to the chip grid above the crossings. That share is an estimate, since it rests on the assumed feed points.
+``scripts/clock_tree.py`` does not measure the typical corner. There the sign-off's mean arrival at the ``clk`` port registers is 2.417 ns. At the typical corner the sustained workload draws 39.1 mW at 117.5 MHz: 28.6 mW internal, 10.5 mW switching and 0.02 mW leakage, of which the clock network takes 17.0 mW and the ten macros 7.9 mW (sign-off ``power``, activity from a simulation without cell delays, so glitches are left out). The block's own static drop, fed at the assumed TopMetal2 crossings, is at most 0.053% of the supply (0.63 mV on ``VDD``), which leaves about 2.9% of the 3% to the chip grid above the crossings. That share is an estimate, since it rests on the assumed feed points.
 
 The abstract holds no timing, no antenna figures of its pins and no supply network below TopMetal1. The Liberty models hold no port delays, loads, derates or scan-shift arcs.
 

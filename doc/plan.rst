@@ -552,7 +552,7 @@ Clock trees
 
 ``clk`` and ``hclk`` each get a buffered tree with leaf clusters of at most eight sinks and buffers every 200 um, within IHP's fanout limit of 8. The clock gates are sinks of the root tree and drive subtrees of their own. The macros are clocked about 0.9 ns ahead of the registers at the slow corner. A macro input needs up to 1.38 ns of address hold and 1.22 ns of data hold there at a 0.6 ns clock slew, and 0.94 ns and 1.08 ns at the 0.1 ns slew of a lead buffer beside the pin (design review, row F13), and a read takes most of the cycle, so the lead takes time from the address and write paths into a macro and gives it to the read and to the input hold. After the tree is built, each macro's clock pin therefore leaves its leaf for a buffer of its own, driven from the first tree level that is at least 0.9 ns ahead of the mean register arrival. A branch that the tree builder leaves with more than eight loads is split behind buffers of its own. Setup and hold are then repaired on the built tree, with the constraints read again so that the port budgets follow the mean arrival.
 
-The tree builder spreads the few registers of some gated clocks over one leaf across the core, and balances gated subtrees only coarsely. The repair on the routed database therefore finishes the trees before it repairs timing. A register or gate clock pin over 0.17 ns of slew at the slow corner gets a buffer of its own near it, shared with the pins of its leaf within 100 um, since the typical slew of the routed clock pins is at most 0.82 times the slow one and the limit is 150 ps at the typical corner. The buffer is fed from the leaf buffer's input, so that it takes that buffer's place in the path, and moves with the leaf buffer behind the chain of an early leaf (below). Hung on the leaf net itself, as it was for early leaves before, its input added a stub of wire that raised three pins of one leaf to 173 ps at the typical corner (trial r38). A leaf of scan flip-flops that clocks a register more than 0.50 ns before the latest register, and which drives no clock gate and no macro, gets a chain of cells ahead of its leaf buffer: one to three ``sg13g2_buf_2``, or a delay cell (``sg13g2_dlygate4sd1_1``, ``sd2`` or ``sd3``) followed by one or two of them, so that the leaf buffer sees a sharp edge. Delay cells add more than their table delay once their slow edge reaches a large leaf buffer (trial r36), so each chain is chosen by measurement (``flow/skew_plan.tcl``): in a session of its own at the slow corner, the routed database's extracted arrivals are taken as the base, the chains and the slew buffers are inserted, and each register's arrival is that base plus the change that the edits make to it under placement parasitics. A leaf steps one chain longer while its earliest register is below the window and one shorter, for good, once its latest register passes 0.03 ns before the latest register of the block; the steps end when no leaf moves. The eco stage then inserts the same slew buffers and chains. The changed nets are routed and extracted before the timing repair reads them, and a clock pin still over 0.17 ns on that extraction gets a slew buffer of its own once more, since rerouting can lengthen a tree net (run r37, where one such pin reached 155.74 ps at the typical corner). In run r39 this second pass gave three pins of that net a buffer each, and the worst clock pin read 127.7 ps at the typical corner at sign-off.
+The tree builder spreads the few registers of some gated clocks over one leaf across the core, and balances gated subtrees only coarsely. The repair on the routed database therefore finishes the trees before it repairs timing. A register or gate clock pin over 0.17 ns of slew at the slow corner gets a buffer of its own near it, shared with the pins of its leaf within 100 um, since the typical slew of the routed clock pins is at most 0.82 times the slow one and the limit is 150 ps at the typical corner. The buffer is fed from the leaf buffer's input, so that it takes that buffer's place in the path, and moves with the leaf buffer behind the chain of an early leaf (below). Hung on the leaf net itself, as it was for early leaves before, its input added a stub of wire that raised three pins of one leaf to 173 ps at the typical corner (trial r38). A leaf of scan flip-flops that clocks a register more than 0.50 ns before the latest register, and which drives no clock gate and no macro, gets a chain of cells ahead of its leaf buffer: one to three ``sg13g2_buf_2``, or a delay cell (``sg13g2_dlygate4sd1_1``, ``sd2`` or ``sd3``) followed by one or two of them, so that the leaf buffer sees a sharp edge. Delay cells add more than their table delay once their slow edge reaches a large leaf buffer (trial r36), so each chain is chosen by measurement (``flow/skew_plan.tcl``): in a session of its own at the slow corner, the routed database's extracted arrivals are taken as the base, the chains and the slew buffers are inserted, and each register's arrival is that base plus the change that the edits make to it under placement parasitics. A leaf steps one chain longer while its earliest register is below the window and one shorter, for good, once its latest register passes 0.03 ns before the latest register of the block; the steps end when no leaf moves. The eco stage then inserts the same slew buffers and chains. The changed nets are routed and extracted before the timing repair reads them, and a clock pin still over 0.17 ns on that extraction gets a slew buffer of its own once more, since rerouting can lengthen a tree net (run r37, where one such pin reached 155.74 ps at the typical corner). In runs r39 and r40 this second pass gave three pins of that net a buffer each, and the worst clock pin read 127.7 ps at the typical corner at sign-off.
 
 On the final database of run r29, with the sign-off extraction, the lead is 0.845 ns (AVF) to 1.110 ns (L1) at the slow corner and 0.355 to 0.475 ns at the fast corner (``scripts/clock_tree.py``). AVF falls short of 0.9 ns because its lead buffer hangs on a tree net that runs round the macro (design review, row F15), so the plan takes the lead as measured, 0.85 to 1.11 ns at the slow corner. With it every macro keeps at least 3.06 ns of setup and 0.664 ns of hold at its inputs and 1.68 ns of setup on its read paths at the slow corner, and 6.30 ns, 0.227 ns and 5.87 ns at the fast corner (``scripts/macro_slack.tcl``):
 
@@ -575,7 +575,7 @@ On the final database of run r29, with the sign-off extraction, the lead is 0.84
      - 0.227 (AVF) to 0.381 (L1)
      - 5.873 (C1) to 6.419 (AVB)
 
-Register skew on ``clk`` is 0.641 ns at the slow corner and 0.305 ns at the fast corner on the same database, against the 0.64 ns that the tree database of run r08 gave. On the final database of release 1.1 (run r39), with the sign-off extraction, the lead is 1.039 ns (S0) to 1.322 ns (CO) at the slow corner and 0.411 ns (S0) to 0.558 ns (CO) at the fast, every macro input keeps at least 3.445 ns of setup and 0.631 ns of hold at the slow corner and 0.216 ns of hold at the fast (``scripts/macro_slack.tcl``), and the register skew is 0.585 ns at the slow corner and 0.336 ns at the fast, after the measured skew chains.
+Register skew on ``clk`` is 0.641 ns at the slow corner and 0.305 ns at the fast corner on the same database, against the 0.64 ns that the tree database of run r08 gave. On the final database of release 1.1 (run r40), with the sign-off extraction, the lead is 1.045 ns (S0) to 1.321 ns (CO) at the slow corner and 0.413 ns (S0) to 0.558 ns (CO) at the fast, every macro input keeps at least 3.445 ns of setup and 0.627 ns of hold at the slow corner and 0.216 ns of hold at the fast, and every read path 2.007 ns of setup at the slow corner (``scripts/macro_slack.tcl``), and the register skew is 0.585 ns at the slow corner and 0.335 ns at the fast, after the measured skew chains.
 
 Size
 ----
@@ -639,14 +639,14 @@ Each further lane adds 280 and four bits of lane control. The first synthesis of
 
 ``LINES`` = 2 is the setting nearest the estimate and is the one built. The planned size of the synthesized logic stays at 60,000 cells, which the ``size`` check holds to 1.5 times. The estimate of about 30,000 placed cells is still missed, by about 1.5 times in synthesis, and neither padding nor a cut in function is used to move the count.
 
-The release run of release 1.1 (run r39) gives these figures against release 1.0:
+The release run of release 1.1 (run r40, every stage built from an empty build folder) gives these figures against release 1.0:
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - release 1.0 (run r29)
-     - release 1.1 (run r39)
+     - release 1.1 (run r40)
    * - placed cells
      - 91,716
      - 61,844
@@ -664,16 +664,16 @@ The release run of release 1.1 (run r39) gives these figures against release 1.0
      - 50.1% at the floorplan, 56.6% final
    * - ``clk`` insertion, slow corner
      - 3.99 to 4.63 ns
-     - 3.759 to 4.345 ns
+     - 3.759 to 4.344 ns
    * - ``clk`` insertion, fast corner
      - not on record
-     - 1.593 to 1.929 ns
+     - 1.594 to 1.929 ns
    * - register skew, slow corner
      - 0.641 ns
      - 0.585 ns
    * - worst setup and hold slack
      - +0.377 and +0.017 ns
-     - +0.143 and +0.024 ns
+     - +0.122 and +0.025 ns
    * - power on the workload
      - 84.1 mW
      - 39.1 mW

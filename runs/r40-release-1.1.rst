@@ -157,3 +157,19 @@ The macro lead is 1.045 ns (S0) to 1.321 ns (CO) at the slow corner and 0.413 ns
 The project's own checks (``scripts/signoff.sh``): the floorplan check at the start (utilization 50.1%, listed as pending) and at the final database (56.6%), the withdrawn-macro check on the synthesis and final views, the clock-tree measurement, the scan shift (8 of 8 chains on the final netlist) and the four-state simulation (741 ``clk`` and 477 ``hclk`` edges) passed, 7 of 7 steps with the sign-off run.
 
 The run gives SIGNOFF PASS with 29 checks passed; ``lock`` compared nothing, since the clone stood outside the folder that holds the locked limits, ``frozen``, ``rebuilt`` and ``levels`` had nothing to judge, and ``record`` wrote ``runs/signoff.csv``, which is committed with this record in place of r39's.
+
+Release run
+-----------
+
+A clean clone of commit 80db47f, which adds this record's first part, ``runs/signoff.csv`` and the picture to b0452ff, stood beside the folder that holds the locked limits, with its build folder linked to r40's, and ran ``signoff run signoff/olmv.toml --release --out build/signoff/release -j 7``:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 2 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS olmv: 31 passed; not applicable: frozen, rebuilt, levels
+
+Hand-off views
+--------------
+
+``make handoff`` in the clone of r40 wrote the hand-off views from r40's final database, each in an OpenROAD session of its own, one corner a session for SPEF and Liberty: the GDS, the abstract LEF on the L (565 pins, outline 0 0, 0 1798, 1618 1798, 1618 989, 2697 989, 2697 0), the netlist with and without physical cells, SPEF and Liberty at the slow, typical and fast corners, and ``func.sdc`` and ``shift.sdc`` with 1,124 port delays and two reference pins each (the clock pins of ``u_edge_filter.partial_q[0][123]`` for ``clk`` and ``u_regs.ahb_hrdata[0]`` for ``hclk``). ``scripts/check_withdrawn.py --stage handoff`` passed on all twelve views, and the project's own checks had passed it on the synthesis and final views.

@@ -2,28 +2,28 @@
 
 OLMV is the VC-1 overlap-smoothing and motion-vector neighbour unit of a dual-stream 1080i set-top decoder. It smooths the 8x8 block edges of intra blocks on the unclamped 16-bit inverse-transform output, predicts and reconstructs motion vectors from their neighbours (median of three, hybrid prediction, field scaling, field and frame averaging, pullback, range wrap), scales colocated vectors for direct B macroblocks and writes the anchor vectors out, and gives motion compensation the reference field and intensity compensation of every block. It is one flat hardened block on IHP SG13G2 at 117.5 MHz, with ten single-port SRAM macros and an L-shaped outline whose notch holds the reconstruction and deblocking block.
 
-![olmv](runs/r39_routed.png)
+![olmv](runs/r40_routed.png)
 
-The picture is the final database of run r39, the release run of release 1.1 (macros green, signal wires over the cells, pins at the edges, the notch at the top right).
+The picture is the final database of run r40, the release run of release 1.1 (macros green, signal wires over the cells, pins at the edges, the notch at the top right).
 
-The block is signed off and released as release 1.1, commit 9328f07. Run r39 made it. A clean clone of main at 1d2edb8 had its build folder linked to a copy of run r37's, whose stages up to detailed routing a clean clone of 081e873 had built from an empty build folder at the pinned thread counts; their inputs are the same by content checksum, so those stages were not run again. Run r39 built the eco stage, the final stage and GDS, was brought to 65ede9e, which drops the clock-slew pending row and changes no stage input, and `make signoff` gave SIGNOFF PASS, with the project's seven checks passing. `signoff run signoff/olmv.toml --release` on commit 9328f07, which adds the run's record and picture to 65ede9e, then gave SIGNOFF PASS. The figures below are those of r39 (`runs/signoff.csv`, run record r39). One target of the project stays open: the starting utilization, 50.1% against 52%, since the 52% box cannot hold the row banks (plan, section Floorplan). Release 1.0 (commit c95ae4e) stays buildable from its commit, and its figures are kept below.
+The block is signed off and released as release 1.1, commit 80db47f, made by run r40: a clean clone of main at 1d2edb8 with an empty build folder, where `make signoff` at the pinned thread counts built every stage from the committed files (the clone was brought to 65ede9e, which changes no stage input, before its eco stage, and to b0452ff, documents only, before its sign-off run). `make signoff` gave SIGNOFF PASS, with the project's seven checks passing, and `signoff run signoff/olmv.toml --release` on commit 80db47f, which adds the run's record and picture, then gave SIGNOFF PASS. The figures below are those of r40 (`runs/signoff.csv`, run record r40). One target of the project stays open: the starting utilization, 50.1% against 52%, since the 52% box cannot hold the row banks (plan, section Floorplan). Release 1.0 (commit c95ae4e) stays buildable from its commit, and its figures are kept below.
 
 ## Release 1.1 against release 1.0
 
 Release 1.1 replaces the edge filter's 112-word window with a streaming filter (a pool of five row registers, which serves as the row under assembly and a four-row delay line) and splits each staging macro into two 128-word slots, with `it_` at most one macroblock ahead of the filter (plan, section Sample pipeline). Ports, word order, sideband, register map, clocks, modes and the ten macros stay as they are, and the locked testbench is unchanged. The outline shrinks from 2988 x 1992 um to 2697 x 1798 um.
 
-| item | release 1.0 (run r29) | release 1.1 (run r39) | from |
+| item | release 1.0 (run r29) | release 1.1 (run r40) | from |
 |---|---|---|---|
 | placed cells | 91,716 | 61,844 | sign-off `size` |
 | flip-flops | 13,825 | 6,791 | sign-off |
 | cell area | 1,791,174 um2 | 1,042,021 um2 | sign-off |
 | die area (bounding box) | 2988 x 1992 um, 5,952,096 um2 | 2697 x 1798 um, 4,849,206 um2 | sign-off, `scripts/check_floorplan.py` |
 | utilization over the core of the L | 52.0% at the floorplan | 50.1% at the floorplan (listed as a miss: the 52% box cannot hold the row banks), 56.6% in the final database | `scripts/check_floorplan.py` |
-| `clk` insertion delay, slow corner | 3.99 to 4.63 ns at the registers (eco stage's extraction) | 3.759 to 4.345 ns, mean 4.000 | `scripts/clock_tree.py` |
-| `clk` insertion delay, fast corner | not on record | 1.593 to 1.929 ns, mean 1.731 | `scripts/clock_tree.py` |
-| register skew | 0.641 ns slow, 0.305 ns fast | 0.585 ns slow, 0.336 ns fast | `scripts/clock_tree.py` |
-| worst setup slack | +0.377 ns | +0.143 ns | sign-off `slack` |
-| worst hold slack | +0.017 ns | +0.024 ns | sign-off `slack` |
+| `clk` insertion delay, slow corner | 3.99 to 4.63 ns at the registers (eco stage's extraction) | 3.759 to 4.344 ns, mean 3.999 | `scripts/clock_tree.py` |
+| `clk` insertion delay, fast corner | not on record | 1.594 to 1.929 ns, mean 1.731 | `scripts/clock_tree.py` |
+| register skew | 0.641 ns slow, 0.305 ns fast | 0.585 ns slow, 0.335 ns fast | `scripts/clock_tree.py` |
+| worst setup slack | +0.377 ns | +0.122 ns | sign-off `slack` |
+| worst hold slack | +0.017 ns | +0.025 ns | sign-off `slack` |
 | power on the workload | 84.1 mW | 39.1 mW (clock network 17.0 mW) | sign-off `power` |
 | `cycles_per_mb` | 129 | 169 | sign-off `bench` |
 
@@ -31,11 +31,11 @@ The workload interval is 169 cycles a macroblock against release 1.0's 129, with
 
 ## Targets and results
 
-| target | specification | measured in run r39 (release 1.1) | from |
+| target | specification | measured in run r40 (release 1.1) | from |
 |---|---|---|---|
-| core clock, setup at the slow corner with OCV | 117.5 MHz (8.51 ns) | met, WNS +0.143 ns in `func` (+4.260 ns in `shift`) at the slow corner | sign-off `slack` |
-| setup at the typical and fast corners, `hclk`, scan shift | met | met in `func` and `shift` at every corner (+1.740 and +2.420 ns in `func`), `hclk` met | sign-off `slack` |
-| hold | met at the fast corner (and the slow) | met in both modes at every corner, worst +0.024 ns at the fast corner, +0.115 ns at the slow | sign-off `slack` |
+| core clock, setup at the slow corner with OCV | 117.5 MHz (8.51 ns) | met, WNS +0.122 ns in `func` (+4.260 ns in `shift`) at the slow corner | sign-off `slack` |
+| setup at the typical and fast corners, `hclk`, scan shift | met | met in `func` and `shift` at every corner (+1.741 and +2.421 ns in `func`), `hclk` met | sign-off `slack` |
+| hold | met at the fast corner (and the slow) | met in both modes at every corner, worst +0.025 ns at the fast corner, +0.115 ns at the slow | sign-off `slack` |
 | port budgets | the locked limits | met; port skew 0.171 ns at the slow corner, against 0.5 ns (0.549 ns before the skew plan, run r32) | sign-off `slack`, `clocks` |
 | throughput | at most 200 cycles a macroblock | 169 (`bench_cycles_per_mb`); 263 for a picture one macroblock wide (open, run r33) | sign-off `bench` |
 | outline | 3:2 less the northeast 40% x 45%, fixed at RTL freeze | 2697 x 1798 um, notch from (1618, 989) um | `scripts/check_floorplan.py` |
@@ -43,16 +43,16 @@ The workload interval is 169 cycles a macroblock against release 1.0's 129, with
 | cells | about 30,000 placed (an estimate) | 61,844 placed in the final database without fill (6,791 flip-flops), 46,161 logic cells. `LINES` = 2 is the setting nearest the estimate (plan, section Size) | sign-off `size` |
 | area | (no figure) | 1,042,021 um2 of cells and 1,115,801 um2 of macros in a core of 4,688,355 um2 (the sign-off's figure, over the core's bounding rectangle) | sign-off |
 | SRAM macros | ten, no 1024x64 | ten; no 1024x64 in the LEFs, the netlists, the final database, the GDS or any hand-off view | `scripts/check_withdrawn.py` |
-| global routing | no overflow | no overflow (run r37's global route, which r39 reuses) | flow log |
+| global routing | no overflow | no overflow on any layer (run r40's global route) | flow log |
 | detailed routing | no violation | no router violation, no open, no short | sign-off `routing` |
 | DRC | clean, no waiver | the kit's main rules (front end, back end, wells) with no marker; the extra rule sets are left out above 10,000 cells, as at a release, and density is not checked | sign-off `drc` |
 | LVS | clean | clean (the kit's macros as black boxes) | sign-off `lvs` |
 | antenna | clean | no net over the ratio | sign-off `antenna` |
 | slew, capacitance, fanout | within the limits at every corner | no pin over a limit | sign-off `electrical` |
 | clock slew | at most 150 ps at the typical corner | at most 127.7 ps | sign-off `clocks` |
-| register skew | no worse than the 0.64 ns of r08 | 0.585 ns at the slow corner, 0.336 ns at the fast, on the final database with the sign-off extraction, after the measured skew chains of the eco stage (run records r37 and r39; 0.953 ns before them, run r32) | `scripts/clock_tree.py` |
-| macro clock lead | about 0.9 ns at the slow corner | 1.039 ns (S0) to 1.322 ns (CO) at the slow corner, 0.411 ns (S0) to 0.558 ns (CO) at the fast; every macro pin keeps at least 0.631 ns of hold and 3.445 ns of setup at the slow corner and 0.216 ns of hold at the fast, and the plan takes the measured lead (plan, section Clock trees) | `scripts/clock_tree.py`, `scripts/macro_slack.tcl` |
-| static IR drop | within 3% per rail | 0.054% on the worse rail, fed at the assumed TopMetal2 crossings | sign-off `ir` |
+| register skew | no worse than the 0.64 ns of r08 | 0.585 ns at the slow corner, 0.335 ns at the fast, on the final database with the sign-off extraction, after the measured skew chains of the eco stage (run records r37 and r40; 0.953 ns before them, run r32) | `scripts/clock_tree.py` |
+| macro clock lead | about 0.9 ns at the slow corner | 1.045 ns (S0) to 1.321 ns (CO) at the slow corner, 0.413 ns (S0) to 0.558 ns (CO) at the fast; every macro pin keeps at least 0.627 ns of hold and 3.445 ns of setup at the slow corner and 0.216 ns of hold at the fast, and the plan takes the measured lead (plan, section Clock trees) | `scripts/clock_tree.py`, `scripts/macro_slack.tcl` |
+| static IR drop | within 3% per rail | 0.053% on the worse rail, fed at the assumed TopMetal2 crossings | sign-off `ir` |
 | power | (no figure) | 39.1 mW on the sustained workload at 117.5 MHz, typical corner | sign-off `power` |
 | layers | Metal1 to TopMetal1 | Metal1 to TopMetal1 | sign-off `routing` |
 | full scan | eight chains, no clock mixed | 7 chains on `clk`, 1 on `hclk`; all 8 shift in simulation on the final netlist | `scripts/scan_shift.py` |
@@ -60,7 +60,7 @@ The workload interval is 169 cycles a macroblock against release 1.0's 129, with
 
 ## Status
 
-Closed: the specification and its interface document, the design review (with the reviews of the redrawn floorplans, of the streaming filter and the staging, and the argued mutant survivors), the reference model, the frozen RTL at `LINES` = 2, the self-checking testbench (twelve runs, all passing at RTL and on both netlists, with the row-buffer and throughput checks each shown failing on a bad input), the constraints for `func` and `shift`, the fixed outline, scan stitching, the clock trees, the floorplan, the repair on the routed database (`flow/eco.tcl`, with the skew plan of `flow/skew_plan.tcl`), and the hand-off views of the release run. Every check of the sign-off run of r39 passed, except those with nothing to judge, and the project's seven checks passed (`scripts/signoff.sh`).
+Closed: the specification and its interface document, the design review (with the reviews of the redrawn floorplans, of the streaming filter and the staging, and the argued mutant survivors), the reference model, the frozen RTL at `LINES` = 2, the self-checking testbench (twelve runs, all passing at RTL and on both netlists, with the row-buffer and throughput checks each shown failing on a bad input), the constraints for `func` and `shift`, the fixed outline, scan stitching, the clock trees, the floorplan, the repair on the routed database (`flow/eco.tcl`, with the skew plan of `flow/skew_plan.tcl`), and the hand-off views of the release run. Every check of the sign-off run of r40 passed, except those with nothing to judge, and the project's seven checks passed (`scripts/signoff.sh`).
 
 Open:
 
@@ -69,13 +69,15 @@ Open:
 - The cell count is about twice the estimate of 30,000 (plan, section Size). It is not a limit.
 - Mutant survivors `u_mv_pred.product_valid` and `u_param_cdc.start_armed`, not visible at a port within the specified reset lengths (design review, section Surviving mutants).
 - The row-buffer latency is checked by an assertion in the row buffer and at the ports, but it is not printed as a `FIGURE` line of its own, because the sign-off's bench rules keep the testbench from reaching inside the design, and a flat netlist has no row-buffer address at a port.
-- The release run did not build every stage itself: it took the stages up to detailed routing from run r37 by their content checksums (r37 built them from an empty build folder at 081e873) and built the eco stage and everything after it. Run r40, a clean clone of 1d2edb8 with an empty build folder, built the stages up to detailed routing again at the same thread counts, and its routed database is bit for bit r37's (`5_2_route.odb`, SHA-1 5b96761dfd29...); its eco stage, whose incremental detailed routing did not repeat r39's bit for bit, ended at +0.122 ns setup and +0.025 ns hold (r39: +0.143 and +0.024), and its sign-off had not ended when this release was recorded (run record r39).
+- The eco stage does not repeat bit for bit at the same thread count: its incremental detailed routing of the nets that the clock step changes took different paths in runs r39 and r40 from its first pass, on the same routed database, so their final databases differ (setup +0.143 and +0.122 ns, hold +0.024 and +0.025 ns; run records r39 and r40). Every stage before it repeated bit for bit in runs r32, r37 and r40. The release is r40's database, and the hand-off views are written from it.
 - The kit's extra DRC rule sets and the density check were not run.
 - Explanatory comments in the frozen RTL units other than the edge filter and the staging, and in the flow scripts up to the clock tree, are left as written, as capitalised sentences, because editing the frozen RTL or a stage's inputs would rerun the stages.
 
 ## Release 1.1
 
-Release 1.1 is commit 9328f07, built by run r39 as above. `make signoff` gave SIGNOFF PASS (29 checks passed; `lock` compared nothing, since the clone stood outside the project folder that holds the locked limits, `frozen`, `rebuilt` and `levels` had nothing to judge, and `record` wrote `runs/signoff.csv`) and the project's seven checks passed, and `signoff run signoff/olmv.toml --release` then gave SIGNOFF PASS (31 checks passed, among them `lock` against the locked limits and `record` against `runs/signoff.csv`; `frozen`, `rebuilt` and `levels` had nothing to judge). The hand-off views in `build/flow/handoff` come from that run's final database (`make handoff`): GDS, the abstract LEF on the L, the netlist with and without physical cells, SPEF and Liberty at the slow, typical and fast corners, each corner in a session of its own, and the `func` and `shift` constraints as plain commands; `scripts/check_withdrawn.py` finds no 1024x64 macro in any of them. The pending row that stands is the starting utilization (50.1% against 52%).
+Release 1.1 is commit 80db47f, made by run r40 as above. `make signoff` from the empty build folder gave SIGNOFF PASS (29 checks passed; `lock` compared nothing, since the clone stood outside the project folder that holds the locked limits, `frozen`, `rebuilt` and `levels` had nothing to judge, and `record` wrote `runs/signoff.csv`) and the project's seven checks passed, and `signoff run signoff/olmv.toml --release` on a clean clone of 80db47f with r40's build folder then gave SIGNOFF PASS (31 checks passed, among them `lock` against the locked limits and `record` against `runs/signoff.csv`; `frozen`, `rebuilt` and `levels` had nothing to judge). The hand-off views in `build/flow/handoff` come from r40's final database (`make handoff`): GDS, the abstract LEF on the L, the netlist with and without physical cells, SPEF and Liberty at the slow, typical and fast corners, each corner in a session of its own, and the `func` and `shift` constraints as plain commands; `scripts/check_withdrawn.py` finds no 1024x64 macro in any of them. The pending row that stands is the starting utilization (50.1% against 52%).
+
+Release 1.1 was first made at commit 9328f07 by run r39, whose build folder took the stages up to detailed routing from run r37 by their content checksums instead of building them; its sign-off and release runs also gave SIGNOFF PASS (run record r39). It was made again from r40, since a release is built from an empty build folder.
 
 ## Release 1.0
 
@@ -121,7 +123,7 @@ A stage is rebuilt when the content of its inputs changes, and each stage's sett
 
 The testbench checks both figures of the specification (plan, sections Memories and Throughput), on the RTL and on the netlists: an assertion in the row buffer holds the read to three cycles, every `rc_` word of a row held in the row buffers is compared at the port (`row buffers:` line, since the filter takes each word only three edges after its address), and the workload run prints `FIGURE cycles_per_mb` and fails above 200. The latency is not printed as a figure of its own, because the testbench cannot see inside a flat netlist. The sign-off's `faults` check applies the patches in `tests/faults` (a fourth read stage, with and without the assertion, and a starved refill) and passes only when the workload run fails on each.
 
-The project's own checks cover what the sign-off command does not: `scripts/scan_shift.py` (every chain shifted in Verilator on the netlist), `scripts/four_state.sh` (no unknown control output after reset), `scripts/check_floorplan.py` (outline, 52% at the start, pins, macros, layers, chains), `scripts/clock_tree.py` (tree, fanout, macro lead; on the final database with the sign-off extraction) and `scripts/check_withdrawn.py`. Each was seen to fail on a bad input, except the floorplan check's test for routed wires in the notch, which has not been tried on such a database (run record r11). `scripts/rc_fit.py` was seen to stop on a cut SPEF. `runs/signoff.csv` is written by the sign-off command's `--record` (run r39, the release run of release 1.1).
+The project's own checks cover what the sign-off command does not: `scripts/scan_shift.py` (every chain shifted in Verilator on the netlist), `scripts/four_state.sh` (no unknown control output after reset), `scripts/check_floorplan.py` (outline, 52% at the start, pins, macros, layers, chains), `scripts/clock_tree.py` (tree, fanout, macro lead; on the final database with the sign-off extraction) and `scripts/check_withdrawn.py`. Each was seen to fail on a bad input, except the floorplan check's test for routed wires in the notch, which has not been tried on such a database (run record r11). `scripts/rc_fit.py` was seen to stop on a cut SPEF. `runs/signoff.csv` is written by the sign-off command's `--record` (run r40, the release run of release 1.1).
 
 ## Layout
 
