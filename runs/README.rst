@@ -395,3 +395,12 @@ Each row is one run of the flow or of the sign-off command on the committed sour
      - 0 markers (main rules)
      - 61,844 placed cells; register skew 0.585 ns, port skew 0.171 ns, clock slew at most 127.7 ps
      - r40 release run of release 1.1
+   * - r41 density probe on the release database
+     - the kit's density rules with the main rules (``--only drc``, a copy of the configuration with ``density = true``) on r40's GDS: FAIL on 14 minimum-density rules, no fill in the block
+     - -
+     - -
+     - -
+     - -
+     - 0 markers (main rules); Activ 24.8%, Metal1 22.0%, Metal2 to Metal5 11.4 to 17.8%, TopMetal1 12.3%, TopMetal2 0% (minimum 35% and 25%)
+     - -
+     - r41 density probe on the release database

@@ -45,7 +45,7 @@ The workload interval is 169 cycles a macroblock against release 1.0's 129, with
 | SRAM macros | ten, no 1024x64 | ten; no 1024x64 in the LEFs, the netlists, the final database, the GDS or any hand-off view | `scripts/check_withdrawn.py` |
 | global routing | no overflow | no overflow on any layer (run r40's global route) | flow log |
 | detailed routing | no violation | no router violation, no open, no short | sign-off `routing` |
-| DRC | clean, no waiver | the kit's main rules (front end, back end, wells) with no marker; the extra rule sets are left out above 10,000 cells, as at a release, and density is not checked | sign-off `drc` |
+| DRC | clean, no waiver | the kit's main rules (front end, back end, wells) with no marker; the extra rule sets are left out above 10,000 cells, as at a release, and density is not part of the sign-off; the kit's density rules, run once on the release GDS, fail on the minimum densities, since the block has no fill (run r41) | sign-off `drc` |
 | LVS | clean | clean (the kit's macros as black boxes) | sign-off `lvs` |
 | antenna | clean | no net over the ratio | sign-off `antenna` |
 | slew, capacitance, fanout | within the limits at every corner | no pin over a limit | sign-off `electrical` |
@@ -70,7 +70,7 @@ Open:
 - Mutant survivors `u_mv_pred.product_valid` and `u_param_cdc.start_armed`, not visible at a port within the specified reset lengths (design review, section Surviving mutants).
 - The row-buffer latency is checked by an assertion in the row buffer and at the ports, but it is not printed as a `FIGURE` line of its own, because the sign-off's bench rules keep the testbench from reaching inside the design, and a flat netlist has no row-buffer address at a port.
 - The eco stage does not repeat bit for bit at the same thread count: its incremental detailed routing of the nets that the clock step changes took different paths in runs r39 and r40 from its first pass, on the same routed database, so their final databases differ (setup +0.143 and +0.122 ns, hold +0.024 and +0.025 ns; run records r39 and r40). Every stage before it repeated bit for bit in runs r32, r37 and r40. The release is r40's database, and the hand-off views are written from it.
-- The kit's extra DRC rule sets and the density check were not run.
+- The kit's extra DRC rule sets were not run. The kit's density rules, run once on the GDS of release 1.1 outside the sign-off (run r41), fail on every minimum density: the block has no fill, and Activ reads 24.8%, Metal1 22.0%, Metal2 to Metal5 11.4 to 17.8%, TopMetal1 12.3% and TopMetal2 0% against minimums of 35% (25% for the top metals); no maximum is exceeded. Fill is left to the chip (integration notes).
 - Explanatory comments in the frozen RTL units other than the edge filter and the staging, and in the flow scripts up to the clock tree, are left as written, as capitalised sentences, because editing the frozen RTL or a stage's inputs would rerun the stages.
 
 ## Release 1.1
