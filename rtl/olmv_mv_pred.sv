@@ -519,7 +519,8 @@ module olmv_mv_pred (
 
     // c: above right, or above left for block 0 and for a 1MV macroblock in
     // the last column
-    // the above macroblock stands in where that neighbour is outside the picture
+    // the above macroblock stands in where that neighbour is outside the picture;
+    // in a picture one macroblock wide block 1 keeps the last column's U.Y2
     issue_available_next[2] = !first_row;
     if (slot_backward_next) begin
       if (!last_column) begin
@@ -537,7 +538,7 @@ module olmv_mv_pred (
       issue_index_next[2]     = {1'b0, !slot[0]};
       issue_available_next[2] = 1'b1;
       source_polarity_next[2] = 1'b0;
-    end else if ((fourmv && !slot[0]) || (last_column && first_column)) begin
+    end else if ((fourmv && !slot[0]) || (!fourmv && last_column && first_column)) begin
       if (first_column) begin
         source_pair_next[2]     = PAIR_ABOVE_ODD;
         source_pick_next[2]     = pick(1'b1, convert_enable && above_two_field, field, slot[0]);

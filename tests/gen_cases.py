@@ -506,6 +506,13 @@ def fourmv():
         macroblocks = [case.p_macroblock(params, mode=MODE_FOUR, skip=0, intra_block=0.15) for _ in range(4)]
         case.add(params, macroblocks, aimed=True)
     case.check_wraps(["four vectors"])
+
+    # one macroblock wide, where block 1 takes U.Y2 as C and U.Y3 as B
+    for coding in (PROGRESSIVE, INTERLACED_FIELD, INTERLACED_FRAME):
+        params = Params(1, 2, P_PICTURE, coding=coding, pquant=9, mvrange=3)
+        above = Header(mode=MODE_FOUR), [(0, 0, 0), (0, 0, 0), (10, 0, 0), (-10, 0, 0)]
+        below = Header(mode=MODE_FOUR), [(0, 0, 0)] * 4
+        case.add(params, [above, below])
     return case
 
 
