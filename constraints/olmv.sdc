@@ -72,14 +72,29 @@ set_output_delay {*}$fabric -min 0 [get_ports -filter "direction == output" ahb_
 
 # resets
 set_input_delay 0 -clock clk [get_ports rst_n]
-set_input_delay 0 -clock hclk [get_ports hresetn]
 
-# rst_n asserts asynchronously, and hresetn is asynchronous to the core and
-# synchronized there. paths from either are bounded to the functional core
-# period in both modes, so a release reaches all its registers within one
-# cycle, and removal is not checked
-set_max_delay 8.51 -ignore_clock_latency -from [get_ports {rst_n hresetn}]
-set_false_path -hold -from [get_ports {rst_n hresetn}]
+# hresetn is a signal of the ahb-lite interface, released synchronously to
+# hclk, and takes its budget, so that recovery and removal are checked on the
+# hclk registers that it resets
+set_input_delay {*}$fabric -max 6.7 [get_ports hresetn]
+set_input_delay {*}$fabric -min 0 [get_ports hresetn]
+
+# rst_n asserts asynchronously and is released through the core's reset
+# synchronizer. it is bounded to the functional core period in both modes, so
+# a release reaches all its registers within one cycle, and removal is not
+# checked
+set_max_delay 8.51 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+
+set fabric_reset_sync [get_cells u_param_cdc.u_fabric_reset_sync.stage1*]
+if {[llength $fabric_reset_sync] != 1} {
+  error "olmv.sdc: no single first stage of the fabric reset synchronizer"
+}
+# hresetn reaches the core only through the first stage of its synchronizer,
+# which samples a level asynchronous to clk. that path is bounded to the
+# functional core period in both modes and its hold is not checked
+set_max_delay 8.51 -ignore_clock_latency -from [get_ports hresetn] -to $fabric_reset_sync
+set_false_path -hold -from [get_ports hresetn] -to $fabric_reset_sync
 
 # scan
 # scan_en and test_mode are left free here so that the flow repairs both
