@@ -150,7 +150,8 @@ scan-shift: | $(STAMPS)/global_place.done
 clock-report: $(STAMPS)/cts.done
 	$(PYTHON) scripts/clock_tree.py $(RESULTS)/4_cts.odb --json $(WORK)/clock_tree.json
 
-# static drop feed points
+# static drop feed points, written again from each floorplan so that the
+# sign-off's drop analysis is fed where the chip grid can reach
 power-sources: $(STAMPS)/floorplan.done
 	$(OPENROAD) -python -exit scripts/power_sources.py $(RESULTS)/2_floorplan.odb signoff/power_sources.toml
 
@@ -181,7 +182,7 @@ ci:
 	NUM_CORES=$(NUM_CORES) scripts/ci.sh
 
 # full build and sign-off
-signoff: $(STAMPS)/final.done
+signoff: $(STAMPS)/final.done power-sources
 	NUM_CORES=$(NUM_CORES) scripts/signoff.sh
 
 elapsed:

@@ -31,7 +31,13 @@ driver = "sg13g2_buf_2"
 load_ff = 20
 
 [[timing.port]]
-name = ["clk", "hclk", "rst_n", "hresetn"]
+name = ["clk", "hclk", "rst_n"]
+driver = "sg13g2_buf_2"
+
+# hresetn is a signal of the AHB-Lite interface, released synchronously to hclk, and takes its budget in both modes
+[[timing.port]]
+name = ["hresetn"]
+input_ns = [0.0, 6.7]
 driver = "sg13g2_buf_2"
 
 # functional budgets do not bind while the chains shift; every port still has a delay
