@@ -86,14 +86,15 @@ set_input_delay {*}$fabric -min 0 [get_ports hresetn]
 set_max_delay 8.51 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
-set fabric_reset_sync [get_cells u_param_cdc.u_fabric_reset_sync.stage1*]
+set fabric_reset_sync [get_pins u_param_cdc.u_fabric_reset_sync.stage1*/D]
 if {[llength $fabric_reset_sync] != 1} {
   error "olmv.sdc: no single first stage of the fabric reset synchronizer"
 }
 # hresetn reaches the core only through the first stage of its synchronizer,
 # which samples a level asynchronous to clk. that path is bounded to the
-# functional core period in both modes and its hold is not checked
-set_max_delay 8.51 -ignore_clock_latency -from [get_ports hresetn] -to $fabric_reset_sync
+# functional core period after the port's 6.7 ns, in both modes, and its hold
+# is not checked
+set_max_delay [expr {6.7 + 8.51}] -ignore_clock_latency -from [get_ports hresetn] -to $fabric_reset_sync
 set_false_path -hold -from [get_ports hresetn] -to $fabric_reset_sync
 
 # scan
