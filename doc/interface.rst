@@ -263,7 +263,7 @@ In I and P pictures the block writes one anchor word for each macroblock, in mac
 Registers
 ---------
 
-The slave decodes ``ahb_haddr[11:2]`` and ignores ``ahb_haddr[1:0]``. SEQ transfers are served as NONSEQ. Only 32-bit accesses are supported. A transfer with ``ahb_hsize`` other than 2 gets an ERROR response. Reads of unlisted addresses return 0, and writes to them are ignored with OKAY. Reads of ``CONTROL`` return 0, and writes to ``ID`` and ``STATUS`` are ignored with OKAY. Every access completes without wait states except those named below. A read samples the register at the clock edge that ends its address phase, and sees any write or interrupt event that this edge takes. ``ahb_hrdata`` holds the data of the last read until the next read completes, through writes and idle cycles.
+The slave decodes ``ahb_haddr[11:2]`` and ignores ``ahb_haddr[1:0]``. SEQ transfers are served as NONSEQ. A transfer with ``ahb_hsize`` other than 2, a write to ``CONTROL`` included, gets an ERROR response without wait states and changes nothing. Reads of unlisted addresses return 0, and writes to them are ignored with OKAY. Bits not listed in a register read 0, and writes to them are ignored. Reads of ``CONTROL`` return 0, and writes to ``ID`` and ``STATUS`` are ignored with OKAY. Every access completes without wait states except those named below. A read samples the register at the clock edge that ends its address phase, and sees any write or interrupt event that this edge takes. ``ahb_hrdata`` holds the data of the last read until the next read completes, through writes and idle cycles.
 
 .. list-table::
    :header-rows: 1
@@ -326,7 +326,7 @@ Registers 0x020 to 0x038 form the next parameter set. Their reset values are und
 Starting a picture
 ------------------
 
-A write of 1 to ``START`` hands the next parameter set to the core. Every write to ``CONTROL`` takes two wait states, so that a core reset that began before its data phase is seen. The start is decided on the status registered in the second wait cycle. It gets an ERROR response (``ahb_hreadyout`` low for three cycles in all) when ``HANDOFF``, ``CORE_RESET`` or ``ORPHAN`` is set there. Otherwise it gets OKAY and sets ``HANDOFF`` with the response. ``BUSY`` never refuses a start. A write of 0 gets OKAY and does nothing.
+A write of 1 to ``START`` hands the next parameter set to the core. Every write to ``CONTROL`` with ``ahb_hsize`` 2 takes two wait states, so that a core reset that began before its data phase is seen. The start is decided on the status registered in the second wait cycle. It gets an ERROR response (``ahb_hreadyout`` low for three cycles in all) when ``HANDOFF``, ``CORE_RESET`` or ``ORPHAN`` is set there. Otherwise it gets OKAY and sets ``HANDOFF`` with the response. ``BUSY`` never refuses a start. A write of 0 gets OKAY and does nothing.
 
 ``HANDOFF`` clears when the core has captured the set into its pending slot, which happens as soon as the slot is free. A write to a parameter register while ``HANDOFF`` is set gets an ERROR response and changes nothing. The core moves the pending set to its active set, and starts the picture, only when the previous picture has left every port. It therefore holds at most two pictures, one active and one pending, and a third start waits in ``HANDOFF`` until the pending slot is free. When a picture finishes, ``IRQ.DONE`` is set.
 
