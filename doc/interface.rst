@@ -287,7 +287,7 @@ The slave decodes ``ahb_haddr[11:2]`` and ignores ``ahb_haddr[1:0]``. SEQ transf
    * - 0x00C
      - ``IRQ``
      - RW1C
-     - 0 ``DONE``: a picture finished; 1 ``ABORT``: a core reset was seen
+     - 0 ``DONE``: a picture finished; 1 ``ABORT``: a core reset was seen (section Resets)
    * - 0x010
      - ``IRQ_ENABLE``
      - RW
@@ -432,7 +432,7 @@ Resets
 
 ``rst_n`` resets the whole core domain, and the stream partners on ``ed_``, ``it_``, ``rc_``, ``mc_`` and ``dma_`` are reset with it. It must stay low for at least four ``hclk`` cycles. ``hresetn`` must stay low for at least four ``clk`` cycles.
 
-A core reset alone aborts the active and the pending picture, returns every core output to idle (valid and ready low), drops a start in flight, and sets ``IRQ.ABORT`` once it is seen on ``hclk``. A start decided while the core is seen in reset gets ERROR. After the core reset, the next picture starts from a new ``START``, and the stream partners start at that picture's first word.
+A core reset alone aborts the active and the pending picture, returns every core output to idle (valid and ready low), and drops a start in flight. ``IRQ.ABORT`` is set when ``STATUS.CORE_RESET`` rises while ``hresetn`` is high. A core reset that is under way and shown in ``CORE_RESET`` when ``hresetn`` rises, power-up included, or that begins while ``CORE_RESET`` is still set, sets none. A start decided while the core is seen in reset gets ERROR. After the core reset, the next picture starts from a new ``START``, and the stream partners start at that picture's first word.
 
 A fabric reset alone clears ``IRQ``, ``IRQ_ENABLE`` and the handshake state. The core finishes the pictures that it had accepted (active and pending) from its own copies of the parameters, but reports no ``DONE`` for them. ``STATUS.ORPHAN`` is set while they run, and every ``START`` gets ERROR until it clears.
 
