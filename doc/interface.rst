@@ -201,7 +201,7 @@ Smoothed samples
 Vectors to motion compensation
 ------------------------------
 
-Each macroblock gives one or more ``mc_data`` words. An intra macroblock, and every macroblock of an I or BI picture, gives one word with ``kind`` 0, a zero vector, ``ic_scale`` 64 and ``ic_shift`` 0. A one-vector macroblock gives one word for each direction it uses. A four-vector macroblock gives four words, in block order, and a two-field-vector macroblock gives two (top field, then bottom field). In B pictures the forward words come before the backward ones. A direct macroblock gives a forward and a backward word.
+Each macroblock gives one or more ``mc_data`` words. An intra macroblock, and every macroblock of an I or BI picture, gives one word with ``kind`` 0, ``intra_block`` 0, ``ref_field`` 0, a zero vector, ``ic_scale`` 64 and ``ic_shift`` 0. A one-vector macroblock gives one word for each direction it uses. A four-vector macroblock gives four words, in block order, and a two-field-vector macroblock gives two (top field, then bottom field). In B pictures the forward words come before the backward ones. A direct macroblock gives a forward and a backward word.
 
 .. list-table::
    :header-rows: 1
@@ -219,7 +219,7 @@ Each macroblock gives one or more ``mc_data`` words. An intra macroblock, and ev
    * - 36:35
      - ``kind``: 0 intra, 1 one vector, 2 four vectors, 3 two field vectors
    * - 37
-     - ``intra_block``: the block of a four-vector macroblock is intra (the vector is zero)
+     - ``intra_block``: the block of a four-vector macroblock is intra (the vector is zero). A word with ``intra_block`` 1 has ``ref_field`` 0, ``ic_scale`` 64 and ``ic_shift`` 0.
    * - 38
      - ``ref_field``: field pictures, the parity of the referenced field; two-field-vector macroblocks, the part; otherwise 0
    * - 45:39

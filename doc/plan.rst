@@ -195,7 +195,7 @@ I and P pictures write one anchor word a macroblock. Intra macroblocks (mode 0, 
 Reference field and intensity compensation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``ref_field`` is the parity of the field that the vector refers to: in field pictures the picture's parity, inverted when ``ref_opp`` is 1 (direct vectors take the picture's parity); for a two-field-vector macroblock the field of the vector; otherwise 0. Direct vectors are masked to 16 bits in the ``mc_`` word. Forward vectors of P and B pictures use the intensity-compensation set of that field (``INTCOMP_TOP`` for 0, ``INTCOMP_BOTTOM`` for 1). When the set is enabled, ``ic_scale`` is LUMSCALE + 32 and ``ic_shift`` is LUMSHIFT. Otherwise, and for backward and intra words, ``ic_scale`` is 64 and ``ic_shift`` is 0.
+The ``mc_`` words of intra macroblocks and intra blocks refer to no field. For every other word, ``ref_field`` is the parity of the field that the vector refers to: in field pictures the picture's parity, inverted when ``ref_opp`` is 1 (direct vectors take the picture's parity); for a two-field-vector macroblock the field of the vector; otherwise 0. Direct vectors are masked to 16 bits in the ``mc_`` word. Forward vectors of P and B pictures use the intensity-compensation set of that field (``INTCOMP_TOP`` for 0, ``INTCOMP_BOTTOM`` for 1). When the set is enabled, ``ic_scale`` is LUMSCALE + 32 and ``ic_shift`` is LUMSHIFT. Otherwise, and for backward vectors, ``ic_scale`` is 64 and ``ic_shift`` is 0.
 
 Units
 -----
