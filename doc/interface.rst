@@ -1,7 +1,7 @@
 OLMV interface
 ==============
 
-OLMV has two clock domains. The AHB-Lite slave and the next parameter set run on ``hclk`` (75 MHz). Everything else runs on ``clk`` (117.5 MHz). The clocks are asynchronous to each other. Every streaming port uses a valid/ready handshake on ``clk``: a word transfers on a rising edge of ``clk`` where both valid and ready are high. Every input is captured in a register and every output is driven from a register.
+OLMV has two clock domains. The AHB-Lite slave and the next parameter set run on ``hclk`` (75 MHz). Everything else runs on ``clk`` (117.5 MHz). The clocks are asynchronous to each other. Either clock may run slower than its rated frequency, with ``hclk`` no faster than ``clk``. Every streaming port uses a valid/ready handshake on ``clk``: a word transfers on a rising edge of ``clk`` where both valid and ready are high. Every input is captured in a register and every output is driven from a register.
 
 Ports
 -----
@@ -183,6 +183,8 @@ Every macroblock starts with its header. The differentials that follow it depend
 
 A skipped macroblock (``skipped`` = 1, mode other than 0) has the vectors of its mode, but no differential words follow, and each differential is taken as zero. A skipped four-vector macroblock has no intra blocks. In B pictures modes 2 and 3 are taken as mode 1.
 
+``ed_`` takes the words of the next picture before it starts and holds them for it.
+
 The hybrid-bit request
 ----------------------
 
@@ -240,7 +242,7 @@ Each macroblock gives one or more ``mc_data`` words. An intra macroblock, and ev
 Anchor and colocated vectors
 ----------------------------
 
-In I and P pictures the block writes one anchor word for each macroblock, in macroblock order, on ``dma_anc_*``. In B pictures the video DMA sends one colocated word for each macroblock, in macroblock order, on ``dma_col_*``. It may send the words of the next macroblock row while the current row is processed, and ``dma_col_ready`` stays low for a word more than one row ahead. Both streams are idle in BI pictures. A colocated word has the layout of an anchor word, and only bits 32:0 are read.
+In I and P pictures the block writes one anchor word for each macroblock, in macroblock order, on ``dma_anc_*``. In B pictures the video DMA sends one colocated word for each macroblock, in macroblock order, on ``dma_col_*``. It may send the words of the next macroblock row while the current row is processed, and ``dma_col_ready`` stays low for a word more than one row ahead of the row whose vectors are being resolved, which becomes row ``r + 1`` once every vector of the last macroblock of row ``r`` has been resolved. Both streams are idle in BI pictures. A colocated word has the layout of an anchor word, and only bits 32:0 are read.
 
 .. list-table::
    :header-rows: 1
