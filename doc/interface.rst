@@ -402,7 +402,7 @@ Every macro is single-port and serves one read or one write a cycle. Each unit p
      - Macroblocks 0 and 1 are granted at the start of the picture. A later macroblock ``n + 1`` is granted when the window of macroblock ``n`` takes its first staging read, so ``it_`` runs at most one macroblock ahead of the filter's window. Until the grant the words wait in the skid FIFO, and ``it_ready`` falls when it is full.
    * - ``ed_`` and ``it_``
      - words of macroblock ``c`` on ``ed_`` and of macroblock ``c+1`` on ``it_``
-     - The ``it_`` words of macroblock ``c+1`` are taken only once the edge filter has started window ``c``, which needs the edge enables of macroblock ``c`` and so its ``ed_`` words. A source must therefore never hold the ``ed_`` words of a macroblock until ``it_`` words of a later macroblock are taken, or both ports stop.
+     - Apart from the words that wait in the skid FIFO and those of macroblock 1, which is granted at the start of the picture, the ``it_`` words of macroblock ``c+1`` are taken only once the edge filter has started window ``c``, which needs the edge enables of macroblock ``c`` and so its ``ed_`` words. A source must therefore never hold the ``ed_`` words of a macroblock until ``it_`` words of a later macroblock are taken, or both ports stop.
    * - row buffers L0, L1, C0, C1
      - read and write of one buffer in one cycle
      - Never requested. The luma and chroma row buffers are separate macro pairs with ports of their own. Within a window, all reads of rows -2 and -1 from a buffer are taken before the window's first store into it. A window reads luma rows -2 and -1 first and stores luma rows 14 and 15 when they leave the filter's row pool. It reads Cb rows -2 and -1 and then Cr rows -2 and -1 later in the stream, and a Cb store of rows 6 and 7 waits until the filter has issued the reads of Cr rows -2 and -1 of the same window (at once in the first macroblock row, which reads none), so each of those reads reaches the buffer at least a cycle ahead of the store. The stores of a window end before the next window reads the same buffer, because rows leave the pool of five rows in stream order and at least ten rows lie between a window's last store into a buffer and the next window's first read of it. A row buffer has no arbiter, so a read and a write of one bank in one cycle would write the store's data at the read's address, and the read would not return the word of the row above. An assertion in ``olmv_rowbuf`` fails any simulation in which a read and a write meet on one bank.
