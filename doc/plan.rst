@@ -166,7 +166,7 @@ A vector has three candidates: ``A`` (left), ``B`` (above) and ``C`` (above-righ
      - X.Y1
      - X.Y0
 
-``A`` is available unless it lies in the left macroblock and ``c`` = 0. ``B`` and ``C`` are available unless they lie in the row above and ``r`` = 0. An unavailable candidate is the zero vector. In a picture one macroblock wide, ``C`` of a one-vector macroblock is U.Y3. Intra neighbours are available and give zero vectors.
+``A`` is available unless it lies in the left macroblock and ``c`` = 0. ``B`` and ``C`` are available unless they lie in the row above and ``r`` = 0. An unavailable candidate is the zero vector. In a picture one macroblock wide, ``C`` of every vector of the table's first row is U.Y3. Intra neighbours are available and give zero vectors.
 
 In interlaced frame pictures, a candidate taken from a neighbour with two field vectors is converted. For a frame vector (one vector or a block of four) it is the average of that neighbour's top and bottom field vectors, ``(t + b + 1) >>> 1`` per component, where the top vector is the neighbour's block 0 or 1 and the bottom one its block 2 or 3 in the same column. For a field vector it is the neighbour's vector of the same field. A candidate from a frame neighbour is used as it is for both fields.
 
@@ -185,7 +185,7 @@ The vectors of one macroblock are resolved in order, so a block of a four-vector
 Direct vectors
 ~~~~~~~~~~~~~~
 
-In B pictures a direct macroblock takes the colocated word of its own position. When the colocated word is intra, both direct vectors are zero. Otherwise, with the B fraction ``F``, the forward vector is ``(v * F + 128) >>> 8`` and the backward vector ``(v * (F - 256) + 128) >>> 8``, per component. Direct vectors get no pullback and no wrap.
+In B pictures a direct macroblock takes the colocated word of its own position. When the colocated word is intra, both direct vectors are zero. Otherwise, with the B fraction ``F``, the forward vector is ``(v * F + 128) >>> 8`` and the backward vector ``(v * (F - 256) + 128) >>> 8``, per component. Direct vectors are kept to 16 bits in two's complement, in the ``mc_`` word and as candidates. They get no pullback and are not wrapped into the range of MVRANGE.
 
 Anchor vectors
 ~~~~~~~~~~~~~~
@@ -195,7 +195,7 @@ I and P pictures write one anchor word a macroblock. Intra macroblocks (mode 0, 
 Reference field and intensity compensation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The ``mc_`` words of intra macroblocks and intra blocks refer to no field. For every other word, ``ref_field`` is the parity of the field that the vector refers to: in field pictures the picture's parity, inverted when ``ref_opp`` is 1 (direct vectors take the picture's parity); for a two-field-vector macroblock the field of the vector; otherwise 0. Direct vectors are masked to 16 bits in the ``mc_`` word. Forward vectors of P and B pictures use the intensity-compensation set of that field (``INTCOMP_TOP`` for 0, ``INTCOMP_BOTTOM`` for 1). When the set is enabled, ``ic_scale`` is LUMSCALE + 32 and ``ic_shift`` is LUMSHIFT. Otherwise, and for backward vectors, ``ic_scale`` is 64 and ``ic_shift`` is 0.
+The ``mc_`` words of intra macroblocks and intra blocks refer to no field. For every other word, ``ref_field`` is the parity of the field that the vector refers to: in field pictures the picture's parity, inverted when ``ref_opp`` is 1 (direct vectors take the picture's parity); for a two-field-vector macroblock the field of the vector; otherwise 0. Forward vectors of P and B pictures use the intensity-compensation set of that field (``INTCOMP_TOP`` for 0, ``INTCOMP_BOTTOM`` for 1). When the set is enabled, ``ic_scale`` is LUMSCALE + 32 and ``ic_shift`` is LUMSHIFT. Otherwise, and for backward vectors, ``ic_scale`` is 64 and ``ic_shift`` is 0.
 
 Units
 -----
