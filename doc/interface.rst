@@ -1,7 +1,7 @@
 OLMV interface
 ==============
 
-OLMV has two clock domains. The AHB-Lite slave and the next parameter set run on ``hclk`` (75 MHz). Everything else runs on ``clk`` (117.5 MHz). The clocks are asynchronous to each other. Every streaming port uses a valid/ready handshake on ``clk``: a word transfers on a rising edge of ``clk`` where both valid and ready are high. Every input is captured in a register and every output is driven from a register.
+OLMV has two clock domains. The AHB-Lite slave and the next parameter set run on ``hclk`` (75 MHz). Everything else runs on ``clk`` (117.5 MHz). The clocks are asynchronous to each other. Either clock may run slower than its rated frequency, with ``hclk`` no faster than ``clk``. Every streaming port uses a valid/ready handshake on ``clk``: a word transfers on a rising edge of ``clk`` where both valid and ready are high. Every input is captured in a register and every output is driven from a register.
 
 Ports
 -----
@@ -183,6 +183,8 @@ Every macroblock starts with its header. The differentials that follow it depend
 
 A skipped macroblock (``skipped`` = 1, mode other than 0) has the vectors of its mode, but no differential words follow, and each differential is taken as zero. A skipped four-vector macroblock has no intra blocks. In B pictures modes 2 and 3 are taken as mode 1.
 
+``ed_`` takes the words of the next picture before it starts and holds them for it.
+
 The hybrid-bit request
 ----------------------
 
@@ -201,7 +203,7 @@ Smoothed samples
 Vectors to motion compensation
 ------------------------------
 
-Each macroblock gives one or more ``mc_data`` words. An intra macroblock, and every macroblock of an I or BI picture, gives one word with ``kind`` 0, a zero vector, ``ic_scale`` 64 and ``ic_shift`` 0. A one-vector macroblock gives one word for each direction it uses. A four-vector macroblock gives four words, in block order, and a two-field-vector macroblock gives two (top field, then bottom field). In B pictures the forward words come before the backward ones. A direct macroblock gives a forward and a backward word.
+Each macroblock gives one or more ``mc_data`` words. An intra macroblock, and every macroblock of an I or BI picture, gives one word with ``kind`` 0, ``intra_block`` 0, ``ref_field`` 0, a zero vector, ``ic_scale`` 64 and ``ic_shift`` 0. A one-vector macroblock gives one word for each direction it uses. A four-vector macroblock gives four words, in block order, and a two-field-vector macroblock gives two (top field, then bottom field). In B pictures the forward words come before the backward ones. A direct macroblock gives a forward and a backward word.
 
 .. list-table::
    :header-rows: 1
@@ -219,7 +221,7 @@ Each macroblock gives one or more ``mc_data`` words. An intra macroblock, and ev
    * - 36:35
      - ``kind``: 0 intra, 1 one vector, 2 four vectors, 3 two field vectors
    * - 37
-     - ``intra_block``: the block of a four-vector macroblock is intra (the vector is zero)
+     - ``intra_block``: the block of a four-vector macroblock is intra (the vector is zero). A word with ``intra_block`` 1 has ``ref_field`` 0, ``ic_scale`` 64 and ``ic_shift`` 0.
    * - 38
      - ``ref_field``: field pictures, the parity of the referenced field; two-field-vector macroblocks, the part; otherwise 0
    * - 45:39
@@ -240,7 +242,7 @@ Each macroblock gives one or more ``mc_data`` words. An intra macroblock, and ev
 Anchor and colocated vectors
 ----------------------------
 
-In I and P pictures the block writes one anchor word for each macroblock, in macroblock order, on ``dma_anc_*``. In B pictures the video DMA sends one colocated word for each macroblock, in macroblock order, on ``dma_col_*``. It may send the words of the next macroblock row while the current row is processed, and ``dma_col_ready`` stays low for a word more than one row ahead. Both streams are idle in BI pictures. A colocated word has the layout of an anchor word, and only bits 32:0 are read.
+In I and P pictures the block writes one anchor word for each macroblock, in macroblock order, on ``dma_anc_*``. In B pictures the video DMA sends one colocated word for each macroblock, in macroblock order, on ``dma_col_*``. It may send the words of the next macroblock row while the current row is processed, and ``dma_col_ready`` stays low for a word more than one row ahead of the row whose vectors are being resolved, which becomes row ``r + 1`` once every vector of the last macroblock of row ``r`` has been resolved. Both streams are idle in BI pictures. A colocated word has the layout of an anchor word, and only bits 32:0 are read.
 
 .. list-table::
    :header-rows: 1
@@ -263,7 +265,7 @@ In I and P pictures the block writes one anchor word for each macroblock, in mac
 Registers
 ---------
 
-The slave decodes ``ahb_haddr[11:2]`` and ignores ``ahb_haddr[1:0]``. SEQ transfers are served as NONSEQ. Only 32-bit accesses are supported. A transfer with ``ahb_hsize`` other than 2 gets an ERROR response. Reads of unlisted addresses return 0, and writes to them are ignored with OKAY. Reads of ``CONTROL`` return 0, and writes to ``ID`` and ``STATUS`` are ignored with OKAY. Every access completes without wait states except those named below. A read samples the register at the clock edge that ends its address phase, and sees any write or interrupt event that this edge takes. ``ahb_hrdata`` holds the data of the last read until the next read completes, through writes and idle cycles.
+The slave decodes ``ahb_haddr[11:2]`` and ignores ``ahb_haddr[1:0]``. SEQ transfers are served as NONSEQ. A transfer with ``ahb_hsize`` other than 2, a write to ``CONTROL`` included, gets an ERROR response without wait states and changes nothing. Reads of unlisted addresses return 0, and writes to them are ignored with OKAY. Bits not listed in a register read 0, and writes to them are ignored. Reads of ``CONTROL`` return 0, and writes to ``ID`` and ``STATUS`` are ignored with OKAY. Every access completes without wait states except those named below. A read samples the register at the clock edge that ends its address phase, and sees any write or interrupt event that this edge takes. ``ahb_hrdata`` holds the data of the last read until the next read completes, through writes and idle cycles.
 
 .. list-table::
    :header-rows: 1
@@ -287,7 +289,7 @@ The slave decodes ``ahb_haddr[11:2]`` and ignores ``ahb_haddr[1:0]``. SEQ transf
    * - 0x00C
      - ``IRQ``
      - RW1C
-     - 0 ``DONE``: a picture finished; 1 ``ABORT``: a core reset was seen
+     - 0 ``DONE``: a picture finished; 1 ``ABORT``: a core reset was seen (section Resets)
    * - 0x010
      - ``IRQ_ENABLE``
      - RW
@@ -326,7 +328,7 @@ Registers 0x020 to 0x038 form the next parameter set. Their reset values are und
 Starting a picture
 ------------------
 
-A write of 1 to ``START`` hands the next parameter set to the core. Every write to ``CONTROL`` takes two wait states, so that a core reset that began before its data phase is seen. The start is decided on the status registered in the second wait cycle. It gets an ERROR response (``ahb_hreadyout`` low for three cycles in all) when ``HANDOFF``, ``CORE_RESET`` or ``ORPHAN`` is set there. Otherwise it gets OKAY and sets ``HANDOFF`` with the response. ``BUSY`` never refuses a start. A write of 0 gets OKAY and does nothing.
+A write of 1 to ``START`` hands the next parameter set to the core. Every write to ``CONTROL`` with ``ahb_hsize`` 2 takes two wait states, so that a core reset that began before its data phase is seen. The start is decided on the status registered in the second wait cycle. It gets an ERROR response (``ahb_hreadyout`` low for three cycles in all) when ``HANDOFF``, ``CORE_RESET`` or ``ORPHAN`` is set there. Otherwise it gets OKAY and sets ``HANDOFF`` with the response. ``BUSY`` never refuses a start. A write of 0 gets OKAY and does nothing.
 
 ``HANDOFF`` clears when the core has captured the set into its pending slot, which happens as soon as the slot is free. A write to a parameter register while ``HANDOFF`` is set gets an ERROR response and changes nothing. The core moves the pending set to its active set, and starts the picture, only when the previous picture has left every port. It therefore holds at most two pictures, one active and one pending, and a third start waits in ``HANDOFF`` until the pending slot is free. When a picture finishes, ``IRQ.DONE`` is set.
 
@@ -400,7 +402,7 @@ Every macro is single-port and serves one read or one write a cycle. Each unit p
      - Macroblocks 0 and 1 are granted at the start of the picture. A later macroblock ``n + 1`` is granted when the window of macroblock ``n`` takes its first staging read, so ``it_`` runs at most one macroblock ahead of the filter's window. Until the grant the words wait in the skid FIFO, and ``it_ready`` falls when it is full.
    * - ``ed_`` and ``it_``
      - words of macroblock ``c`` on ``ed_`` and of macroblock ``c+1`` on ``it_``
-     - The ``it_`` words of macroblock ``c+1`` are taken only once the edge filter has started window ``c``, which needs the edge enables of macroblock ``c`` and so its ``ed_`` words. A source must therefore never hold the ``ed_`` words of a macroblock until ``it_`` words of a later macroblock are taken, or both ports stop.
+     - Apart from the words that wait in the skid FIFO and those of macroblock 1, which is granted at the start of the picture, the ``it_`` words of macroblock ``c+1`` are taken only once the edge filter has started window ``c``, which needs the edge enables of macroblock ``c`` and so its ``ed_`` words. A source must therefore never hold the ``ed_`` words of a macroblock until ``it_`` words of a later macroblock are taken, or both ports stop.
    * - row buffers L0, L1, C0, C1
      - read and write of one buffer in one cycle
      - Never requested. The luma and chroma row buffers are separate macro pairs with ports of their own. Within a window, all reads of rows -2 and -1 from a buffer are taken before the window's first store into it. A window reads luma rows -2 and -1 first and stores luma rows 14 and 15 when they leave the filter's row pool. It reads Cb rows -2 and -1 and then Cr rows -2 and -1 later in the stream, and a Cb store of rows 6 and 7 waits until the filter has issued the reads of Cr rows -2 and -1 of the same window (at once in the first macroblock row, which reads none), so each of those reads reaches the buffer at least a cycle ahead of the store. The stores of a window end before the next window reads the same buffer, because rows leave the pool of five rows in stream order and at least ten rows lie between a window's last store into a buffer and the next window's first read of it. A row buffer has no arbiter, so a read and a write of one bank in one cycle would write the store's data at the read's address, and the read would not return the word of the row above. An assertion in ``olmv_rowbuf`` fails any simulation in which a read and a write meet on one bank.
@@ -432,7 +434,7 @@ Resets
 
 ``rst_n`` resets the whole core domain, and the stream partners on ``ed_``, ``it_``, ``rc_``, ``mc_`` and ``dma_`` are reset with it. It must stay low for at least four ``hclk`` cycles. ``hresetn`` must stay low for at least four ``clk`` cycles.
 
-A core reset alone aborts the active and the pending picture, returns every core output to idle (valid and ready low), drops a start in flight, and sets ``IRQ.ABORT`` once it is seen on ``hclk``. A start decided while the core is seen in reset gets ERROR. After the core reset, the next picture starts from a new ``START``, and the stream partners start at that picture's first word.
+A core reset alone aborts the active and the pending picture, returns every core output to idle (valid and ready low), and drops a start in flight. ``IRQ.ABORT`` is set when ``STATUS.CORE_RESET`` rises while ``hresetn`` is high. A core reset that is under way and shown in ``CORE_RESET`` when ``hresetn`` rises, power-up included, or that begins while ``CORE_RESET`` is still set, sets none. A start decided while the core is seen in reset gets ERROR. After the core reset, the next picture starts from a new ``START``, and the stream partners start at that picture's first word.
 
 A fabric reset alone clears ``IRQ``, ``IRQ_ENABLE`` and the handshake state. The core finishes the pictures that it had accepted (active and pending) from its own copies of the parameters, but reports no ``DONE`` for them. ``STATUS.ORPHAN`` is set while they run, and every ``START`` gets ERROR until it clears.
 
