@@ -12,25 +12,33 @@ Outline and pins
    * - item
      - value
    * - bounding box
-     - 2697 x 1798 um
+     - 2665 x 1777 um
    * - notch (northeast corner, removed)
-     - x from 1618 um, y from 989 um
+     - x from 1599 um, y from 977 um
    * - core margin
-     - 17.5 um
-   * - west edge, from y = 150 to 836 um, above the staging bank S0
-     - ``it_data[0]`` to ``[63]``, ``it_ready``, ``it_valid``, ``clk``, ``rst_n``, ``ed_data[0]`` to ``[63]``, ``ed_hybrid_needed``, ``ed_hybrid_ready``, ``ed_hybrid_valid``, ``ed_ready``, ``ed_valid``, from the south
-   * - west edge, from y = 925 to 1369 um, below the vector stores in the northwest corner
+     - 17.5 um, with the core snapped inward to the 0.48 um sites and 3.78 um rows, so the core runs from (17.76, 18.90) to (2647.20, 1757.70) um with its inner corner at (1581.12, 956.34) um
+   * - west edge, y = 144.06 to 280.56 um every 2.1 um, in the mouth of the staging pocket between S0 and S1
+     - ``it_data[0]`` to ``[63]``, ``it_ready``, ``it_valid``, from the south
+   * - west edge, y = 431.34 to 754.74 um every 4.62 um, above S1
+     - ``clk``, ``rst_n``, ``ed_data[0]`` to ``[63]``, ``ed_hybrid_needed``, ``ed_hybrid_ready``, ``ed_hybrid_valid``, ``ed_ready``, ``ed_valid``, from the south
+   * - west edge, y = 814.38 to 1220.94 um every 4.62 um, below CO
      - ``hclk``, ``hresetn``, ``ahb_haddr``, ``ahb_hrdata``, ``ahb_hready``, ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hsel``, ``ahb_hsize``, ``ahb_htrans``, ``ahb_hwdata``, ``ahb_hwrite``, ``ahb_irq``, from the south, each bus from bit 0
-   * - notch edges
-     - ``rc_`` data low half and control on the north-facing edge, high half with ``rc_word`` and ``rc_row`` on the east-facing edge, from 10 um off the inner corner
-   * - south edge, from x = 823 to 1060 um, between the staging banks
+   * - north-facing notch edge (y = 977 um), x = 1609.92 to 1679.04 um every 1.92 um
+     - ``rc_valid``, ``rc_ready``, ``rc_last``, ``rc_comp[0]``, ``[1]``, ``rc_data[0]`` to ``[31]``, from the inner corner
+   * - east-facing notch edge (x = 1599 um), y = 988.26 to 1095.36 um every 2.1 um
+     - ``rc_data[32]`` to ``[63]``, ``rc_word[0]`` to ``[8]``, ``rc_row[0]`` to ``[10]``, from the inner corner
+   * - south edge, x = 814.08 to 1762.56 um every 3.84 um, between S0 and L0
      - ``scan_en``, ``scan_in``, ``scan_out``, ``test_mode``, ``mc_data``, ``mc_ready``, ``mc_valid``, ``dma_col_data``, ``dma_col_ready``, ``dma_col_valid``, ``dma_anc_data``, ``dma_anc_ready``, ``dma_anc_valid``, from the west, each bus from bit 0
    * - signal layers
      - Metal1 to TopMetal1
    * - supply pins
      - ``VDD`` and ``VSS`` on TopMetal1 straps
 
-The outline is the smallest 3:2 L whose core holds the ten macros with their channels (plan, section Floorplan), and it is fixed at RTL freeze.
+The positions are pin centres. The floorplan places every signal pin at a fixed position, found from the outline and the macros, and placement does not move it. Pins on the west edge and the east-facing notch edge are 0.72 x 0.2 um on Metal3, and those on the south edge and the north-facing notch edge are 0.2 x 0.72 um on Metal2.
+
+The outline is the 3:2 L whose core, 3,717,756 um2, the netlist frozen with it fills to 52.0% (plan, section Floorplan), and it is fixed at RTL freeze.
+
+The table gives main's floorplan, which release 1.2 takes. The views of release 1.1 (run r40) have that release's outline, 2697 x 1798 um with the notch from (1618, 989) um, and its abstract gives that release's pin positions.
 
 Hand-off views
 --------------
@@ -77,7 +85,7 @@ Hand-off views
      - all (numbers read at the slow corner)
      - each mode file read on ``6_final.odb`` and written back with ``write_sdc`` as plain commands (``flow/handoff_sdc.tcl``)
 
-The abstract's ``SIZE`` is the bounding box, 2697 x 1798 um. OpenROAD's writer obstructs every layer over that whole box, so the obstructions are drawn again as the L. An ``OVERLAP`` polygon gives the outline, and the same polygon obstructs Metal1 to TopMetal1. The notch and TopMetal2 are left free for the reconstruction and deblocking block and the chip grid. A placer that ignores the overlap layer sees a rectangle. Each pin carries its layer and position, on the edge that Outline and pins gives for it.
+The abstract's ``SIZE`` is the bounding box. OpenROAD's writer obstructs every layer over that whole box, so the obstructions are drawn again as the L. An ``OVERLAP`` polygon gives the outline, and the same polygon obstructs Metal1 to TopMetal1. The notch and TopMetal2 are left free for the reconstruction and deblocking block and the chip grid. A placer that ignores the overlap layer sees a rectangle. Each pin carries its layer and position, on the edge that Outline and pins gives for it.
 
 The timing models cover the functional mode, with ``scan_en`` and ``test_mode`` held low. The chip drives and loads the ports itself, so the constraints' driving cells are left out when the models are written, and the models hold no port delays, loads or derates. The insertion delays of ``clk`` and ``hclk`` at each corner stand in the models as clock tree paths, and the chip's tree is balanced to them. Scan shift is not modelled, and the chip times it from ``shift.sdc`` on the netlist with parasitics.
 
