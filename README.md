@@ -95,16 +95,16 @@ Release 1.0 is commit c95ae4e. On the release run r29, `make signoff` gave SIGNO
 
 ## Macro map
 
-The map of release 1.1; release 1.0 had the same arrangement on its larger outline, and a staging macro there held one macroblock.
+The map of main's floorplan, which is release 1.2's. Releases 1.1 and 1.0 used the earlier arrangement on their outlines of 2697 x 1798 um and 2988 x 1992 um, and a staging macro of release 1.0 held one macroblock.
 
 | macro | instance | type | contents | address | bank select | lower left (um), orientation |
 |---|---|---|---|---|---|---|
-| L0, L1 | `u_rowbuf_luma.u_bank0`, `u_bank1` | 512x64 | luma rows 14 and 15 of the macroblock row above | word column (0 to 479) | sample row of the pair (row 14 in L0) | (1894.88, 18.9) MX, (1894.88, 301.34) R0 |
-| C0, C1 | `u_rowbuf_chroma.u_bank0`, `u_bank1` | 512x64 | chroma rows 6 and 7 of Cb and Cr | component x 256 + word column | sample row of the pair (row 6 in C0) | (1894.88, 497.68) MX, (1894.88, 780.12) R0 |
-| AVF, AVB | `u_above_store.u_fwd`, `u_bwd` | 256x64 | forward and backward block vectors of the row above | column x 2 + word (0 to 239) | none | (17.76, 1403.22) MX, (17.76, 1661.6) R0 |
-| FL | `u_above_store.u_flags` | 256x32 | intra, overlap, field and polarity bits of the row above | column | none | (1183.68, 1403.22) MX |
-| CO | `u_direct.u_colocated` | 256x64 | colocated words of the current and next macroblock row | row parity x 128 + column | address bit 7 | (815.84, 1661.6) R0 |
-| S0, S1 | `u_staging.u_bank0`, `u_bank1` | 256x64 | two macroblocks of inverse-transform samples each, one a 128-word slot | slot x 128 + word (0 to 95, 128 to 223) | macroblock bit 0 selects the macro, bit 1 the slot | (17.76, 18.9) MX, (1104.96, 18.9) MX |
+| L0, L1 | `u_rowbuf_luma.u_bank0`, `u_bank1` | 512x64 | luma rows 14 and 15 of the macroblock row above | word column (0 to 479) | sample row of the pair (row 14 in L0) | (1862.72, 18.9) MX, (1862.72, 293.78) R0 |
+| C0, C1 | `u_rowbuf_chroma.u_bank0`, `u_bank1` | 512x64 | chroma rows 6 and 7 of Cb and Cr | component x 256 + word column | sample row of the pair (row 6 in C0) | (1862.72, 490.12) MX, (1862.72, 765.0) R0 |
+| AVF, AVB | `u_above_store.u_fwd`, `u_bwd` | 256x64 | forward and backward block vectors of the row above | column x 2 + word (0 to 239) | none | (17.76, 1380.54) MX, (17.76, 1638.92) R0 |
+| FL | `u_above_store.u_flags` | 256x32 | intra, overlap, field and polarity bits of the row above | column | none | (1164.48, 1380.54) MX |
+| CO | `u_direct.u_colocated` | 256x64 | colocated words of the current and next macroblock row | row parity x 128 + column | address bit 7 | (17.76, 1256.76) R0 |
+| S0, S1 | `u_staging.u_bank0`, `u_bank1` | 256x64 | two macroblocks of inverse-transform samples each, one a 128-word slot | slot x 128 + word (0 to 95, 128 to 223) | macroblock bit 0 selects the macro, bit 1 the slot | (17.76, 18.9) MX, (17.76, 300.24) R0 |
 
 ## Building and testing
 
