@@ -142,7 +142,7 @@ Clocks and resets
 
 ``clk`` (117.5 MHz) and ``hclk`` (75 MHz) are asynchronous and enter on the west edge. Port budgets count from the mean clock arrival at the block's registers, so the chip's clock tree must balance to the block's clock pins with the insertion delay that the block's timing views give.
 
-``rst_n`` must stay low for at least four ``hclk`` cycles and ``hresetn`` for at least four ``clk`` cycles. ``hresetn`` must be released synchronously to ``hclk``. The stream partners on ``ed_``, ``it_``, ``rc_``, ``mc_`` and ``dma_`` must be reset with ``rst_n`` and restart at a picture boundary, because a core reset alone aborts the pictures in the core.
+``rst_n`` must stay low for at least four ``hclk`` cycles and ``hresetn`` for at least four ``clk`` cycles. ``hresetn`` is a signal of the AHB-Lite interface. It must be released synchronously to ``hclk`` and arrive within the AHB-Lite budget of 6.7 ns after the clock edge and no earlier than the edge, counted, as for the ``ahb_`` ports, from the mean ``hclk`` arrival that the hand-off views give. The hand-off constraints carry this budget, so recovery and removal are checked on the ``hclk`` registers that it resets directly. The stream partners on ``ed_``, ``it_``, ``rc_``, ``mc_`` and ``dma_`` must be reset with ``rst_n`` and restart at a picture boundary, because a core reset alone aborts the pictures in the core.
 
 Test
 ----
