@@ -128,14 +128,14 @@ The figures below come from the final database of run r40 (release 1.1, commit 8
      -
      - sign-off ``ir``
 
-``scripts/clock_tree.py`` does not measure the typical corner. There the sign-off's mean arrival at the ``clk`` port registers is 2.417 ns. At the typical corner the sustained workload draws 39.1 mW at 117.5 MHz: 28.6 mW internal, 10.5 mW switching and 0.02 mW leakage, of which the clock network takes 17.0 mW and the ten macros 7.9 mW (sign-off ``power``, activity from a simulation without cell delays, so glitches are left out). The block's own static drop, fed at the assumed TopMetal2 crossings, is at most 0.053% of the supply (0.63 mV on ``VDD``), which leaves about 2.9% of the 3% to the chip grid above the crossings. That share is an estimate, since it rests on the assumed feed points.
+``scripts/clock_tree.py`` does not measure the typical corner. There the sign-off's mean arrival at the ``clk`` port registers is 2.417 ns. At the typical corner the sustained workload draws 39.1 mW at 117.5 MHz: 28.6 mW internal, 10.5 mW switching and 0.02 mW leakage, of which the clock network takes 17.0 mW and the ten macros 7.9 mW (sign-off ``power``, activity from a simulation without cell delays, so glitches are left out). In run r40 the block's own static drop, fed at the assumed TopMetal2 crossings, is at most 0.053% of the supply (0.63 mV on ``VDD``). The figure is an estimate, since it rests on the assumed feed points.
 
 The block has filler cells but no Activ or metal fill. The kit's density rules, run once on the GDS of release 1.1 (run r41), fail on the minimum densities only: Activ 24.8% and Metal1 to Metal5 11.4 to 22.0% against 35%, TopMetal1 12.3% and TopMetal2 0% against 25%, with no maximum exceeded and GatPoly at 15.8% against 15%. The chip fills Activ and Metal1 to TopMetal2 over the block before its density check, keeping fill out of the macros. The abstract holds no timing, no antenna figures of its pins and no supply network below TopMetal1. The Liberty models hold no port delays, loads, derates or scan-shift arcs.
 
 Power
 -----
 
-The block's grid ends on TopMetal1. TopMetal2 belongs to the chip grid and is never used inside the block. The static IR-drop limit of 3% per rail is the block's whole share. Its analysis assumes that the chip's TopMetal2 straps cross the block's TopMetal1 straps at the platform's pitch of 75.6 um and feed it only at those crossings. A chip grid with a wider pitch, or fewer vias at the crossings, leaves the block's figure optimistic.
+The block's grid ends on TopMetal1. TopMetal2 belongs to the chip grid and is never used inside the block. The static IR-drop limit of 3% per rail covers the block's drop and the chip grid's drop together, measured at the block's cells, because the two add. The block's own drop, fed at the assumed TopMetal2 crossings, takes its measured share (given under Figures of the last sign-off run), and the rest of the 3% is left to the chip grid. The block's analysis assumes that the chip's TopMetal2 straps cross the block's TopMetal1 straps at the platform's pitch of 75.6 um and feed it only at those crossings. A chip grid with a wider pitch, or fewer vias at the crossings, leaves the block's figure optimistic.
 
 Clocks and resets
 -----------------
