@@ -1,0 +1,219 @@
+#!/usr/bin/env python3
+"""Cycles of a four-vector P macroblock through the vector side, at the ports, on the RTL."""
+
+import argparse
+import json
+import os
+import re
+import subprocess
+import sys
+import time
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+sys.path.insert(0, str(ROOT / "tests"))
+
+from gen_cases import Case, one_vector  # noqa: E402
+from olmv_model import (  # noqa: E402
+    INTERLACED_FIELD, INTERLACED_FRAME, MODE_FOUR, P_PICTURE, PROGRESSIVE, Header, Params,
+)
+
+CASE = "vector"
+
+# above-left, above and left of the measured macroblock, which then needs a hybrid bit for
+# every block in progressive and field pictures, whichever bits the decoder returns
+FAR_APART = [
+    one_vector(96, -96),
+    one_vector(0, -96),
+    (Header(mode=MODE_FOUR), [(96, 64, 0), (96, -64, 0), (0, 0, 0), (96, 64, 0)]),
+]
+
+# name, coding, neighbours (None: a 1 x 1 picture), hybrid round trips
+ROWS = [
+    ("progressive", PROGRESSIVE, None, 0),
+    ("field", INTERLACED_FIELD, None, 0),
+    ("frame", INTERLACED_FRAME, None, 0),
+    ("progressive-hybrid", PROGRESSIVE, FAR_APART, 4),
+    ("field-hybrid", INTERLACED_FIELD, FAR_APART, 4),
+    ("frame-neighbours", INTERLACED_FRAME, FAR_APART, 0),
+]
+
+# the RTL's figures (run r49)
+LIMITS = {
+    "progressive": 31,
+    "field": 43,
+    "frame": 15,
+    "progressive-hybrid": 38,
+    "field-hybrid": 50,
+    "frame-neighbours": 15,
+}
+
+
+def fail(message):
+    print(f"vector probe: FAIL ({message})")
+    sys.exit(1)
+
+
+def run(command, log, cwd):
+    with open(log, "w") as handle:
+        result = subprocess.run(command, cwd=cwd, stdout=handle, stderr=subprocess.STDOUT)
+    if result.returncode != 0:
+        fail(f"{command[0]} exited with {result.returncode}, see {log}")
+    return Path(log).read_text()
+
+
+def build(rtl, build_dir, threads):
+    pdk = os.environ.get("PDK_ROOT")
+    if not pdk:
+        fail("PDK_ROOT is not set")
+    sram = Path(pdk) / "ihp-sg13g2/libs.ref/sg13g2_sram/verilog"
+    models = [sram / f"RM_IHPSG13_1P_{name}.v" for name in
+              ("core_behavioral_bm_bist", "512x64_c2_bm_bist", "256x64_c2_bm_bist", "256x32_c2_bm_bist")]
+    models.append(ROOT / "tb/models/sg13g2_slgcp_1.sv")
+    for model in models:
+        if not model.is_file():
+            fail(f"model {model} not found")
+    design = json.loads((ROOT / "design.json").read_text())["files"]
+    sources = [rtl / Path(name).name for name in design]
+    for source in sources:
+        if not source.is_file():
+            fail(f"design file {source} not found")
+    bench = [ROOT / "tb" / name for name in
+             ("olmv_tb_pkg.sv", "olmv_tb_source.sv", "olmv_tb_sink.sv", "olmv_tb_decoder.sv", "olmv_tb.sv")]
+    command = ["verilator", "--timing", "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+               "-Wno-UNOPTFLAT", "-Wno-MODDUP", "-Wno-TIMESCALEMOD", "-Wno-ZERODLY", "-DFUNCTIONAL",
+               "-DUNIT_DELAY=", "--Mdir", str(build_dir / "obj"), "--binary", "--top-module", "olmv_tb",
+               "-o", "bench", "--x-initial", "unique", "--x-assign", "unique", "-j", str(threads),
+               f"-I{ROOT / 'tb'}", f"-I{rtl}"]
+    command += [str(path) for path in models + sources + bench]
+    command.append(str(ROOT / "scripts/vector_probe.sv"))
+    run(command, build_dir / "build.log", ROOT)
+    binary = build_dir / "obj/bench"
+    if not binary.is_file():
+        fail(f"{binary} was not built")
+    return binary
+
+
+def write_case(build_dir, seed):
+    # one picture a row, the measured macroblock last; the bench reads tests/cases under its
+    # working folder, so the case goes under the build folder
+    case = Case(CASE, seed)
+    measured = []
+    for name, coding, neighbours, round_trips in ROWS:
+        width = 1 if neighbours is None else 2
+        params = Params(width, width, P_PICTURE, coding=coding, pquant=9, mvrange=3, scale_opp=150,
+                        scale_same=420)
+        ed_start = len(case.files["ed"])
+        macroblocks = list(neighbours or []) + [(Header(mode=MODE_FOUR), [(0, 0, 0)] * 4)]
+        case.add(params, macroblocks, extreme_blocks=0)
+        entries = [int(line, 16) for line in case.files["ed"][ed_start:]]
+        header = max(i for i, entry in enumerate(entries) if entry >> 64 == 0 and (entry >> 60) & 15 == 1)
+        needed = sum(1 for entry in entries[header:] if entry >> 64 == 2)
+        if needed != round_trips:
+            fail(f"the {name} case needs {needed} hybrid bits in its last macroblock, not {round_trips}")
+        own = [ed_start + i for i, entry in enumerate(entries) if i > header and entry >> 64 in (1, 2)]
+        measured.append(dict(name=name, coding=coding, size=width, round_trips=round_trips,
+                             header=ed_start + header, own=own, mc=len(case.files["mc"]) - 4))
+    folder = build_dir / "tests/cases" / CASE
+    case.write(folder, title="// generated by scripts/vector_probe.py", note="Generated by scripts/vector_probe.py")
+    ed = [int(line, 16) for line in case.files["ed"]]
+    words = [i for i, entry in enumerate(ed) if entry >> 64 == 0]
+    requests = [i for i, entry in enumerate(ed) if entry >> 64 in (1, 2)]
+    for row in measured:
+        row["word"] = words.index(row["header"])
+        row["requests"] = [requests.index(entry) for entry in row.pop("own")]
+    return measured, len(words), len(requests), len(case.files["mc"])
+
+
+def parse(text):
+    events = {"ed": [], "request": [], "mc": [], "take": [], "release": []}
+    patterns = {
+        "ed": re.compile(r"^PROBE ed (\d+) tag (\d+)$"),
+        "request": re.compile(r"^PROBE request (\d+) needed (\d+)$"),
+        "mc": re.compile(r"^PROBE mc (\d+) row (\d+) column (\d+) part (\d+) kind (\d+) last (\d+)$"),
+        "take": re.compile(r"^PROBE take (\d+)$"),
+        "release": re.compile(r"^PROBE release (\d+)$"),
+    }
+    for line in text.splitlines():
+        if not line.startswith("PROBE"):
+            continue
+        kind = line.split()[1] if len(line.split()) > 1 else ""
+        match = patterns[kind].match(line) if kind in patterns else None
+        if not match:
+            fail(f"unparsed probe line: {line}")
+        events[kind].append(tuple(int(value) for value in match.groups()))
+    return events
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--rtl", default="rtl", help="folder of the design files")
+    parser.add_argument("--build", default="build/vector-probe", help="build folder")
+    parser.add_argument("--seed", type=int, default=49, help="seed of the case and of the bench")
+    parser.add_argument("--margin", type=int, default=8, help="idle cycles of the vector side before each header")
+    parser.add_argument("--limit", action="append", default=[], metavar="ROW=CYCLES",
+                        help="cycles allowed for a row, repeatable (defaults: the current RTL's figures)")
+    parser.add_argument("--threads", type=int, default=4)
+    args = parser.parse_args()
+
+    limits = dict(LIMITS)
+    for item in args.limit:
+        name, _, value = item.partition("=")
+        if name not in limits or not value.isdigit():
+            fail(f"--limit {item}: give ROW=CYCLES with ROW one of {', '.join(limits)}")
+        limits[name] = int(value)
+
+    start = time.time()
+    rtl = (ROOT / args.rtl).resolve()
+    build_dir = (ROOT / args.build).resolve()
+    build_dir.mkdir(parents=True, exist_ok=True)
+    measured, word_count, request_count, mc_count = write_case(build_dir, args.seed)
+    binary = build(rtl, build_dir, args.threads)
+    log = build_dir / f"{CASE}.log"
+    text = run([str(binary), "+test=small", f"+case={CASE}", f"+seed={args.seed}", "+period_ns=8.51",
+                f"+probe_margin={args.margin}"], log, build_dir)
+    if "BENCH PASS" not in text:
+        fail(f"the run did not end with BENCH PASS, see {log}")
+    events = parse(text)
+    for kind, count in (("ed", word_count), ("request", request_count), ("mc", mc_count)):
+        if len(events[kind]) != count:
+            fail(f"{len(events[kind])} {kind} transfers seen, the case has {count}")
+
+    misses = []
+    print(f"vector probe on {rtl} (seed {args.seed}, every gap and stall zero, header after {args.margin} idle cycles)")
+    print(f"{'row':<20} {'picture':>7} {'hybrid':>6} {'cycles':>6} {'mc_ intervals':>14} "
+          f"{'request intervals':>18} {'from take':>9}")
+    for row in measured:
+        header = events["ed"][row["word"]]
+        if header[1] != 1:
+            fail(f"ed_ transfer {row['word']} of the {row['name']} row has tag {header[1]}, not a header")
+        words = events["mc"][row["mc"]:row["mc"] + 4]
+        if [word[3] for word in words] != [0, 1, 2, 3] or [word[4] for word in words] != [2] * 4 \
+                or words[-1][5] != 1 or any(word[1:3] != (row["size"] - 1,) * 2 for word in words):
+            fail(f"the mc_ words of the {row['name']} row are not blocks 0 to 3 of its last macroblock")
+        takes = [take[0] for take in events["take"] if take[0] >= header[0]]
+        if not takes:
+            fail(f"no header taken by the predictor after the {row['name']} row's header")
+        cycles = words[-1][0] - header[0]
+        intervals = [later[0] - earlier[0] for earlier, later in zip(words, words[1:])]
+        requests = [events["request"][i] for i in row["requests"]]
+        if len(requests) != (0 if row["coding"] == INTERLACED_FRAME else 4):
+            fail(f"the {row['name']} row has {len(requests)} hybrid requests")
+        if sum(request[1] for request in requests) != row["round_trips"]:
+            fail(f"the {row['name']} row's requests carry {sum(r[1] for r in requests)} needed bits")
+        request_intervals = [later[0] - earlier[0] for earlier, later in zip(requests, requests[1:])]
+        print(f"{row['name']:<20} {row['size']:>3} x {row['size']:<1} {row['round_trips']:>6} {cycles:>6} "
+              f"{' '.join(str(i) for i in intervals):>14} {' '.join(str(i) for i in request_intervals) or '-':>18} "
+              f"{words[-1][0] - takes[0]:>9}")
+        if cycles > limits[row["name"]]:
+            misses.append(f"{row['name']} {cycles} against {limits[row['name']]}")
+
+    print(f"run time {time.time() - start:.0f} s")
+    if misses:
+        print("vector probe: FAIL (" + ", ".join(misses) + ")")
+        sys.exit(1)
+    print("vector probe: PASS")
+
+
+if __name__ == "__main__":
+    main()
