@@ -458,3 +458,12 @@ Each row is one run of the flow or of the sign-off command on the committed sour
      - -
      - ``clk`` insertion 2.987 to 3.713 ns at the slow corner (3.290 to 4.071 before), register skew 0.726 ns (0.781), clock group 21.5 mW at default activity (23.9)
      - r47 clock tree plan on the frozen floorplan
+   * - r49 vector loop latency
+     - RTL simulation of four-vector P macroblocks with ``scripts/vector_probe.py`` at d257564, every gap and stall zero: header on ``ed_`` to last ``mc_`` word 31 cycles progressive, 43 field, 15 frame; 38 and 50 with four hybrid round trips
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 7 cycles a block progressive, 10 field, 2 frame (8 and 11 with a hybrid bit); the two-cycle loop met only in frame pictures
+     - r49 vector loop latency: four-vector P macroblocks at the ports

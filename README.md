@@ -128,6 +128,7 @@ The project needs the tools installed on this machine: Yosys (with `read_slang`)
 | `openroad -python -exit scripts/rc_fit.py DB SPEF RUN flow/rc.tcl` | fits the flow's wire parasitics to the extraction of a routed database and writes `flow/rc.tcl` |
 | `CORNER=slow DB=... SPEFDIR=... openroad -exit scripts/macro_slack.tcl` | worst setup and hold slack at the pins of every macro, on a routed database with the sign-off extraction |
 | `python3 scripts/interval_probe.py` | the cycles a further macroblock of each picture shape of the `small` case and the workload's `cycles_per_mb` on the RTL; fails above 200 or 169 (`--trace` sorts the filter's cycles) |
+| `python3 scripts/vector_probe.py` | the cycles of a four-vector P macroblock from its header on `ed_` to its last `mc_` word, and between its blocks, in each coding with and without hybrid bits, on the RTL; fails above the figures of run r49 (`--limit ROW=CYCLES`) |
 | `scripts/rtl_equiv.sh REVISION` | compares each RTL unit at a revision with the working tree, by its elaborated netlist or by induction |
 | `make rudy-map` | the placer's wire-demand map of the placed database, by which floorplan trials are compared |
 | `python3 tests/gen_cases.py` | regenerates the test cases in `tests/cases` from the reference model |
