@@ -524,9 +524,9 @@ Pictures two macroblocks wide and taller than two are not in the ``small`` case 
 Vector pipeline
 ---------------
 
-The header intake queues ``ed_`` words for the predictor, which resolves the vectors of a macroblock one at a time. A vector is issued with its candidates from the left-macroblock registers, the current macroblock's own blocks and the above-store registers. The median is registered, then pullback and the three wrapped sums (predictor, ``A`` and ``B`` plus the differential) are computed side by side and the chosen sum is registered as the vector. The left-neighbour recurrence therefore closes in two cycles, and a block of a four-vector macroblock can be issued as soon as the previous block's vector is registered.
+The header intake queues ``ed_`` words for the predictor, which resolves the vectors of a macroblock one at a time. A vector is issued with its candidates from the left-macroblock registers, the current macroblock's own blocks and the above-store registers. The median is registered, then pullback and the three wrapped sums (predictor, ``A`` and ``B`` plus the differential) are computed side by side and the chosen sum is registered as the vector. In interlaced frame pictures, which have neither hybrid prediction nor field scaling, a block of a four-vector macroblock is issued as soon as the previous block's vector is registered, so the left-neighbour recurrence closes in two cycles there. In progressive and field P pictures it does not, and the requirement of a two-cycle loop is missed in them. Every differential of a P picture other than an interlaced frame picture is followed by its hybrid-bit request, and no ``ed_`` word can follow until the request has been taken, so the hybrid test, the request and the return of the next differential through ``ed_`` lie inside the recurrence. A block then takes 7 cycles in a progressive picture and 10 in a field picture, where the three scaling stages below are inside it too, and one cycle more when it needs a hybrid bit (run r49).
 
-Field scaling takes three registered stages of its own ahead of the median, and only in field pictures, because a 16 by 10 bit product ahead of the median needed 12.2 ns (a synthesis trial during the RTL design, not kept in the run table). The factor is split at bit 5 into two partial products, which the third stage adds. Each candidate has its own factor register, and an unscaled candidate gets the factor 256. The hybrid tests take a stage after the sums, and only in P pictures, where the request round trip sets the pace in any case. With a decoder that answers in the next cycle, a progressive four-vector P macroblock with four hybrid round trips takes 37 cycles from its header to its last ``mc_`` word (RTL simulation during the design, not kept in the run table). The scaling stages add two cycles a vector in field pictures, about 49 cycles for such a macroblock (estimated from the stages, not measured). The macroblock position flags and every decode of the picture parameters are registers, loaded one cycle after ``pic_start``, since the active set changes only while the vector side is idle. The vector side averages 8.5 to 17.2 cycles a macroblock on the workload (RTL simulation during the design, not kept in the run table), far inside the 170 or so that the sample side takes.
+Field scaling takes three registered stages of its own ahead of the median, and only in field pictures, because a 16 by 10 bit product ahead of the median needed 12.2 ns (a synthesis trial during the RTL design, not kept in the run table). The factor is split at bit 5 into two partial products, which the third stage adds. Each candidate has its own factor register, and an unscaled candidate gets the factor 256. The hybrid tests take a stage after the sums, and only in P pictures, where the request round trip sets the pace in any case. Counted at the ports from the edge that takes its header on ``ed_`` to the edge that takes its last ``mc_`` word, with every ready high and a decoder that answers each request at the next edge, a four-vector P macroblock takes 31 cycles in a progressive picture, 43 in a field picture and 15 in an interlaced frame picture, and 38 and 50 cycles with four hybrid round trips (run r49, ``scripts/vector_probe.py``). The macroblock position flags and every decode of the picture parameters are registers, loaded one cycle after ``pic_start``, since the active set changes only while the vector side is idle. The vector side averages 8.5 to 17.2 cycles a macroblock on the workload (RTL simulation during the design, not kept in the run table), far inside the 170 or so that the sample side takes.
 
 The above store reads column ``c+1`` of AVF, AVB and FL once for each macroblock and writes column ``c`` after that read. The above-left and above columns are kept in registers from the two previous reads, because the previous macroblock has already rewritten its column (design review R6). FL holds, from bit 0, the intra bits of Y2, Y3 and chroma, overlap on, the two-field-vector flag and the forward polarity of Y2 and Y3 and the backward polarity. Backward vectors are the same in every block of a B macroblock.
 
