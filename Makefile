@@ -1,6 +1,7 @@
-# thread counts of runs r19 to r24, at which results repeat
+# thread counts at which results repeat: NUM_CORES as in runs r19 to r48,
+# ROUTE_CORES as in run r48 (8 in runs r19 to r47)
 NUM_CORES ?= 7
-ROUTE_CORES ?= 8
+ROUTE_CORES ?= 14
 WORK ?= build/flow
 RTL ?= $(sort $(wildcard rtl/*.sv))
 SDC ?= constraints/flow.sdc

@@ -91,10 +91,10 @@ if {[llength $fabric_reset_sync] != 1} {
   error "olmv.sdc: no single first stage of the fabric reset synchronizer"
 }
 # hresetn reaches the core only through the first stage of its synchronizer,
-# which samples a level asynchronous to clk. that path is bounded to the
-# functional core period after the port's 6.7 ns, in both modes, and its hold
-# is not checked
-set_max_delay [expr {6.7 + 8.51}] -ignore_clock_latency -from [get_ports hresetn] -to $fabric_reset_sync
+# which samples a level asynchronous to clk. that path, the port's 6.7 ns
+# included, is bounded to the functional core period in both modes, and its
+# hold is not checked
+set_max_delay 8.51 -ignore_clock_latency -from [get_ports hresetn] -to $fabric_reset_sync
 set_false_path -hold -from [get_ports hresetn] -to $fabric_reset_sync
 
 # scan
