@@ -38,7 +38,7 @@ The positions are pin centres. The floorplan places every signal pin at a fixed 
 
 The outline is the 3:2 L whose core, 3,717,756 um2, the netlist frozen with it fills to 52.0% (plan, section Floorplan), and it is fixed at RTL freeze.
 
-The table gives main's floorplan, which release 1.2 takes. The views of release 1.1 (run r40) have that release's outline, 2697 x 1798 um with the notch from (1618, 989) um, and its abstract gives that release's pin positions.
+The table gives the floorplan of release 1.2. The views of release 1.1 (run r40) have that release's outline, 2697 x 1798 um with the notch from (1618, 989) um, and its abstract gives that release's pin positions.
 
 Hand-off views
 --------------
@@ -91,14 +91,14 @@ The timing models cover the functional mode, with ``scan_en`` and ``test_mode`` 
 
 The platform's extraction rules are nominal only. The slow and fast SPEF scale every capacitance by 12%, about the spread of the kit's own maximum and minimum rule sets around its nominal one, and leave resistance unscaled. The typical SPEF is extracted as the flow's final report extracts its own.
 
-The views of release 1.1 are written by ``make handoff`` from the final database of run r40, the release run, which built every stage from an empty build folder and gives SIGNOFF PASS. ``scripts/check_withdrawn.py`` finds no 1024x64 macro in any of them.
+The views of release 1.2 are written by ``make handoff`` from the final database of run r48, the release run, which built every stage from an empty build folder and gives SIGNOFF PASS. ``scripts/check_withdrawn.py`` finds no 1024x64 macro in any of them.
 
 The project's mode files source ``olmv.sdc``, which sources a helper of the sign-off command to find the register whose clock arrival is nearest the mean, from which the port budgets count. The hand-off SDC files are those constraints read on the final database and written back as plain commands: no file is sourced, and each port delay names that register's clock pin with ``-reference_pin`` (one register for ``clk``, one for ``hclk``), whose arrival at each corner is the mean arrival given under Figures of the last sign-off run. The written file is checked to source nothing and to name nothing of the tool installation; the check was seen to fail on a mode file that names a clock ``/opt/bad``. On the final database of run r40 each mode file has 1,124 port delays and two reference pins.
 
 Figures of the last sign-off run
 --------------------------------
 
-The figures below come from the final database of run r40 (release 1.1, commit 80db47f), the release run.
+The figures below come from the final database of run r48, the release run of release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -108,27 +108,27 @@ The figures below come from the final database of run r40 (release 1.1, commit 8
      - fast corner
      - from
    * - ``clk`` arrival at the registers, min, mean, max
-     - 3.759, 3.999, 4.344 ns
-     - 1.594, 1.731, 1.929 ns
+     - 2.577, 2.918, 3.215 ns
+     - 1.155, 1.294, 1.439 ns
      - ``scripts/clock_tree.py`` with the sign-off extraction
    * - ``hclk`` arrival at the registers, min, mean, max
-     - 1.000, 1.059, 1.100 ns
-     - 0.420, 0.446, 0.465 ns
+     - 0.936, 0.966, 0.998 ns
+     - 0.398, 0.409, 0.423 ns
      - the same
    * - skew at the ``clk`` port registers
-     - 0.171 ns (limit 0.5 ns)
-     - 0.072 ns (typical corner 0.120 ns)
+     - 0.239 ns (limit 0.5 ns)
+     - 0.112 ns (typical corner 0.155 ns)
      - sign-off ``clocks``
    * - port budgets
      - met in ``func`` and ``shift``
      - met
      - sign-off ``slack``
    * - static drop, ``VDD`` and ``VSS``
-     - 0.053% and 0.045% at the typical corner's workload power
+     - 0.086% and 0.040% at the typical corner's workload power
      -
      - sign-off ``ir``
 
-``scripts/clock_tree.py`` does not measure the typical corner. There the sign-off's mean arrival at the ``clk`` port registers is 2.417 ns. At the typical corner the sustained workload draws 39.1 mW at 117.5 MHz: 28.6 mW internal, 10.5 mW switching and 0.02 mW leakage, of which the clock network takes 17.0 mW and the ten macros 7.9 mW (sign-off ``power``, activity from a simulation without cell delays, so glitches are left out). In run r40 the block's own static drop, fed at the assumed TopMetal2 crossings, is at most 0.053% of the supply (0.63 mV on ``VDD``). The figure is an estimate, since it rests on the assumed feed points.
+``scripts/clock_tree.py`` does not measure the typical corner. There the sign-off's mean arrival at the ``clk`` port registers is 1.786 ns. At the typical corner the sustained workload draws 37.1 mW at 117.5 MHz: 27.3 mW internal, 9.8 mW switching and 0.02 mW leakage, of which the clock network takes 14.2 mW and the ten macros 8.2 mW (sign-off ``power``, activity from a simulation without cell delays, so glitches are left out). In run r48 the block's own static drop, fed at the assumed TopMetal2 crossings, is at most 0.086% of the supply (1.03 mV on ``VDD``). The figure is an estimate, since it rests on the assumed feed points.
 
 The block has filler cells but no Activ or metal fill. The kit's density rules, run once on the GDS of release 1.1 (run r41), fail on the minimum densities only: Activ 24.8% and Metal1 to Metal5 11.4 to 22.0% against 35%, TopMetal1 12.3% and TopMetal2 0% against 25%, with no maximum exceeded and GatPoly at 15.8% against 15%. The chip fills Activ and Metal1 to TopMetal2 over the block before its density check, keeping fill out of the macros. The abstract holds no timing, no antenna figures of its pins and no supply network below TopMetal1. The Liberty models hold no port delays, loads, derates or scan-shift arcs.
 

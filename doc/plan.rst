@@ -627,7 +627,7 @@ On the final database of run r29, with the sign-off extraction, the lead is 0.84
      - 0.227 (AVF) to 0.381 (L1)
      - 5.873 (C1) to 6.419 (AVB)
 
-Register skew on ``clk`` is 0.641 ns at the slow corner and 0.305 ns at the fast corner on the same database, against the 0.64 ns that the tree database of run r08 gave. On the final database of release 1.1 (run r40), with the sign-off extraction, the lead is 1.045 ns (S0) to 1.321 ns (CO) at the slow corner and 0.413 ns (S0) to 0.558 ns (CO) at the fast, every macro input keeps at least 3.445 ns of setup and 0.627 ns of hold at the slow corner and 0.216 ns of hold at the fast, and every read path 2.007 ns of setup at the slow corner (``scripts/macro_slack.tcl``), and the register skew is 0.585 ns at the slow corner and 0.335 ns at the fast, after the measured skew chains.
+Register skew on ``clk`` is 0.641 ns at the slow corner and 0.305 ns at the fast corner on the same database, against the 0.64 ns that the tree database of run r08 gave. On the final database of release 1.1 (run r40), with the sign-off extraction, the lead is 1.045 ns (S0) to 1.321 ns (CO) at the slow corner and 0.413 ns (S0) to 0.558 ns (CO) at the fast, every macro input keeps at least 3.445 ns of setup and 0.627 ns of hold at the slow corner and 0.216 ns of hold at the fast, and every read path 2.007 ns of setup at the slow corner (``scripts/macro_slack.tcl``), and the register skew is 0.585 ns at the slow corner and 0.335 ns at the fast, after the measured skew chains. On the final database of release 1.2 (run r48), on the outline of 2665 x 1777 um with the tree of run r47, the lead is 0.853 ns (AVB) to 1.185 ns (FL) at the slow corner and 0.326 to 0.486 ns at the fast, every macro input keeps at least 3.904 ns of setup and 0.546 ns of hold at the slow corner and 0.132 ns of hold at the fast, every read path 1.981 ns of setup at the slow corner, and the register skew is 0.637 ns at the slow corner and 0.284 ns at the fast, with 2.577 to 3.215 ns of insertion at the slow corner.
 
 Size
 ----
@@ -691,7 +691,7 @@ Each further lane adds 280 and four bits of lane control. The first synthesis of
 
 ``LINES`` = 2 is the setting nearest the estimate and is the one built. The planned size of the synthesized logic stays at 60,000 cells, which the ``size`` check holds to 1.5 times. The estimate of about 30,000 placed cells is still missed, by about 1.5 times in synthesis, and neither padding nor a cut in function is used to move the count.
 
-The release run of release 1.1 (run r40, every stage built from an empty build folder) gives these figures against release 1.0:
+The release runs of releases 1.1 and 1.2 (runs r40 and r48, every stage built from an empty build folder) give these figures against release 1.0:
 
 .. list-table::
    :header-rows: 1
@@ -699,39 +699,51 @@ The release run of release 1.1 (run r40, every stage built from an empty build f
    * - item
      - release 1.0 (run r29)
      - release 1.1 (run r40)
+     - release 1.2 (run r48)
    * - placed cells
      - 91,716
      - 61,844
+     - 61,681
    * - flip-flops
      - 13,825
      - 6,791
+     - 7,053
    * - cell area (um2)
      - 1,791,174
      - 1,042,021
+     - 1,032,833
    * - die (bounding box)
      - 2988 x 1992 um
      - 2697 x 1798 um
+     - 2665 x 1777 um
    * - utilization over the core of the L
      - 52.0% at the floorplan
      - 50.1% at the floorplan, 56.6% final
+     - 52.0% at the floorplan, 57.8% final
    * - ``clk`` insertion, slow corner
      - 3.99 to 4.63 ns
      - 3.759 to 4.344 ns
+     - 2.577 to 3.215 ns
    * - ``clk`` insertion, fast corner
      - not on record
      - 1.594 to 1.929 ns
+     - 1.155 to 1.439 ns
    * - register skew, slow corner
      - 0.641 ns
      - 0.585 ns
+     - 0.637 ns
    * - worst setup and hold slack
      - +0.377 and +0.017 ns
      - +0.122 and +0.025 ns
+     - +0.145 and +0.023 ns
    * - power on the workload
      - 84.1 mW
      - 39.1 mW
+     - 37.1 mW
    * - ``cycles_per_mb``
      - 129
      - 169
+     - 161
 
 Floorplan
 ---------

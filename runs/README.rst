@@ -1,7 +1,7 @@
 Runs
 ====
 
-The pictures are small images of flow/picture.tcl: olmv_routed.png of the final database of run r29, the release run of release 1.0, r32_routed.png, r37_routed.png, r39_routed.png and r40_routed.png of the final databases of runs r32, r37, r39 and r40 (r40 is the release run of release 1.1, built from an empty build folder, which the README shows), and olmv_place.png of run r08 after its clock tree. r44_placed.png to r46_placed.png show the placed databases of the three floorplan trials, and r44_rudy.png to r46_rudy.png their wire-demand maps from flow/rudy.tcl (``make rudy-map``).
+The pictures are small images of flow/picture.tcl: olmv_routed.png of the final database of run r29, the release run of release 1.0, r32_routed.png, r37_routed.png, r39_routed.png, r40_routed.png and r48_routed.png of the final databases of runs r32, r37, r39, r40 and r48 (r40 and r48 are the release runs of releases 1.1 and 1.2, built from empty build folders; the README shows r48's), and olmv_place.png of run r08 after its clock tree. r44_placed.png to r46_placed.png show the placed databases of the three floorplan trials, and r44_rudy.png to r46_rudy.png their wire-demand maps from flow/rudy.tcl (``make rudy-map``).
 
 Each row is one run of the flow or of the sign-off command on the committed sources of its day. Slack is on ``clk`` at the slow corner (1.08 V, 125 C) with 5% derates and the specification's uncertainty, from the flow's own estimate of placement parasitics unless the cell says otherwise. The sign-off rows are on extracted parasitics, and rows r15 to r24 give the figure after the repair at global routing. A dash means that the stage did not reach the figure.
 
@@ -458,6 +458,15 @@ Each row is one run of the flow or of the sign-off command on the committed sour
      - -
      - ``clk`` insertion 2.987 to 3.713 ns at the slow corner (3.290 to 4.071 before), register skew 0.726 ns (0.781), clock group 21.5 mW at default activity (23.9)
      - r47 clock tree plan on the frozen floorplan
+   * - r48 release 1.2
+     - sign-off: clean clone of 278e822, empty build folder, ``make signoff`` at 7 threads and 14 for detailed routing; SIGNOFF PASS, the project's seven checks pass
+     - +0.145 (sign-off, slow, the ``hresetn`` bound; +0.25 on ``clk`` registers)
+     - 0
+     - +0.023 fast (sign-off)
+     - 0 on every layer
+     - main rules clean, LVS clean
+     - 61,681 placed cells, 1,032,833 um2 of cells on 2665 x 1777 um (52.0% at the floorplan, 57.8% final); register skew 0.637 ns; 37.1 mW
+     - r48 release run of release 1.2, from an empty build folder
    * - r49 vector loop latency
      - RTL simulation of four-vector P macroblocks with ``scripts/vector_probe.py`` at d257564, every gap and stall zero: header on ``ed_`` to last ``mc_`` word 31 cycles progressive, 43 field, 15 frame; 38 and 50 with four hybrid round trips
      - -
