@@ -43,7 +43,7 @@ The table gives the floorplan of release 1.2. The views of release 1.1 (run r40)
 Hand-off views
 --------------
 
-``make handoff`` writes the block's views into ``build/flow/handoff/`` from the final database of the flow (``6_final.odb`` and ``6_final.gds``, routed and filled), building that database first if it is out of date. Each view is written in an OpenROAD session of its own. A Liberty or SPEF session loads exactly one corner, because with several corners loaded the fast view gets the slow corner's delays. A view that cannot be written stops the target, and no partial file is left under the view's name. Once every view is written, ``scripts/check_withdrawn.py --stage handoff`` reads each of them and fails on any 1024x64 SRAM; it was seen to fail on a folder whose abstract names the withdrawn macro, and passes on the views of run r40.
+``make handoff`` writes the block's views into ``build/flow/handoff/`` from the final database of the flow (``6_final.odb`` and ``6_final.gds``, routed and filled), building that database first if it is out of date. Each view is written in an OpenROAD session of its own. A Liberty or SPEF session loads exactly one corner, because with several corners loaded the fast view gets the slow corner's delays. A view that cannot be written stops the target, and no partial file is left under the view's name. Once every view is written, ``scripts/check_withdrawn.py --stage handoff`` reads each of them and fails on any 1024x64 SRAM; it was seen to fail on a folder whose abstract names the withdrawn macro, and passes on the views of run r48.
 
 .. list-table::
    :header-rows: 1
@@ -93,7 +93,7 @@ The platform's extraction rules are nominal only. The slow and fast SPEF scale e
 
 The views of release 1.2 are written by ``make handoff`` from the final database of run r48, the release run, which built every stage from an empty build folder and gives SIGNOFF PASS. ``scripts/check_withdrawn.py`` finds no 1024x64 macro in any of them.
 
-The project's mode files source ``olmv.sdc``, which sources a helper of the sign-off command to find the register whose clock arrival is nearest the mean, from which the port budgets count. The hand-off SDC files are those constraints read on the final database and written back as plain commands: no file is sourced, and each port delay names that register's clock pin with ``-reference_pin`` (one register for ``clk``, one for ``hclk``), whose arrival at each corner is the mean arrival given under Figures of the last sign-off run. The written file is checked to source nothing and to name nothing of the tool installation; the check was seen to fail on a mode file that names a clock ``/opt/bad``. On the final database of run r40 each mode file has 1,124 port delays and two reference pins.
+The project's mode files source ``olmv.sdc``, which sources a helper of the sign-off command to find the register whose clock arrival is nearest the mean, from which the port budgets count. The hand-off SDC files are those constraints read on the final database and written back as plain commands: no file is sourced, and each port delay names that register's clock pin with ``-reference_pin`` (one register for ``clk``, one for ``hclk``), whose arrival at each corner is the mean arrival given under Figures of the last sign-off run. The written file is checked to source nothing and to name nothing of the tool installation; the check was seen to fail on a mode file that names a clock ``/opt/bad``. On the final database of run r48 each mode file has 1,124 port delays that count from one of two reference pins, the clock pins of ``u_mv_pred.product_high[56]`` for ``clk`` and ``u_regs.next_height[0]`` for ``hclk``, and the delay of ``rst_n`` on the bare ``clk``.
 
 Figures of the last sign-off run
 --------------------------------

@@ -156,6 +156,22 @@ The ``clk`` insertion at the slow corner is 2.577 to 3.215 ns against release 1.
 
 The project's own checks (``scripts/signoff.sh``): the floorplan check at the start (52.0%) and at the final database (57.8%), the withdrawn-macro check on the synthesis and final views, the clock-tree measurement, the scan shift (8 of 8 chains on the final netlist) and the four-state simulation (741 ``clk`` and 477 ``hclk`` edges) passed, 7 of 7 steps with the sign-off run. ``record`` wrote ``runs/signoff.csv``, which is committed with this record in place of r40's.
 
+Release run
+-----------
+
+A clean clone of commit 07db430, which adds this record's first part, ``runs/signoff.csv``, the picture and documents to 278e822, stood beside the folder that holds the locked limits, with its build folder linked to r48's, and ran ``signoff run signoff/olmv.toml --release --out build/signoff/release -j 12``:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 1 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS olmv: 31 passed; not applicable: frozen, rebuilt, levels
+
+Hand-off views
+--------------
+
+``make handoff`` in the clone of r48 wrote the hand-off views from r48's final database, each in an OpenROAD session of its own, one corner a session for SPEF and Liberty: the GDS, the abstract LEF on the L (outline 0 0, 0 1777, 1599 1777, 1599 977, 2665 977, 2665 0), the netlist with and without physical cells, SPEF and Liberty at the slow, typical and fast corners, and ``func.sdc`` and ``shift.sdc`` with 1,124 port delays that count from two reference pins each (the clock pins of ``u_mv_pred.product_high[56]`` for ``clk`` and ``u_regs.next_height[0]`` for ``hclk``), ``hresetn`` among them with -min 0 and -max 6.7 ns, and the 8.51 ns bound only to ``u_param_cdc.u_fabric_reset_sync.stage1``'s data pin. ``scripts/check_withdrawn.py --stage handoff`` passed on all twelve views.
+
 Flow constraints
 ----------------
 

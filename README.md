@@ -2,21 +2,95 @@
 
 OLMV is the VC-1 overlap-smoothing and motion-vector neighbour unit of a dual-stream 1080i set-top decoder. It smooths the 8x8 block edges of intra blocks on the unclamped 16-bit inverse-transform output, predicts and reconstructs motion vectors from their neighbours (median of three, hybrid prediction, field scaling, field and frame averaging, pullback, range wrap), scales colocated vectors for direct B macroblocks and writes the anchor vectors out, and gives motion compensation the reference field and intensity compensation of every block. It is one flat hardened block on IHP SG13G2 at 117.5 MHz, with ten single-port SRAM macros and an L-shaped outline whose notch holds the reconstruction and deblocking block.
 
-![olmv](runs/r40_routed.png)
+![olmv](runs/r48_routed.png)
 
-The picture is the final database of run r40, the release run of release 1.1 (macros green, signal wires over the cells, pins at the edges, the notch at the top right).
+The picture is the final database of run r48, the release run of release 1.2 (macros green, signal wires over the cells, pins at the edges, the notch at the top right).
 
-The block is signed off and released as release 1.1, commit 80db47f, made by run r40: a clean clone of main at 1d2edb8 with an empty build folder, where `make signoff` at the pinned thread counts built every stage from the committed files (the clone was brought to 65ede9e, which changes no stage input, before its eco stage, and to b0452ff, documents only, before its sign-off run). `make signoff` gave SIGNOFF PASS, with the project's seven checks passing, and `signoff run signoff/olmv.toml --release` on commit 80db47f, which adds the run's record and picture, then gave SIGNOFF PASS. The figures below are those of r40 (`runs/signoff.csv`, run record r40). One target stays open in release 1.1: the starting utilization, 50.1% against 52%, since its box was derived from a single arrangement of the row banks with 90 um pockets. Main's floorplan meets it, as the next section says, but has not been signed off. Release 1.0 (commit c95ae4e) stays buildable from its commit, and its figures are kept below.
+The block is signed off and released as release 1.2, commit 07db430, made by run r48: a clean clone of main at 278e822 with an empty build folder, where `make signoff` at the pinned thread counts built every stage from the committed files. `make signoff` gave SIGNOFF PASS, with the project's seven checks passing, and `signoff run signoff/olmv.toml --release` on commit 07db430, which adds to 278e822 the run's record, its picture and documents, then gave SIGNOFF PASS. The figures below are those of r48 (`runs/signoff.csv`, run record r48). One requirement is listed as missed: the left-neighbour vector recurrence closes in two cycles only in interlaced frame pictures (Targets and results). Releases 1.1 (commit 80db47f) and 1.0 (commit c95ae4e) stay buildable from their commits, and their figures are kept below.
 
-## Main beyond release 1.1
+## Release 1.2 against release 1.1
 
-Main holds the RTL and the floorplan of release 1.2, which is not yet made. No stage after global routing has been built on them, and none of the figures below is theirs; the release and its figures remain those of release 1.1.
+- The edge filter steps each horizontal edge over the window's own columns, lets lines without a vertical edge skip the lanes and has a sixth row in its pool (plan, section Narrow pictures). A picture one macroblock wide takes 192 cycles a further macroblock and a 2 x 2 picture 177, against 263 and 202 in release 1.1, and the workload run gives 161 cycles a macroblock against 169 (run r43, `scripts/interval_probe.py`).
+- In a picture one macroblock wide, block 1 of a four-vector P macroblock takes candidate C from U.Y2, as the candidate table gives for the last column (plan, section Candidates). Releases 1.0 and 1.1 take U.Y3 there, in every coding, so the block's vector and the vectors predicted from it are wrong, and with large vectors `ed_hybrid_needed` is wrong too. Both releases have the same select. The `fourmv` case holds three 1 x 2 pictures that show it: on the RTL before the mend the run fails with three `mc_` mismatches, the first at word 417 (picture 8, word 5).
+- `hresetn` is constrained as a signal of the AHB-Lite interface, with the 6.7 ns budget of the `ahb_` ports, so recovery and removal are timed on the `hclk` registers that it resets directly. Release 1.1 bounded every path from it to 8.51 ns and left its removal unchecked. Only its path to the core's synchronizer keeps that bound. The sign-off configuration and the hand-off constraints carry the same budget (integration notes, section Clocks and resets).
+- The outline is 2665 x 1777 um with the notch from (1599, 977) um, which gives the specification's 52.0% over the core of the L, against 2697 x 1798 um and 50.1%. The staging banks face each other on the west edge with `it_` at their pocket's mouth, the four row banks stand under the notch with 83.54 um pockets, and the vector stores stand in three rows (plan, section Floorplan, runs r44 to r46).
+- The `clk` tree is fed from a `sg13g2_buf_16` at its pin and clusters its leaves under `sg13g2_buf_8` (run r47).
+- The eco stage unroutes the nets of a change in the order of their names, so it repeats bit for bit at a fixed thread count (run r42).
+- The feed points of the drop analysis are written again from the floorplan by `make signoff`. Release 1.1's file held 27 points that release 1.2's outline cannot feed, beyond the die or inside the notch.
+- The specification's documents settle thirteen cases that they had left open (interface and plan).
 
-- The edge filter steps each horizontal edge over the window's own columns, lets lines without a vertical edge skip the lanes and has a sixth row in its pool (commit adfc312, plan, section Narrow pictures). On the RTL a picture one macroblock wide takes 192 cycles a further macroblock and a 2 x 2 picture 177, against 263 and 202 in release 1.1, and the workload run gives 161 (run r43, `scripts/interval_probe.py`). The sign-off's `lock`, `design`, `bench`, `coverage` and `mutants` checks pass on that RTL (the two mutant survivors as before), `faults` passes on its synthesized netlist with the three patches, and `scripts/four_state.sh` passes. The netlist simulations (`gatesim`) need the final netlist and have not been run.
-- The comments of every RTL unit are in the team's style. `scripts/rtl_equiv.sh adfc312` reads all 19 units equal to the RTL of the floorplan trials, and on a copy with one changed constant in `olmv_regs` it reads `differs` and exits 1.
-- The outline is 2665 x 1777 um, notch from (1599, 977) um, which gives 52.0% over the core of the L, and the macros stand as trial C placed them: the staging banks facing each other on the west edge with `it_` at their pocket's mouth, the four row banks under the notch with 83.54 um pockets, and the vector stores in three rows (plan, section Floorplan). Three arrangements were built to global routing on the frozen netlist, and all three routed with no overflow and met setup after the repair at global routing (runs r44 to r46).
-- The `clk` tree is fed from a `sg13g2_buf_16` at its pin and clusters its leaves under `sg13g2_buf_8`. On the tree database of the frozen floorplan the slow-corner insertion is 2.987 to 3.713 ns and the register skew 0.726 ns, against 3.290 to 4.071 ns and 0.781 ns with the tree builder's defaults (run r47). Routing, the eco stage's skew chains and the workload power have not been run on it.
-- The eco stage unroutes the nets of a change in the order of their names, not of their memory addresses, and repeats bit for bit at 8 threads: two runs from release 1.1's routed database gave the same databases, in 5,902 and 5,395 s against 6,844 s (run r42).
+| item | release 1.1 (run r40) | release 1.2 (run r48) | from |
+|---|---|---|---|
+| placed cells | 61,844 | 61,681 | sign-off `size` |
+| flip-flops | 6,791 | 7,053 | sign-off |
+| cell area | 1,042,021 um2 | 1,032,833 um2 | sign-off |
+| die area (bounding box) | 2697 x 1798 um, 4,849,206 um2 | 2665 x 1777 um, 4,735,705 um2 | sign-off, `scripts/check_floorplan.py` |
+| utilization over the core of the L | 50.1% at the floorplan, 56.6% final | 52.0% at the floorplan, 57.8% final | `scripts/check_floorplan.py` |
+| `clk` insertion delay, slow corner | 3.759 to 4.344 ns | 2.577 to 3.215 ns, mean 2.918 | `scripts/clock_tree.py` |
+| `clk` insertion delay, fast corner | 1.594 to 1.929 ns | 1.155 to 1.439 ns, mean 1.294 | `scripts/clock_tree.py` |
+| register skew | 0.585 ns slow, 0.335 ns fast | 0.637 ns slow, 0.284 ns fast | `scripts/clock_tree.py` |
+| worst setup slack | +0.122 ns | +0.145 ns | sign-off `slack` |
+| worst hold slack | +0.025 ns | +0.023 ns | sign-off `slack` |
+| power on the workload | 39.1 mW (clock network 17.0 mW) | 37.1 mW (clock network 14.2 mW) | sign-off `power` |
+| `cycles_per_mb` | 169 | 161 | sign-off `bench` |
+| flow run time from an empty build folder | 15,979 s (detailed routing at 8 threads) | 6,835 s (at 14 threads) | `make elapsed` |
+
+## Targets and results
+
+| target | specification | measured in run r48 (release 1.2) | from |
+|---|---|---|---|
+| core clock, setup at the slow corner with OCV | 117.5 MHz (8.51 ns) | met, WNS +0.145 ns in both modes at the slow corner, on the 8.51 ns bound from `hresetn` to the core's synchronizer; the worst register path on `clk` has +0.25 ns | sign-off `slack` |
+| setup at the typical and fast corners, `hclk`, scan shift | met | met in `func` and `shift` at every corner (+0.755 and +1.114 ns), `hclk` met | sign-off `slack` |
+| hold | met at the fast corner (and the slow) | met in both modes at every corner, worst +0.023 ns at the fast corner, +0.105 ns at the slow; removal from `hresetn` met | sign-off `slack` |
+| port budgets | the locked limits, `hresetn` with the AHB-Lite budget | met; port skew 0.239 ns against 0.5 ns | sign-off `slack`, `clocks` |
+| throughput | at most 200 cycles a macroblock | 161 (`bench_cycles_per_mb`); 192 for a picture one macroblock wide and 177 for a 2 x 2 picture (run r43) | sign-off `bench`, `scripts/interval_probe.py` |
+| left-neighbour vector recurrence | closes its loop in two cycles | missed in progressive and field P pictures, listed in `signoff/pending`: a block of a four-vector macroblock takes 7 cycles in a progressive picture and 10 in a field picture (8 and 11 with a hybrid bit), because the hybrid-bit request of every vector and the return of the next differential through `ed_`, and in field pictures the three scaling stages, lie inside the loop; 2 cycles in interlaced frame pictures. A four-vector P macroblock takes 31 cycles from its header to its last `mc_` word in a progressive picture, 43 in a field picture and 15 in an interlaced frame picture, 38 and 50 with four hybrid round trips (run r49, plan, section Vector pipeline) | `scripts/vector_probe.py` |
+| outline | 3:2 less the northeast 40% x 45%, fixed at RTL freeze | 2665 x 1777 um, notch from (1599, 977) um | `scripts/check_floorplan.py` |
+| starting utilization over the L core | 52% | 52.0% at the floorplan | `scripts/check_floorplan.py` |
+| cells | about 30,000 placed (an estimate) | 61,681 placed in the final database without fill (7,053 flip-flops), 47,545 logic cells. `LINES` = 2 is the setting nearest the estimate (plan, section Size) | sign-off `size` |
+| area | (no figure) | 1,032,833 um2 of cells and 1,115,801 um2 of macros in a core of 4,572,070 um2 (the sign-off's figure, over the core's bounding rectangle) | sign-off |
+| SRAM macros | ten, no 1024x64 | ten; no 1024x64 in the LEFs, the netlists, the final database or the GDS | `scripts/check_withdrawn.py` |
+| global routing | no overflow | no overflow on any layer | flow log |
+| detailed routing | no violation | no router violation, no open, no short | sign-off `routing` |
+| DRC | clean, no waiver | the kit's main rules (front end, back end, wells) with no marker; the extra rule sets are left out above 10,000 cells, as at a release, and density is not part of the sign-off; the kit's density rules, run once on release 1.1's GDS, fail on the minimum densities, since the block has no fill (run r41), and were not run on release 1.2's | sign-off `drc` |
+| LVS | clean | clean (the kit's macros as black boxes) | sign-off `lvs` |
+| antenna | clean | no net over the ratio | sign-off `antenna` |
+| slew, capacitance, fanout | within the limits at every corner | no pin over a limit | sign-off `electrical` |
+| clock slew | at most 150 ps at the typical corner | at most 108.7 ps | sign-off `clocks` |
+| register skew | no worse than the 0.64 ns of r08 | 0.637 ns at the slow corner, 0.284 ns at the fast, on the final database with the sign-off extraction | `scripts/clock_tree.py` |
+| macro clock lead | about 0.9 ns at the slow corner | 0.853 ns (AVB) to 1.185 ns (FL) at the slow corner, 0.326 to 0.486 ns at the fast; every macro pin keeps at least 0.546 ns of hold and 3.904 ns of setup at the slow corner and 0.132 ns of hold at the fast, and every read path 1.981 ns of setup | `scripts/clock_tree.py`, `scripts/macro_slack.tcl` |
+| static IR drop | within 3% per rail, block and chip grid together | 0.086% on the worse rail for the block, fed at the assumed TopMetal2 crossings of main's outline | sign-off `ir` |
+| power | (no figure) | 37.1 mW on the sustained workload at 117.5 MHz, typical corner | sign-off `power` |
+| layers | Metal1 to TopMetal1 | Metal1 to TopMetal1 | sign-off `routing` |
+| full scan | eight chains, no clock mixed | 7 chains on `clk`, 1 on `hclk`; all 8 shift in simulation on the final netlist | `scripts/scan_shift.py` |
+| clock gating | throughout | 181 gates on `clk`, 8 on `hclk` at the final database; trees within a fanout of 8 | `scripts/clock_tree.py` |
+
+## Status
+
+Closed: the specification and its interface document, the design review, the reference model, the frozen RTL at `LINES` = 2, the self-checking testbench (twelve runs, all passing at RTL and on both netlists, with the row-buffer and throughput checks each shown failing on a bad input), the constraints for `func` and `shift`, the fixed outline at 52%, scan stitching, the clock trees, the floorplan, the repair on the routed database, and the hand-off views of the release run. Every check of the sign-off run of r48 passed, except those with nothing to judge, and the project's seven checks passed (`scripts/signoff.sh`).
+
+Open:
+
+- The left-neighbour vector recurrence closes in two cycles only in interlaced frame pictures (Targets and results, `signoff/pending`). Meeting it in progressive and field P pictures would need the hybrid request outside the loop, which the interface's rule that no `ed_` word follows a differential before its request does not allow, and the field scaling inside one cycle, which needed 12.2 ns in synthesis. B pictures, one-vector and two-field-vector macroblocks and the netlists were not measured by the probe.
+- The flow's own stage constraints lose the end of the `hresetn` bound at the floorplan stage, whose scan swap gives the synchronizer's first stage new pins. From there the flow held every path from `hresetn` to 8.51 ns and left its hold unchecked in its own repairs. The eco stage's fast-corner session and the sign-off read the committed constraints and time these paths as stated (run record r48). Naming the synchronizer's cell instead of its pin would mend it, and changes a stage input, so it waits for the next layout.
+- The register skew is 0.637 ns at the slow corner against 0.64 ns, with 3 ps to spare. The skew plan leaves 27 registers below its window, the address registers of one luma row bank among them (run record r48).
+- The cell count is about twice the estimate of 30,000 (plan, section Size). It is not a limit.
+- Mutant survivors `u_mv_pred.product_valid` and `u_param_cdc.start_armed`, not visible at a port within the specified reset lengths (design review, section Surviving mutants).
+- The row-buffer latency is checked by an assertion in the row buffer and at the ports, but it is not printed as a `FIGURE` line of its own, because the sign-off's bench rules keep the testbench from reaching inside the design, and a flat netlist has no row-buffer address at a port.
+- The kit's extra DRC rule sets were not run. The kit's density rules, run once on the GDS of release 1.1 outside the sign-off (run r41), fail on every minimum density because the block has no fill; they were not run on release 1.2's GDS. Fill is left to the chip (integration notes).
+- `flow/rc.tcl` keeps the capitalised header that `scripts/rc_fit.py` writes.
+
+## Release 1.2
+
+Release 1.2 is commit 07db430, made by run r48 as above. `make signoff` from the empty build folder gave SIGNOFF PASS (29 checks passed; `lock` compared nothing, since the clone stood outside the project folder that holds the locked limits, `frozen`, `rebuilt` and `levels` had nothing to judge, and `record` wrote `runs/signoff.csv`) and the project's seven checks passed, and `signoff run signoff/olmv.toml --release` on a clean clone of 07db430 with r48's build folder then gave SIGNOFF PASS (31 checks passed, among them `lock` against the locked limits and `record` against `runs/signoff.csv`; `frozen`, `rebuilt` and `levels` had nothing to judge). The hand-off views in `build/flow/handoff` come from r48's final database (`make handoff`): GDS, the abstract LEF on the L, the netlist with and without physical cells, SPEF and Liberty at the slow, typical and fast corners, each corner in a session of its own, and the `func` and `shift` constraints as plain commands, which give `hresetn` its AHB-Lite budget from the mean `hclk` arrival; `scripts/check_withdrawn.py` finds no 1024x64 macro in any of them. The pending row that stands is the project's own, the two-cycle vector loop (Targets and results).
+
+The fault of candidate C in pictures one macroblock wide is in releases 1.0 and 1.1 (section Release 1.2 against release 1.1); release 1.2 mends it.
+
+## Release 1.1
+
+Release 1.1 is commit 80db47f, made by run r40, a clean clone of main at 1d2edb8 with an empty build folder, where `make signoff` at 7 threads (8 for detailed routing) built every stage from the committed files (run record r40). `make signoff` from the empty build folder gave SIGNOFF PASS (29 checks passed; `lock` compared nothing, since the clone stood outside the project folder that holds the locked limits, `frozen`, `rebuilt` and `levels` had nothing to judge, and `record` wrote `runs/signoff.csv`) and the project's seven checks passed, and `signoff run signoff/olmv.toml --release` on a clean clone of 80db47f with r40's build folder then gave SIGNOFF PASS (31 checks passed, among them `lock` against the locked limits and `record` against `runs/signoff.csv`; `frozen`, `rebuilt` and `levels` had nothing to judge). The hand-off views in `build/flow/handoff` come from r40's final database (`make handoff`): GDS, the abstract LEF on the L, the netlist with and without physical cells, SPEF and Liberty at the slow, typical and fast corners, each corner in a session of its own, and the `func` and `shift` constraints as plain commands; `scripts/check_withdrawn.py` finds no 1024x64 macro in any of them. The pending row that stands is the starting utilization (50.1% against 52%).
+
+Release 1.1 was first made at commit 9328f07 by run r39, whose build folder took the stages up to detailed routing from run r37 by their content checksums instead of building them; its sign-off and release runs also gave SIGNOFF PASS (run record r39). It was made again from r40, since a release is built from an empty build folder.
 
 ## Release 1.1 against release 1.0
 
@@ -37,57 +111,7 @@ Release 1.1 replaces the edge filter's 112-word window with a streaming filter (
 | power on the workload | 84.1 mW | 39.1 mW (clock network 17.0 mW) | sign-off `power` |
 | `cycles_per_mb` | 129 | 169 | sign-off `bench` |
 
-The workload interval is 169 cycles a macroblock against release 1.0's 129, within the bound of 200. A picture one macroblock wide takes 263 cycles for each macroblock after the first, against 189 in release 1.0 and the sustained figure of 200 (run r33, design review row W7); that is open.
-
-## Targets and results
-
-| target | specification | measured in run r40 (release 1.1) | from |
-|---|---|---|---|
-| core clock, setup at the slow corner with OCV | 117.5 MHz (8.51 ns) | met, WNS +0.122 ns in `func` (+4.260 ns in `shift`) at the slow corner | sign-off `slack` |
-| setup at the typical and fast corners, `hclk`, scan shift | met | met in `func` and `shift` at every corner (+1.741 and +2.421 ns in `func`), `hclk` met | sign-off `slack` |
-| hold | met at the fast corner (and the slow) | met in both modes at every corner, worst +0.025 ns at the fast corner, +0.115 ns at the slow | sign-off `slack` |
-| port budgets | the locked limits | met; port skew 0.171 ns at the slow corner, against 0.5 ns (0.549 ns before the skew plan, run r32) | sign-off `slack`, `clocks` |
-| throughput | at most 200 cycles a macroblock | 169 (`bench_cycles_per_mb`); 263 for a picture one macroblock wide (open, run r33) | sign-off `bench` |
-| outline | 3:2 less the northeast 40% x 45%, fixed at RTL freeze | 2697 x 1798 um, notch from (1618, 989) um | `scripts/check_floorplan.py` |
-| starting utilization over the L core | 52% | open: 50.1% at the floorplan; the outline is set by the four row banks under the notch | `scripts/check_floorplan.py` |
-| cells | about 30,000 placed (an estimate) | 61,844 placed in the final database without fill (6,791 flip-flops), 46,161 logic cells. `LINES` = 2 is the setting nearest the estimate (plan, section Size) | sign-off `size` |
-| area | (no figure) | 1,042,021 um2 of cells and 1,115,801 um2 of macros in a core of 4,688,355 um2 (the sign-off's figure, over the core's bounding rectangle) | sign-off |
-| SRAM macros | ten, no 1024x64 | ten; no 1024x64 in the LEFs, the netlists, the final database, the GDS or any hand-off view | `scripts/check_withdrawn.py` |
-| global routing | no overflow | no overflow on any layer (run r40's global route) | flow log |
-| detailed routing | no violation | no router violation, no open, no short | sign-off `routing` |
-| DRC | clean, no waiver | the kit's main rules (front end, back end, wells) with no marker; the extra rule sets are left out above 10,000 cells, as at a release, and density is not part of the sign-off; the kit's density rules, run once on the release GDS, fail on the minimum densities, since the block has no fill (run r41) | sign-off `drc` |
-| LVS | clean | clean (the kit's macros as black boxes) | sign-off `lvs` |
-| antenna | clean | no net over the ratio | sign-off `antenna` |
-| slew, capacitance, fanout | within the limits at every corner | no pin over a limit | sign-off `electrical` |
-| clock slew | at most 150 ps at the typical corner | at most 127.7 ps | sign-off `clocks` |
-| register skew | no worse than the 0.64 ns of r08 | 0.585 ns at the slow corner, 0.335 ns at the fast, on the final database with the sign-off extraction, after the measured skew chains of the eco stage (run records r37 and r40; 0.953 ns before them, run r32) | `scripts/clock_tree.py` |
-| macro clock lead | about 0.9 ns at the slow corner | 1.045 ns (S0) to 1.321 ns (CO) at the slow corner, 0.413 ns (S0) to 0.558 ns (CO) at the fast; every macro pin keeps at least 0.627 ns of hold and 3.445 ns of setup at the slow corner and 0.216 ns of hold at the fast, and the plan takes the measured lead (plan, section Clock trees) | `scripts/clock_tree.py`, `scripts/macro_slack.tcl` |
-| static IR drop | within 3% per rail | 0.053% on the worse rail, fed at the assumed TopMetal2 crossings | sign-off `ir` |
-| power | (no figure) | 39.1 mW on the sustained workload at 117.5 MHz, typical corner | sign-off `power` |
-| layers | Metal1 to TopMetal1 | Metal1 to TopMetal1 | sign-off `routing` |
-| full scan | eight chains, no clock mixed | 7 chains on `clk`, 1 on `hclk`; all 8 shift in simulation on the final netlist | `scripts/scan_shift.py` |
-| clock gating | throughout | 165 gates on `clk`, 8 on `hclk` at the final database; trees within a fanout of 8 | `scripts/clock_tree.py` |
-
-## Status
-
-Closed: the specification and its interface document, the design review (with the reviews of the redrawn floorplans, of the streaming filter and the staging, and the argued mutant survivors), the reference model, the frozen RTL at `LINES` = 2, the self-checking testbench (twelve runs, all passing at RTL and on both netlists, with the row-buffer and throughput checks each shown failing on a bad input), the constraints for `func` and `shift`, the fixed outline, scan stitching, the clock trees, the floorplan, the repair on the routed database (`flow/eco.tcl`, with the skew plan of `flow/skew_plan.tcl`), and the hand-off views of the release run. Every check of the sign-off run of r40 passed, except those with nothing to judge, and the project's seven checks passed (`scripts/signoff.sh`).
-
-Open:
-
-- Starting utilization 50.1% against 52% in release 1.1: its box could not hold the four row banks under the notch with 90 um pockets. Main's floorplan gives 52.0% (run r46), which only release 1.2 will sign off.
-- In release 1.1 a picture one macroblock wide takes 263 cycles a macroblock after the first, over the sustained figure of 200 (design review, row W7, run r33); full-width pictures take 169. Main's RTL takes 192 (run r43).
-- The cell count is about twice the estimate of 30,000 (plan, section Size). It is not a limit.
-- Mutant survivors `u_mv_pred.product_valid` and `u_param_cdc.start_armed`, not visible at a port within the specified reset lengths (design review, section Surviving mutants).
-- The row-buffer latency is checked by an assertion in the row buffer and at the ports, but it is not printed as a `FIGURE` line of its own, because the sign-off's bench rules keep the testbench from reaching inside the design, and a flat netlist has no row-buffer address at a port.
-- The release's database comes from an eco stage that did not repeat: runs r39 and r40 parted in the first repair round's routing (setup +0.143 and +0.122 ns, hold +0.024 and +0.025 ns), because the stage unrouted nets in the order of their memory addresses. The stage now unroutes them by name, and two runs from r40's routed database gave bit for bit the same databases at 8 threads, at +0.144 ns setup and +0.025 ns hold, in 5,902 and 5,395 s against 6,844 s (run record r42). That database has not been signed off, so the release is r40's database, and the hand-off views are written from it.
-- The kit's extra DRC rule sets were not run. The kit's density rules, run once on the GDS of release 1.1 outside the sign-off (run r41), fail on every minimum density: the block has no fill, and Activ reads 24.8%, Metal1 22.0%, Metal2 to Metal5 11.4 to 17.8%, TopMetal1 12.3% and TopMetal2 0% against minimums of 35% (25% for the top metals); no maximum is exceeded. Fill is left to the chip (integration notes).
-- Release 1.1 leaves explanatory comments in its RTL units other than the edge filter and the staging, and in its flow scripts up to the clock tree, as capitalised sentences. Main has brought them to the team's style, except the header that `scripts/rc_fit.py` writes into `flow/rc.tcl`.
-
-## Release 1.1
-
-Release 1.1 is commit 80db47f, made by run r40 as above. `make signoff` from the empty build folder gave SIGNOFF PASS (29 checks passed; `lock` compared nothing, since the clone stood outside the project folder that holds the locked limits, `frozen`, `rebuilt` and `levels` had nothing to judge, and `record` wrote `runs/signoff.csv`) and the project's seven checks passed, and `signoff run signoff/olmv.toml --release` on a clean clone of 80db47f with r40's build folder then gave SIGNOFF PASS (31 checks passed, among them `lock` against the locked limits and `record` against `runs/signoff.csv`; `frozen`, `rebuilt` and `levels` had nothing to judge). The hand-off views in `build/flow/handoff` come from r40's final database (`make handoff`): GDS, the abstract LEF on the L, the netlist with and without physical cells, SPEF and Liberty at the slow, typical and fast corners, each corner in a session of its own, and the `func` and `shift` constraints as plain commands; `scripts/check_withdrawn.py` finds no 1024x64 macro in any of them. The pending row that stands is the starting utilization (50.1% against 52%).
-
-Release 1.1 was first made at commit 9328f07 by run r39, whose build folder took the stages up to detailed routing from run r37 by their content checksums instead of building them; its sign-off and release runs also gave SIGNOFF PASS (run record r39). It was made again from r40, since a release is built from an empty build folder.
+The workload interval is 169 cycles a macroblock against release 1.0's 129, within the bound of 200. In release 1.1 a picture one macroblock wide takes 263 cycles for each macroblock after the first, against 189 in release 1.0 and the sustained figure of 200 (run r33, design review row W7). Release 1.2 takes 192 (run r43).
 
 ## Release 1.0
 
@@ -121,7 +145,7 @@ The project needs the tools installed on this machine: Yosys (with `read_slang`)
 | `make check` | the floorplan and scan check on the placed database |
 | `make scan-shift` | the shift simulation of every scan chain on the stitched placement |
 | `make clock-report` | insertion delay, skew and macro lead of the clock trees at both corners |
-| `make power-sources` | writes the feed points of the drop analysis, `signoff/power_sources.toml` |
+| `make power-sources` | writes the feed points of the drop analysis, `signoff/power_sources.toml`, from the floorplan; `make signoff` runs it |
 | `make picture`, `make picture-final` | pictures of the placed and the final database |
 | `scripts/four_state.sh` | the four-state Icarus simulation of the RTL |
 | `python3 scripts/check_withdrawn.py` | fails on any 1024x64 SRAM in the netlists, LEFs, final database or GDS |
@@ -133,11 +157,11 @@ The project needs the tools installed on this machine: Yosys (with `read_slang`)
 | `make rudy-map` | the placer's wire-demand map of the placed database, by which floorplan trials are compared |
 | `python3 tests/gen_cases.py` | regenerates the test cases in `tests/cases` from the reference model |
 
-A stage is rebuilt when the content of its inputs changes, and each stage's settings sit in a file of their own (`flow/*.mk`). The flow runs at 7 threads up to global routing and at 8 for detailed routing (`NUM_CORES`, `ROUTE_CORES`), as runs r19 to r40 did; earlier runs used other counts, which their records give. `build/` may be a link to a cache folder.
+A stage is rebuilt when the content of its inputs changes, and each stage's settings sit in a file of their own (`flow/*.mk`). The flow runs at 7 threads up to global routing and at 14 for detailed routing and the eco stage (`NUM_CORES`, `ROUTE_CORES`), as run r48 did. Runs r19 to r47 used 8 for detailed routing, and earlier runs other counts, which their records give. `build/` may be a link to a cache folder.
 
 The testbench checks both figures of the specification (plan, sections Memories and Throughput), on the RTL and on the netlists: an assertion in the row buffer holds the read to three cycles, every `rc_` word of a row held in the row buffers is compared at the port (`row buffers:` line, since the filter takes each word only three edges after its address), and the workload run prints `FIGURE cycles_per_mb` and fails above 200. The latency is not printed as a figure of its own, because the testbench cannot see inside a flat netlist. The sign-off's `faults` check applies the patches in `tests/faults` (a fourth read stage, with and without the assertion, and a starved refill) and passes only when the workload run fails on each.
 
-The project's own checks cover what the sign-off command does not: `scripts/scan_shift.py` (every chain shifted in Verilator on the netlist), `scripts/four_state.sh` (no unknown control output after reset), `scripts/check_floorplan.py` (outline, 52% at the start, pins, macros, layers, chains), `scripts/clock_tree.py` (tree, fanout, macro lead; on the final database with the sign-off extraction) and `scripts/check_withdrawn.py`. Each was seen to fail on a bad input, except the floorplan check's test for routed wires in the notch, which has not been tried on such a database (run record r11). `scripts/rc_fit.py` was seen to stop on a cut SPEF. `runs/signoff.csv` is written by the sign-off command's `--record` (run r40, the release run of release 1.1).
+The project's own checks cover what the sign-off command does not: `scripts/scan_shift.py` (every chain shifted in Verilator on the netlist), `scripts/four_state.sh` (no unknown control output after reset), `scripts/check_floorplan.py` (outline, 52% at the start, pins, macros, layers, chains), `scripts/clock_tree.py` (tree, fanout, macro lead; on the final database with the sign-off extraction) and `scripts/check_withdrawn.py`. Each was seen to fail on a bad input, except the floorplan check's test for routed wires in the notch, which has not been tried on such a database (run record r11). `scripts/rc_fit.py` was seen to stop on a cut SPEF. `runs/signoff.csv` is written by the sign-off command's `--record` (run r48, the release run of release 1.2).
 
 ## Layout
 
