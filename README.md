@@ -59,7 +59,7 @@ The block is signed off and released as release 1.2, commit 07db430, made by run
 | clock slew | at most 150 ps at the typical corner | at most 108.7 ps | sign-off `clocks` |
 | register skew | no worse than the 0.64 ns of r08 | 0.637 ns at the slow corner, 0.284 ns at the fast, on the final database with the sign-off extraction | `scripts/clock_tree.py` |
 | macro clock lead | about 0.9 ns at the slow corner | 0.853 ns (AVB) to 1.185 ns (FL) at the slow corner, 0.326 to 0.486 ns at the fast; every macro pin keeps at least 0.546 ns of hold and 3.904 ns of setup at the slow corner and 0.132 ns of hold at the fast, and every read path 1.981 ns of setup | `scripts/clock_tree.py`, `scripts/macro_slack.tcl` |
-| static IR drop | within 3% per rail, block and chip grid together | 0.086% on the worse rail for the block, fed at the assumed TopMetal2 crossings of main's outline | sign-off `ir` |
+| static IR drop | within 3% per rail, block and chip grid together | 0.086% on the worse rail for the block, fed at the assumed TopMetal2 crossings of release 1.2's outline | sign-off `ir` |
 | power | (no figure) | 37.1 mW on the sustained workload at 117.5 MHz, typical corner | sign-off `power` |
 | layers | Metal1 to TopMetal1 | Metal1 to TopMetal1 | sign-off `routing` |
 | full scan | eight chains, no clock mixed | 7 chains on `clk`, 1 on `hclk`; all 8 shift in simulation on the final netlist | `scripts/scan_shift.py` |
@@ -88,7 +88,7 @@ The fault of candidate C in pictures one macroblock wide is in releases 1.0 and 
 
 ## Release 1.1
 
-Release 1.1 is commit 80db47f, made by run r40, a clean clone of main at 1d2edb8 with an empty build folder, where `make signoff` at 7 threads (8 for detailed routing) built every stage from the committed files (run record r40). `make signoff` from the empty build folder gave SIGNOFF PASS (29 checks passed; `lock` compared nothing, since the clone stood outside the project folder that holds the locked limits, `frozen`, `rebuilt` and `levels` had nothing to judge, and `record` wrote `runs/signoff.csv`) and the project's seven checks passed, and `signoff run signoff/olmv.toml --release` on a clean clone of 80db47f with r40's build folder then gave SIGNOFF PASS (31 checks passed, among them `lock` against the locked limits and `record` against `runs/signoff.csv`; `frozen`, `rebuilt` and `levels` had nothing to judge). The hand-off views in `build/flow/handoff` come from r40's final database (`make handoff`): GDS, the abstract LEF on the L, the netlist with and without physical cells, SPEF and Liberty at the slow, typical and fast corners, each corner in a session of its own, and the `func` and `shift` constraints as plain commands; `scripts/check_withdrawn.py` finds no 1024x64 macro in any of them. The pending row that stands is the starting utilization (50.1% against 52%).
+Release 1.1 is commit 80db47f, made by run r40, a clean clone of main at 1d2edb8 with an empty build folder, where `make signoff` at 7 threads (8 for detailed routing) built every stage from the committed files (run record r40). `make signoff` from the empty build folder gave SIGNOFF PASS (29 checks passed; `lock` compared nothing, since the clone stood outside the project folder that holds the locked limits, `frozen`, `rebuilt` and `levels` had nothing to judge, and `record` wrote `runs/signoff.csv`) and the project's seven checks passed, and `signoff run signoff/olmv.toml --release` on a clean clone of 80db47f with r40's build folder then gave SIGNOFF PASS (31 checks passed, among them `lock` against the locked limits and `record` against `runs/signoff.csv`; `frozen`, `rebuilt` and `levels` had nothing to judge). Its hand-off views came from r40's final database (`make handoff`): GDS, the abstract LEF on the L, the netlist with and without physical cells, SPEF and Liberty at the slow, typical and fast corners, each corner in a session of its own, and the `func` and `shift` constraints as plain commands; `scripts/check_withdrawn.py` finds no 1024x64 macro in any of them. The pending row that stands is the starting utilization (50.1% against 52%).
 
 Release 1.1 was first made at commit 9328f07 by run r39, whose build folder took the stages up to detailed routing from run r37 by their content checksums instead of building them; its sign-off and release runs also gave SIGNOFF PASS (run record r39). It was made again from r40, since a release is built from an empty build folder.
 
@@ -119,7 +119,7 @@ Release 1.0 is commit c95ae4e. On the release run r29, `make signoff` gave SIGNO
 
 ## Macro map
 
-The map of main's floorplan, which is release 1.2's. Releases 1.1 and 1.0 used the earlier arrangement on their outlines of 2697 x 1798 um and 2988 x 1992 um, and a staging macro of release 1.0 held one macroblock.
+The map of release 1.2's floorplan. Releases 1.1 and 1.0 used the earlier arrangement on their outlines of 2697 x 1798 um and 2988 x 1992 um, and a staging macro of release 1.0 held one macroblock.
 
 | macro | instance | type | contents | address | bank select | lower left (um), orientation |
 |---|---|---|---|---|---|---|
