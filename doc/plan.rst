@@ -867,4 +867,4 @@ The power grid has Metal1 rails and TopMetal1 straps, 5 um wide at the 75.6 um p
 Timing budgets
 --------------
 
-The constraints hold the specification's figures: ``clk`` at 8.51 ns with 0.26 ns setup uncertainty, ``hclk`` at 13.33 ns with 0.4 ns, 0.05 ns hold uncertainty on both, 5% early and late derates on cells and nets, ``sg13g2_buf_2`` drivers and 20 fF loads, and the port budgets of the interface document counted from the mean clock arrival at the registers. A register-to-register path on ``clk`` therefore has about 8.51 - 0.26 - 0.4 (setup and clock-to-output) less 5%, or 7.4 ns of logic and wire. An AHB output leaves from a register because 6.7 ns in, 6.7 ns out and 0.4 ns of uncertainty exceed the 13.33 ns period. Crossings and the two reset inputs are bounded by ``set_max_delay -ignore_clock_latency`` of 8.51 ns, with hold not checked, and there are no clock groups. The test ports, which the specification does not budget, get 40% of their clock's period outside the block. Placed timing at the slow corner must come within 5% of the period (a worst slack of -0.43 ns on ``clk``) before routing starts.
+The constraints hold the specification's figures: ``clk`` at 8.51 ns with 0.26 ns setup uncertainty, ``hclk`` at 13.33 ns with 0.4 ns, 0.05 ns hold uncertainty on both, 5% early and late derates on cells and nets, ``sg13g2_buf_2`` drivers and 20 fF loads, and the port budgets of the interface document counted from the mean clock arrival at the registers. A register-to-register path on ``clk`` therefore has about 8.51 - 0.26 - 0.4 (setup and clock-to-output) less 5%, or 7.4 ns of logic and wire. An AHB output leaves from a register because 6.7 ns in, 6.7 ns out and 0.4 ns of uncertainty exceed the 13.33 ns period. Crossings, ``rst_n`` and the path from ``hresetn`` to the first stage of the fabric reset synchronizer are bounded by ``set_max_delay -ignore_clock_latency`` of 8.51 ns, with hold not checked, and there are no clock groups. ``hresetn`` otherwise takes the AHB-Lite budget, so recovery and removal are checked on the ``hclk`` registers that it resets. The test ports, which the specification does not budget, get 40% of their clock's period outside the block. Placed timing at the slow corner must come within 5% of the period (a worst slack of -0.43 ns on ``clk``) before routing starts.

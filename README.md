@@ -6,7 +6,7 @@ OLMV is the VC-1 overlap-smoothing and motion-vector neighbour unit of a dual-st
 
 The picture is the final database of run r48, the release run of release 1.2 (macros green, signal wires over the cells, pins at the edges, the notch at the top right).
 
-The block is signed off and released as release 1.2, commit 07db430, made by run r48: a clean clone of main at 278e822 with an empty build folder, where `make signoff` at the pinned thread counts built every stage from the committed files. `make signoff` gave SIGNOFF PASS, with the project's seven checks passing, and `signoff run signoff/olmv.toml --release` on commit 07db430, which adds to 278e822 the run's record, its picture and documents, then gave SIGNOFF PASS. The figures below are those of r48 (`runs/signoff.csv`, run record r48). One requirement is listed as missed: the left-neighbour vector recurrence closes in two cycles only in interlaced frame pictures (Targets and results). Releases 1.1 (commit 80db47f) and 1.0 (commit c95ae4e) stay buildable from their commits, and their figures are kept below.
+Release 1.2 (commit 07db430, run r48) is released but not signed off: its sign-off run gives SIGNOFF PASS, and the requirement that the left-neighbour vector recurrence close its loop in two cycles stands missed in `signoff/pending` (Targets and results). Run r48 is a clean clone of main at 278e822 with an empty build folder, where `make signoff` at the pinned thread counts built every stage from the committed files, and the project's seven checks passed. `signoff run signoff/olmv.toml --release` on commit 07db430, which adds to 278e822 the run's record, its picture and documents, also gave SIGNOFF PASS. The figures below are those of r48 (`runs/signoff.csv`, run record r48). Releases 1.1 (commit 80db47f) and 1.0 (commit c95ae4e) stay buildable from their commits, and their figures are kept below.
 
 ## Release 1.2 against release 1.1
 
@@ -71,7 +71,7 @@ Closed: the specification and its interface document, the design review, the ref
 
 Open:
 
-- The left-neighbour vector recurrence closes in two cycles only in interlaced frame pictures (Targets and results, `signoff/pending`). Meeting it in progressive and field P pictures would need the hybrid request outside the loop, which the interface's rule that no `ed_` word follows a differential before its request does not allow, and the field scaling inside one cycle, which needed 12.2 ns in synthesis. B pictures, one-vector and two-field-vector macroblocks and the netlists were not measured by the probe.
+- The two-cycle vector loop (Targets and results), met only in interlaced frame pictures. Meeting it in progressive and field P pictures would need the hybrid request outside the loop, which the interface's rule that no `ed_` word follows a differential before its request does not allow, and the field scaling inside one cycle, which needed 12.2 ns in synthesis. B pictures, one-vector and two-field-vector macroblocks and the netlists were not measured by the probe.
 - The flow's own stage constraints lose the end of the `hresetn` bound at the floorplan stage, whose scan swap gives the synchronizer's first stage new pins. From there the flow held every path from `hresetn` to 8.51 ns and left its hold unchecked in its own repairs. The eco stage's fast-corner session and the sign-off read the committed constraints and time these paths as stated (run record r48). Naming the synchronizer's cell instead of its pin would mend it, and changes a stage input, so it waits for the next layout.
 - The register skew is 0.637 ns at the slow corner against 0.64 ns, with 3 ps to spare. The skew plan leaves 27 registers below its window, the address registers of one luma row bank among them (run record r48).
 - The cell count is about twice the estimate of 30,000 (plan, section Size). It is not a limit.
@@ -82,7 +82,7 @@ Open:
 
 ## Release 1.2
 
-Release 1.2 is commit 07db430, made by run r48 as above. `make signoff` from the empty build folder gave SIGNOFF PASS (29 checks passed; `lock` compared nothing, since the clone stood outside the project folder that holds the locked limits, `frozen`, `rebuilt` and `levels` had nothing to judge, and `record` wrote `runs/signoff.csv`) and the project's seven checks passed, and `signoff run signoff/olmv.toml --release` on a clean clone of 07db430 with r48's build folder then gave SIGNOFF PASS (31 checks passed, among them `lock` against the locked limits and `record` against `runs/signoff.csv`; `frozen`, `rebuilt` and `levels` had nothing to judge). The hand-off views in `build/flow/handoff` come from r48's final database (`make handoff`): GDS, the abstract LEF on the L, the netlist with and without physical cells, SPEF and Liberty at the slow, typical and fast corners, each corner in a session of its own, and the `func` and `shift` constraints as plain commands, which give `hresetn` its AHB-Lite budget from the mean `hclk` arrival; `scripts/check_withdrawn.py` finds no 1024x64 macro in any of them. The pending row that stands is the project's own, the two-cycle vector loop (Targets and results).
+Release 1.2 is commit 07db430, made by run r48 as above. `make signoff` from the empty build folder gave SIGNOFF PASS (29 checks passed; `lock` compared nothing, since the clone stood outside the project folder that holds the locked limits, `frozen`, `rebuilt` and `levels` had nothing to judge, and `record` wrote `runs/signoff.csv`) and the project's seven checks passed, and `signoff run signoff/olmv.toml --release` on a clean clone of 07db430 with r48's build folder then gave SIGNOFF PASS (31 checks passed, among them `lock` against the locked limits and `record` against `runs/signoff.csv`; `frozen`, `rebuilt` and `levels` had nothing to judge). The hand-off views in `build/flow/handoff` come from r48's final database (`make handoff`): GDS, the abstract LEF on the L, the netlist with and without physical cells, SPEF and Liberty at the slow, typical and fast corners, each corner in a session of its own, and the `func` and `shift` constraints as plain commands, which give `hresetn` its AHB-Lite budget from the mean `hclk` arrival; `scripts/check_withdrawn.py` finds no 1024x64 macro in any of them.
 
 The fault of candidate C in pictures one macroblock wide is in releases 1.0 and 1.1 (section Release 1.2 against release 1.1); release 1.2 mends it.
 
