@@ -149,3 +149,8 @@ fails = "bench:run/test=workload,case=workload"
 [[fault]]
 patch = "tests/faults/starved_refill.patch"
 fails = "bench:run/test=workload,case=workload"
+
+# a direct read waits for a colocated word still to arrive (interface, section Memories)
+[[fault]]
+patch = "tests/faults/direct_read_early.patch"
+fails = "bench:run/test=direct,case=direct,seed=8"
