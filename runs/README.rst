@@ -476,3 +476,12 @@ Each row is one run of the flow or of the sign-off command on the committed sour
      - -
      - 7 cycles a block progressive, 10 field, 2 frame (8 and 11 with a hybrid bit); the two-cycle loop met only in frame pictures
      - r49 vector loop latency: four-vector P macroblocks at the ports
+   * - r50 late colocated words
+     - RTL simulation: ``scripts/late_colocated.sh`` (the locked ``direct`` run with the first colocated word of each even row held back) passes on the RTL and fails on two copies with a direct read that does not wait (93 ``mc_`` mismatches over the ten B pictures with the first); the locked twelve runs pass with the first of them (b8515b7); ``signoff run --only lock,design,bench,mutants,coverage,faults``: 6 checks passed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``faults`` 4 of 4 with ``tests/faults/direct_read_early.patch``
+     - r50 late colocated words: the direct run against a read that does not wait

@@ -20,6 +20,7 @@ step() {
 
 step model python3 tests/test_model.py
 step function signoff run signoff/olmv.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci-function -j "$cores"
+step late-colocated scripts/late_colocated.sh --threads "$cores"
 step global-place make global-place NUM_CORES="$cores"
 step floorplan-start openroad -python -exit scripts/check_floorplan.py "$results/2_floorplan.odb" floorplan
 step floorplan-check openroad -python -exit scripts/check_floorplan.py "$results/3_3_place_gp.odb" placed

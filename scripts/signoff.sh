@@ -25,6 +25,7 @@ step withdrawn-macro python3 scripts/check_withdrawn.py
 step clock-tree python3 scripts/clock_tree.py "$results/6_final.odb" --spef-dir build/signoff/olmv/parasitics --json build/signoff/clock_tree.json
 step scan-shift python3 scripts/scan_shift.py "$results/6_final.odb" --build build/scan-shift --threads 2
 step four-state scripts/four_state.sh
+step late-colocated scripts/late_colocated.sh --threads "$cores"
 
 echo "signoff: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

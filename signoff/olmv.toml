@@ -58,6 +58,15 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
+# the locked testbench's direct run with late colocated words, so that each
+# direct read waits for a word still to arrive (interface, section Memories)
+[[extra_bench]]
+top = "olmv_tb"
+files = ["tb/olmv_tb_pkg.sv", "tb/olmv_tb_source.sv", "tb/olmv_tb_sink.sv", "tb/olmv_tb_decoder.sv", "tb/olmv_tb.sv",
+         "tb/olmv_tb_late_colocated.sv"]
+plusargs = ["+test=direct +case=direct +seed=8 +colocated_hold=3000"]
+timescale = "1ns/1ps"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -150,7 +159,9 @@ fails = "bench:run/test=workload,case=workload"
 patch = "tests/faults/starved_refill.patch"
 fails = "bench:run/test=workload,case=workload"
 
-# a direct read waits for a colocated word still to arrive (interface, section Memories)
+# a direct read that goes ahead once the intake has reached the macroblock's row
 [[fault]]
+name = "direct_read_early"
 patch = "tests/faults/direct_read_early.patch"
-fails = "bench:run/test=direct,case=direct,seed=8"
+command = "scripts/late_colocated.sh"
+says = "late colocated: FAIL"

@@ -67,7 +67,7 @@ Release 1.2 (commit 07db430, run r48) is released but not signed off: its sign-o
 
 ## Status
 
-Closed: the specification and its interface document, the design review, the reference model, the frozen RTL at `LINES` = 2, the self-checking testbench (twelve runs, all passing at RTL and on both netlists, with the row-buffer and throughput checks each shown failing on a bad input), the constraints for `func` and `shift`, the fixed outline at 52%, scan stitching, the clock trees, the floorplan, the repair on the routed database, and the hand-off views of the release run. Every check of the sign-off run of r48 passed, except those with nothing to judge, and the project's seven checks passed (`scripts/signoff.sh`).
+Closed: the specification and its interface document, the design review, the reference model, the frozen RTL at `LINES` = 2, the self-checking testbench (twelve runs, all passing at RTL and on both netlists, with the row-buffer and throughput checks each shown failing on a bad input, and the direct run with late colocated words, passing at RTL and shown failing on a direct read that does not wait), the constraints for `func` and `shift`, the fixed outline at 52%, scan stitching, the clock trees, the floorplan, the repair on the routed database, and the hand-off views of the release run. Every check of the sign-off run of r48 passed, except those with nothing to judge, and the project's seven checks passed (`scripts/signoff.sh`).
 
 Open:
 
@@ -79,12 +79,15 @@ Open:
 - The row-buffer latency is checked by an assertion in the row buffer and at the ports, but it is not printed as a `FIGURE` line of its own, because the sign-off's bench rules keep the testbench from reaching inside the design, and a flat netlist has no row-buffer address at a port.
 - The kit's extra DRC rule sets were not run. The kit's density rules, run once on the GDS of release 1.1 outside the sign-off (run r41), fail on every minimum density because the block has no fill; they were not run on release 1.2's GDS. Fill is left to the chip (integration notes).
 - `flow/rc.tcl` keeps the capitalised header that `scripts/rc_fit.py` writes.
+- The direct run with late colocated words has run on the RTL only, not on the netlists, and it holds back only the first word of a row, so a direct read that goes ahead one column short is caught only where a held row begins with a direct macroblock (run record r50).
 
 ## Release 1.2
 
 Release 1.2 is commit 07db430, made by run r48 as above. `make signoff` from the empty build folder gave SIGNOFF PASS (29 checks passed; `lock` compared nothing, since the clone stood outside the project folder that holds the locked limits, `frozen`, `rebuilt` and `levels` had nothing to judge, and `record` wrote `runs/signoff.csv`) and the project's seven checks passed, and `signoff run signoff/olmv.toml --release` on a clean clone of 07db430 with r48's build folder then gave SIGNOFF PASS (31 checks passed, among them `lock` against the locked limits and `record` against `runs/signoff.csv`; `frozen`, `rebuilt` and `levels` had nothing to judge). The hand-off views in `build/flow/handoff` come from r48's final database (`make handoff`): GDS, the abstract LEF on the L, the netlist with and without physical cells, SPEF and Liberty at the slow, typical and fast corners, each corner in a session of its own, and the `func` and `shift` constraints as plain commands, which give `hresetn` its AHB-Lite budget from the mean `hclk` arrival; `scripts/check_withdrawn.py` finds no 1024x64 macro in any of them.
 
 The fault of candidate C in pictures one macroblock wide is in releases 1.0 and 1.1 (section Release 1.2 against release 1.1); release 1.2 mends it.
+
+Main differs from commit 07db430 in its tests alone: the direct run with late colocated words (`scripts/late_colocated.sh`, run by `make ci` and `make signoff`), the same run as an extra bench of the sign-off, and a fourth fault patch (run r50). The RTL, the constraints, the flow and the locked testbench are release 1.2's.
 
 ## Release 1.1
 
@@ -137,7 +140,7 @@ The project needs the tools installed on this machine: Yosys (with `read_slang`)
 | command | does |
 |---|---|
 | `.ci/run` | the test command: installs what is missing and runs `make ci` |
-| `make ci` | model self-check, `signoff run signoff/olmv.toml --only lock,design,bench,mutants,coverage`, the flow through global placement, the floorplan and scan check on the floorplan and the placement, `signoff run --early` on the placed database |
+| `make ci` | model self-check, `signoff run signoff/olmv.toml --only lock,design,bench,mutants,coverage`, `scripts/late_colocated.sh`, the flow through global placement, the floorplan and scan check on the floorplan and the placement, `signoff run --early` on the placed database |
 | `make synth`, `floorplan`, `global-place`, `place`, `cts`, `global-route`, `route`, `final` | the flow up to each stage, in `build/flow` (`place` includes the setup repair after placement) |
 | `make eco` | the repair on the routed database (`flow/eco.tcl`): clock slew buffers and the skew chains that `flow/skew_plan.tcl` measures in a session of its own, sizing for slew and capacitance, setup and hold, each step routed and extracted at both corners, then the fill cells; `make final` and `make signoff` run it |
 | `make handoff` | the hand-off views in `build/flow/handoff`: GDS, abstract LEF on the L, netlists, SPEF and Liberty at three corners, SDC |
@@ -148,6 +151,7 @@ The project needs the tools installed on this machine: Yosys (with `read_slang`)
 | `make power-sources` | writes the feed points of the drop analysis, `signoff/power_sources.toml`, from the floorplan; `make signoff` runs it |
 | `make picture`, `make picture-final` | pictures of the placed and the final database |
 | `scripts/four_state.sh` | the four-state Icarus simulation of the RTL |
+| `scripts/late_colocated.sh` | the testbench's `direct` run with the first colocated word of each even row held back, on the RTL (`--rtl DIR` for another copy) |
 | `python3 scripts/check_withdrawn.py` | fails on any 1024x64 SRAM in the netlists, LEFs, final database or GDS |
 | `openroad -python -exit scripts/rc_fit.py DB SPEF RUN flow/rc.tcl` | fits the flow's wire parasitics to the extraction of a routed database and writes `flow/rc.tcl` |
 | `CORNER=slow DB=... SPEFDIR=... openroad -exit scripts/macro_slack.tcl` | worst setup and hold slack at the pins of every macro, on a routed database with the sign-off extraction |
@@ -159,9 +163,9 @@ The project needs the tools installed on this machine: Yosys (with `read_slang`)
 
 A stage is rebuilt when the content of its inputs changes, and each stage's settings sit in a file of their own (`flow/*.mk`). The flow runs at 7 threads up to global routing and at 14 for detailed routing and the eco stage (`NUM_CORES`, `ROUTE_CORES`), as run r48 did. Runs r19 to r47 used 8 for detailed routing, and earlier runs other counts, which their records give. `build/` may be a link to a cache folder.
 
-The testbench checks both figures of the specification (plan, sections Memories and Throughput), on the RTL and on the netlists: an assertion in the row buffer holds the read to three cycles, every `rc_` word of a row held in the row buffers is compared at the port (`row buffers:` line, since the filter takes each word only three edges after its address), and the workload run prints `FIGURE cycles_per_mb` and fails above 200. The latency is not printed as a figure of its own, because the testbench cannot see inside a flat netlist. The sign-off's `faults` check applies the patches in `tests/faults` (a fourth read stage, with and without the assertion, and a starved refill) and passes only when the workload run fails on each.
+The testbench checks both figures of the specification (plan, sections Memories and Throughput), on the RTL and on the netlists: an assertion in the row buffer holds the read to three cycles, every `rc_` word of a row held in the row buffers is compared at the port (`row buffers:` line, since the filter takes each word only three edges after its address), and the workload run prints `FIGURE cycles_per_mb` and fails above 200. The latency is not printed as a figure of its own, because the testbench cannot see inside a flat netlist. `scripts/late_colocated.sh` runs the testbench's `direct` run with `tb/olmv_tb_late_colocated.sv` bound in, which withholds the first colocated word of each even macroblock row until `dma_col_ready` has been high for 3000 cycles, so direct reads meet words still to arrive, which they must wait for (interface, section Memories); the sign-off configuration names the same run as an extra bench, which `coverage` and `mutants` count outside a release. The sign-off's `faults` check applies the patches in `tests/faults` and passes only when the named test fails on each: the workload run on a fourth read stage, with and without the assertion, and on a starved refill, and `scripts/late_colocated.sh` on a direct read that goes ahead once the intake has reached the macroblock's row (run r50).
 
-The project's own checks cover what the sign-off command does not: `scripts/scan_shift.py` (every chain shifted in Verilator on the netlist), `scripts/four_state.sh` (no unknown control output after reset), `scripts/check_floorplan.py` (outline, 52% at the start, pins, macros, layers, chains), `scripts/clock_tree.py` (tree, fanout, macro lead; on the final database with the sign-off extraction) and `scripts/check_withdrawn.py`. Each was seen to fail on a bad input, except the floorplan check's test for routed wires in the notch, which has not been tried on such a database (run record r11). `scripts/rc_fit.py` was seen to stop on a cut SPEF. `runs/signoff.csv` is written by the sign-off command's `--record` (run r48, the release run of release 1.2).
+The project's own checks cover what the sign-off command does not: `scripts/scan_shift.py` (every chain shifted in Verilator on the netlist), `scripts/four_state.sh` (no unknown control output after reset), `scripts/late_colocated.sh` (the direct run with late colocated words, on the RTL), `scripts/check_floorplan.py` (outline, 52% at the start, pins, macros, layers, chains), `scripts/clock_tree.py` (tree, fanout, macro lead; on the final database with the sign-off extraction) and `scripts/check_withdrawn.py`. Each was seen to fail on a bad input, except the floorplan check's test for routed wires in the notch, which has not been tried on such a database (run record r11). `scripts/rc_fit.py` was seen to stop on a cut SPEF. `runs/signoff.csv` is written by the sign-off command's `--record` (run r48, the release run of release 1.2).
 
 ## Layout
 
@@ -169,7 +173,7 @@ The project's own checks cover what the sign-off command does not: `scripts/scan
 |---|---|
 | `doc/` | the plan (specification, floorplan, clocking), the interface, the design review, the integration notes |
 | `rtl/` | the SystemVerilog, one module per file |
-| `tb/` | the top-level testbench, the four-state testbench and a behavioural model of the clock-gate cell for simulations outside sign-off |
+| `tb/` | the top-level testbench, the monitor of late colocated words bound into it, the four-state testbench and a behavioural model of the clock-gate cell for simulations outside sign-off |
 | `model/` | the reference model |
 | `tests/` | the case generator, the model's self-check, the generated cases and the fault patches |
 | `constraints/` | the flow's SDC and the `func` and `shift` mode files |
