@@ -39,6 +39,8 @@ Commands and results
      - FAIL: ``BENCH FAIL: 41 errors`` (the testbench stops after 40), the first ``mc mismatch at word 27 (picture 1, word 0)``
    * - ``scripts/late_colocated.sh --rtl DIR`` with fault B
      - FAIL: ``BENCH FAIL: 41 errors``, the first at the same word, since macroblock 0 of picture 1 is direct
+   * - ``scripts/late_colocated.sh --hold 0`` on the RTL
+     - FAIL: ``no row was held``; the run itself ends in ``BENCH PASS``, since the monitor then does nothing
    * - fault A, with the testbench's error stop and the sink's print limit lifted (scratch copy only)
      - FAIL with 93 errors, all of them ``mc_`` mismatches, in each of the ten B pictures (table below)
    * - ``signoff run signoff/olmv.toml --only lock,design,bench,mutants,coverage,faults -j 7``
