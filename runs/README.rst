@@ -485,3 +485,12 @@ Each row is one run of the flow or of the sign-off command on the committed sour
      - -
      - ``faults`` 4 of 4 with ``tests/faults/direct_read_early.patch``
      - r50 late colocated words: the direct run against a read that does not wait
+   * - r51 sign-off with the late-colocated check
+     - sign-off: clean clone of 73d73b7 (d621fbd before the sign-off step, no stage input changed), empty build folder, ``make signoff`` at 7 threads and 14 for detailed routing and the eco stage; SIGNOFF PASS, 30 passed, the project's eight checks pass; stages up to detailed routing equal r48's, the eco stage's database differs
+     - +0.145 (sign-off, slow)
+     - 0
+     - +0.023 fast (sign-off)
+     - 0 on every layer
+     - main rules clean, LVS clean
+     - 61,681 placed cells; register skew 0.637 ns; 37.1 mW
+     - r51 sign-off of main with the late-colocated check

@@ -15,7 +15,7 @@ Release 1.2 (commit 07db430, run r48) is released but not signed off: its sign-o
 - `hresetn` is constrained as a signal of the AHB-Lite interface, with the 6.7 ns budget of the `ahb_` ports, so recovery and removal are timed on the `hclk` registers that it resets directly. Release 1.1 bounded every path from it to 8.51 ns and left its removal unchecked. Only its path to the core's synchronizer keeps that bound. The sign-off configuration and the hand-off constraints carry the same budget (integration notes, section Clocks and resets).
 - The outline is 2665 x 1777 um with the notch from (1599, 977) um, which gives the specification's 52.0% over the core of the L, against 2697 x 1798 um and 50.1%. The staging banks face each other on the west edge with `it_` at their pocket's mouth, the four row banks stand under the notch with 83.54 um pockets, and the vector stores stand in three rows (plan, section Floorplan, runs r44 to r46).
 - The `clk` tree is fed from a `sg13g2_buf_16` at its pin and clusters its leaves under `sg13g2_buf_8` (run r47).
-- The eco stage unroutes the nets of a change in the order of their names, so it repeats bit for bit at a fixed thread count (run r42).
+- The eco stage unroutes the nets of a change in the order of their names, so it repeated bit for bit at 8 threads (run r42). At 14 threads it did not: run r51 built the same routed database as r48 and a different eco database (Status).
 - The feed points of the drop analysis are written again from the floorplan by `make signoff`. Release 1.1's file held 27 points that release 1.2's outline cannot feed, beyond the die or inside the notch.
 - The specification's documents settle thirteen cases that they had left open (interface and plan).
 
@@ -79,6 +79,7 @@ Open:
 - The row-buffer latency is checked by an assertion in the row buffer and at the ports, but it is not printed as a `FIGURE` line of its own, because the sign-off's bench rules keep the testbench from reaching inside the design, and a flat netlist has no row-buffer address at a port.
 - The kit's extra DRC rule sets were not run. The kit's density rules, run once on the GDS of release 1.1 outside the sign-off (run r41), fail on every minimum density because the block has no fill; they were not run on release 1.2's GDS. Fill is left to the chip (integration notes).
 - `flow/rc.tcl` keeps the capitalised header that `scripts/rc_fit.py` writes.
+- The eco stage does not repeat bit for bit at 14 threads: run r51 built r48's routed database from the same inputs, and its eco stage gave a different database (hold slack +0.022819 against +0.022914 ns, 9 um less wire, 22 more vias). It repeated at 8 threads (run r42). The cause was not traced.
 - The direct run with late colocated words has run on the RTL only, not on the netlists, and it holds back only the first word of a row, so a direct read that goes ahead one column short is caught only where a held row begins with a direct macroblock (run record r50).
 
 ## Release 1.2
@@ -87,7 +88,7 @@ Release 1.2 is commit 07db430, made by run r48 as above. `make signoff` from the
 
 The fault of candidate C in pictures one macroblock wide is in releases 1.0 and 1.1 (section Release 1.2 against release 1.1); release 1.2 mends it.
 
-Main differs from commit 07db430 in its tests alone: the direct run with late colocated words (`scripts/late_colocated.sh`, run by `make ci` and `make signoff`), the same run as an extra bench of the sign-off, and a fourth fault patch (run r50). The RTL, the constraints, the flow and the locked testbench are release 1.2's.
+Main differs from commit 07db430 in its tests alone: the direct run with late colocated words (`scripts/late_colocated.sh`, run by `make ci` and `make signoff`), the same run as an extra bench of the sign-off, and a fourth fault patch (run r50). The RTL, the constraints, the flow and the locked testbench are release 1.2's. `make signoff` on main from an empty build folder gave SIGNOFF PASS with 30 checks passed, `lock` and `faults` among them, and the project's eight checks passed (run r51); its figures round to those of r48.
 
 ## Release 1.1
 
